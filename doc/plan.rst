@@ -114,6 +114,13 @@ At p = 2^-12 and r0 = 0.5 that is 0.012%.
 The slope quantisation adds at most 2^-12 of full scale, and the product rounding in branch generation one LSB.
 We therefore budget 0.5% of r0 (-46 dB) for the branch envelope error of an ideal table, which the bench's envelope check holds.
 
+The table generator in ``model/table.py`` fits each minimax line to the branch envelope rather than to h, because an error in h matters little where h is small.
+Over a sweep of every fraction step of every entry (66,860 samples at r0 = 0x5A82) the worst branch envelope error is 0.263% of r0, except in the last entry of segment 0.
+That entry (address 3, |s| from 1.323 to 1.414 of full scale, reachable only near the diagonals) holds the point where h_0 falls to zero with an infinite slope.
+No straight line keeps it within 0.5%, and the generated line gives 0.534% (a line fitted to h gives 1.47%).
+The bench therefore holds address 3 to 0.6% of r0 and every other address to 0.5%.
+Entries 5 to 7 of segment 0 are never addressed, because p cannot exceed 2^31, and entry 4 is reached only by p = 2^31.
+
 Branch generation
 ~~~~~~~~~~~~~~~~~
 
