@@ -277,3 +277,509 @@ A start is refused, with ``CORR_ERR`` set and no result written, when N < TAPS, 
 Each product is a complex 16 x 16 product, and the real and imaginary sums are kept in 48-bit accumulators.
 Result pi is written to the results macro at address pi, real part sign-extended in [63:0] and imaginary part in [127:64].
 At TAPS = 2 there are 36 + 8 = 44 passes of up to 2,048 cycles, about 90,000 cycles in all.
+
+Floorplan
+---------
+
+The block is flat, and its outline is sized from the expected cell area and the macros at 53% utilisation (cells and macros over the core).
+The outline is frozen at RTL freeze, after the first synthesis has confirmed the cell count and TAPS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Count
+     - Size (um)
+     - Area (um^2)
+   * - Standard cells, about 0.18 um^2 each
+     - 50,000
+     -
+     - 9,000
+   * - ``fakeram_256x64`` (capture)
+     - 8
+     - 16.72 x 42.0
+     - 5,618
+   * - ``fakeram7_128x64`` (feedback)
+     - 8
+     - 16.72 x 21.6
+     - 2,889
+   * - ``fakeram_256x128`` (results)
+     - 1
+     - 16.72 x 84.0
+     - 1,404
+   * - ``fakeram7_256x32`` (coefficient libraries)
+     - 2
+     - 8.36 x 42.0
+     - 702
+   * - ``fakeram7_64x28`` (outphasing table)
+     - 1
+     - 14.63 x 6.0
+     - 88
+   * - Total
+     -
+     -
+     - 19,702
+
+At 53% the core needs 37,170 um^2, which at 3:2 with the long side east-west is 236 x 157 um.
+We round to whole sites and rows and take a core of 235.008 x 157.41 um (4,352 sites of 0.054 um by 583 rows of 0.27 um), which gives 53.3%.
+The core is placed 2.16 um inside the die on every side, so the die is 239.328 x 161.73 um.
+Outside the macros the cells fill about 34% of the free core area, which leaves room for the clock trunk, hold buffers and the bus registers in the macro channels.
+
+Regions
+~~~~~~~
+
+Coordinates are in um from the lower-left corner of the core, with x to the east.
+The data flow runs west to east through the centre band, with the memories along the north and south edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Contents
+   * - North-east, x 67.0 to 235.0, y 112.4 to 157.4
+     - eight capture macros in two facing rows of four, the capture bus register and the capture read multiplexer in the channel between the rows
+   * - North-west end, x 0 to 35.1, y 73.4 to 157.4
+     - results macro and the two coefficient libraries, unturned, pins facing east
+   * - North-west, east of the macro column
+     - register bridge and AXI register slices next to the north pins, correlation engine, ``aclk`` tree
+   * - West centre
+     - input registers, envelope power, outphasing table, interpolation and branch generation
+   * - Centre band
+     - branch 1 predistorter above branch 2 predistorter, each flowing west to east
+   * - East
+     - output registers next to the east pins
+   * - South, y 0 to 24.8
+     - feedback front end in a strip along the south edge, eight feedback macros in a row above it
+   * - Core centre, about (117.5, 78.7)
+     - core clock switch and ``aclk`` divider
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+Every macro has its signal pins on one short or long face (the west face in R0) on M4, and blocks M1 to M4 only, so M5 to M7 route over it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Orientation
+     - Pins face
+     - Lower-left corners (x, y)
+   * - Capture 0 to 3, north row
+     - R90
+     - south
+     - x = 67.008 + 42.0 i, y = 140.69
+   * - Capture 4 to 7, south row
+     - R270
+     - north
+     - x = 67.008 + 42.0 i, y = 112.41
+   * - Results
+     - MY
+     - east
+     - (0, 73.41)
+   * - Coefficient library 1 and 2
+     - MY
+     - east
+     - (26.72, 115.41) and (26.72, 73.41)
+   * - Outphasing table
+     - MY
+     - east
+     - (0, 34.02)
+   * - Feedback 0 to 7
+     - R270
+     - north
+     - x = 23.544 + 23.76 i, y = 8.1
+
+The following points set these positions:
+
+* Eight turned capture macros in one row would need 8 x 42.0 = 336 um against a 235 um core.
+  Two rows of four need 168.0 um, and with the channel they take 168 x 45 um.
+  The channel between the rows is 45.0 - 2 x 16.72 = 11.56 um wide and holds the bus register and the eight-way read multiplexer, so only 64 read bits leave it toward the correlation engine and the bridge.
+* The coefficient libraries stand 10 um east of the results macro, so the channel between them carries the results macro's 267 signal pins out at its south end and over the libraries on M6.
+* The outphasing table is flush with the west edge below the input pins, and its pins face the interpolation.
+* The feedback row is 8 x 21.6 + 7 x 2.16 = 187.9 um long and centred on the core.
+  It stands 8.1 um (30 rows) above the south edge so that the feedback port registers sit between the row and their pins.
+  The write bus climbs to the north faces on M5 over the macros.
+* Feedback read data travels about 150 um from the row to the correlation engine, so it must be registered in the channel above the row before it leaves.
+* Macros have a 2 um placement halo.
+  The capture macros of one row abut, because their side faces have no pins.
+  A soft blockage keeps logic out of the channel between the results macro and the libraries.
+  The capture channel is left open because the bus register and read multiplexer are placed there.
+
+Pins
+~~~~
+
+Pins on the north and south edges are on M5 and pins on the east and west edges on M4.
+North pins above a macro route over it on M5 to M7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Side
+     - Pins
+     - Count
+     - Position
+   * - North
+     - ``s_axi_*``, ``irq``, ``aclk_out``
+     - 122
+     - x 36 to 66, above the register bridge
+   * - North
+     - ``dclk_a``, ``dclk_b``, ``scan_clk``, ``rst_n``, ``test_mode``, ``scan_en``
+     - 6
+     - x 112 to 123, above the core centre
+   * - North
+     - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - 16
+     - each pair at the top of its chain's strip
+   * - West
+     - ``in_i``, ``in_q``, ``in_valid``, ``in_frame``
+     - 34
+     - y 44 to 70, between the table and the results macro
+   * - East
+     - ``out1_*``, ``out_valid``, ``out_frame``
+     - 34
+     - y 84 to 108, beside branch 1
+   * - East
+     - ``out2_*``
+     - 32
+     - y 48 to 72, beside branch 2
+   * - South
+     - ``fb_clk``, ``fb_rst_n``, ``fb_i0``, ``fb_q0``, ``fb_i1``, ``fb_q1``, ``fb_valid``
+     - 67
+     - x 88 to 148, centred under the feedback row
+
+The ``dclk`` pins are above the capture macros, so the run to the switch crosses them on M7 without a buffer.
+It is 79 um long, which fits the 30 ps allowed from pin to switch.
+
+Power grid
+~~~~~~~~~~
+
+The grid uses these layers:
+
+* M1 and M2 follow-pin rails on every row.
+* M5 straps 0.12 um wide and M6 straps 0.288 um wide, a VDD and VSS pair every 5.4 um.
+* M7 straps 0.416 um wide, a pair every 10.8 um.
+* M8 (horizontal) and M9 (vertical) stripes 2.0 um wide, a pair every 21.6 um, which are the block's supply pins.
+
+The straps take about 7% of the M5 tracks, 14% of M6 and 9% of M7.
+Unturned macros join the grid from M5 onto their M4 bars.
+The M4 bars of a turned macro run parallel to the M5 straps, so turned macros are joined from M6 through stacked vias instead.
+
+Static IR drop must stay within 3% per rail, which is 18.9 mV at the SS supply of 0.63 V.
+The macro powers are 2.0 mW per 256x64, 1.5 mW per 128x64, 1.2 mW for the 64x28, 1.0 mW for the 256x128 and 0.5 mW per 256x32, 31.2 mW in all.
+The cell power comes from the activity of the ``workload_a`` run.
+The chip grid is expected to land on the M9 pins, so the analysis places one source per rail every 43.2 um along each M9 pin instead of one on every strap crossing.
+
+The densest load is the capture block, with 16 mW on 7,560 um^2 (2.1 uW/um^2, or 1.6 mA per 21.6 um square at 0.63 V).
+We estimate its drop per rail layer by layer, taking 0.4 ohm per square for M5 to M9 and a uniform load fed from both ends of each segment:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Segment
+     - Current
+     - Drop (mV)
+   * - M9
+     - 21.6 um each side of a source
+     - 1.6 mA
+     - 3.4
+   * - M8
+     - 21.6 um between M9 stripes
+     - 1.6 mA
+     - 0.9
+   * - M7
+     - 21.6 um between M8 stripes
+     - 0.8 mA
+     - 2.0
+   * - M6 and M5
+     - 10.8 and 5.4 um between straps
+     - 0.2 and 0.1 mA
+     - 0.6
+   * - Vias
+     -
+     -
+     - 1.0
+   * - Total
+     -
+     -
+     - 7.9
+
+This leaves about 11 mV per rail for the cells placed in and around the capture channel.
+The sign-off run gives the real figure.
+
+Clocking
+--------
+
+Clocks
+~~~~~~
+
+Every register is clocked on the rising edge of one of these clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Mode A
+     - Mode B
+     - Drives
+   * - ``dclk_a``
+     - north pin
+     - 1,228.8 MHz
+     - 1,228.8 MHz
+     - switch leg A and its enable synchroniser
+   * - ``dclk_b``
+     - north pin
+     - 983.04 MHz
+     - 983.04 MHz
+     - switch leg B and its enable synchroniser
+   * - ``core_clk``
+     - core clock switch output
+     - 1,228.8 MHz
+     - 983.04 MHz
+     - datapath, capture, correlation, loader, register bank, table, libraries, results and capture macros
+   * - ``aclk``
+     - divider bypass multiplexer output
+     - 614.4 MHz
+     - 491.52 MHz
+     - AXI register slices and the bridge's ``aclk`` side
+   * - ``aclk_out``
+     - north pin, from an ``aclk`` leaf
+     - 614.4 MHz
+     - 491.52 MHz
+     - the register master
+   * - ``fb_clk``
+     - south pin, through its test multiplexer
+     - 614.4 MHz
+     - 491.52 MHz
+     - feedback front end, write leg of the feedback macro switch
+   * - ``fbmem_rclk``, ``fbmem_wclk``
+     - feedback macro switch output
+     - core or ``fb_clk``
+     - core or ``fb_clk``
+     - the eight feedback macros
+   * - ``scan_clk``
+     - north pin
+     - 100 MHz in test mode
+     -
+     - every register in test mode
+
+The core clock switch has three legs (``dclk_a``, ``dclk_b``, ``scan_clk``).
+Each ``dclk`` leg has a clock gate whose enable passes through a two-stage synchroniser in the leg's own clock, and the two ``dclk`` legs are interlocked so that a leg opens only after the other leg's enable is seen off.
+The three gated clocks are combined by one stage with matched rise and fall.
+The scan leg is outside the interlock, and its gate enable is ``test_mode`` itself.
+The switch and the divider are placed at the core centre, and the divider's register is clocked from the switch output before the first trunk buffer.
+
+``aclk`` is defined at the output of the divider's bypass multiplexer, which gives ``core_clk`` in test mode.
+The ``aclk`` tree reaches the register bridge in the north-west, and ``aclk_out`` is driven by a leaf of that tree beside the north pins, so that the forwarded clock and the AXI port registers see the same insertion.
+The divider register belongs to the ``aclk`` source path and is left out of the ``core_clk`` skew.
+
+``fb_clk`` enters at the south edge and passes a test multiplexer at the pin, which gives ``scan_clk`` in test mode.
+The feedback macro switch has a ``fb_clk`` leg and a ``core_clk`` leg, each with its own gate and synchroniser.
+It is placed at the south tap of the core trunk, above the centre of the feedback row, where it replaces the buffer of that tap.
+
+Insertion budget
+~~~~~~~~~~~~~~~~
+
+Insertion is measured at SS in both functional modes, from the clock pin to every register clock pin and SRAM clock pin.
+The caps are 350 ps for ``core_clk`` (from the ``dclk`` pins through the switch), 420 ps for ``aclk`` and 350 ps for ``fb_clk``, and skew must stay within 80 ps in each domain.
+A tree of this size on ASAP7 takes 260 ps with SLVT buffers and 300 ps with LVT, and clock gates add 30 to 50 ps.
+With the switch ahead of it, a stock tree cannot meet the 350 ps cap, so the trunk is designed:
+
+* The switch and the trunk buffers are SLVT, and the trunk is routed on M5 to M7 with wide rules.
+* The trunk buffers are placed by the script at fixed points along an east-west spine through the centre band, with taps north to the macro rows and south to the feedback row.
+* Clock gates that drive a whole unit, and the feedback macro switch, sit at trunk taps close to the root, so each replaces a buffer stage instead of adding one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Pin to root
+     - Root stage
+     - Trunk
+     - Taps and leaves
+     - Total
+     - Cap
+     - Margin
+   * - ``dclk`` to core registers and SRAMs
+     - 30
+     - 75 (switch)
+     - 90
+     - 130
+     - 325
+     - 350
+     - 25
+   * - ``dclk`` to feedback macros (read)
+     - 30
+     - 75 (switch)
+     - 60
+     - 75 (macro switch) + 90
+     - 330
+     - 350
+     - 20
+   * - ``dclk`` to ``aclk`` registers
+     - 30
+     - 75 (switch)
+     - 15 to the divider
+     - 70 (divider and bypass) + 210
+     - 400
+     - 420
+     - 20
+   * - ``fb_clk`` to feedback registers
+     - 15
+     - 25 (test multiplexer)
+     -
+     - 150
+     - 190
+     - 350
+     - 160
+   * - ``fb_clk`` to feedback macros (write)
+     - 15
+     - 25 (test multiplexer)
+     - 40 to the macro switch
+     - 75 (macro switch) + 90
+     - 245
+     - 350
+     - 105
+
+All figures are in ps and are budgets, not measurements.
+The trial tree on the first placement replaces them before the outline freezes, and the insertion and skew report then checks every routed run.
+Because the latest ``core_clk`` sink is budgeted at 330 ps, every other ``core_clk`` sink must arrive after 250 ps to hold the 80 ps skew.
+
+Note these consequences of the budget:
+
+* A clock gate at a trunk tap sees its clock about 150 ps before the leaf registers do, so its enable loses that time from the cycle.
+  Each such enable must come straight from a register placed next to the gate.
+* The ``aclk`` registers are clocked up to 75 ps later than the ``core_clk`` registers.
+  Paths from ``core_clk`` into ``aclk`` therefore need that much data delay for hold, and the hold repair is expected at the bridge's core-side inputs.
+* The AXI inputs are timed against ``aclk_out`` with a 0 ps minimum input delay, so the leaf that drives ``aclk_out`` must stay in the same tree level as the port registers.
+
+Switching pulses
+~~~~~~~~~~~~~~~~
+
+The interface requires that no ``core_clk`` pulse is shorter than the phase of ``dclk_a``, written as 407 ps.
+Half the ``dclk_a`` period is 406.9 ps, and any rise and fall mismatch of the combining stage makes the steady mode A pulses shorter than that, so we define the measurement as follows:
+
+* The simulated ``dclk_a`` has 407 ps high and low phases (814.0 ps, within 1% of the period), and ``dclk_b`` has equal phases at its own period.
+* Pulses are measured at the output of the switch's combining stage, at 1 ps resolution.
+* Each run switches A to B and B to A under traffic, and repeats this at 16 phase offsets of ``dclk_b`` spread over one ``dclk_a`` period.
+* In the zero-delay netlist run, every high and low pulse must be at least 407 ps.
+* In the SDF runs at SS, TT and FF, every high pulse during a switch must be at least the shorter of the steady high pulses of the two selected clocks, measured at the same point in the same run, and likewise for low pulses.
+  The cells' minimum pulse width checks in the SDF must report no violation.
+* From the 64th ``core_clk`` cycle of the new clock on, every output must equal the model's output for the samples that the block actually took.
+  The pipeline and tap memory refill in 17 + TAPS - 1 cycles, so the bound leaves room for the handover.
+
+Scan and test
+-------------
+
+Scan is mux-D with the kit's SDFH cells.
+The scan registers are swapped in and stitched by the project's own database script after placement, into eight chains by location.
+No register has an asynchronous reset, so every register can be a scan register, the reset and switch synchronisers included.
+The macros are not on chains and are not tested by scan.
+
+Chains
+~~~~~~
+
+The core is cut into eight vertical strips holding equal numbers of registers.
+Chain k runs south through strip k and back north, so ``scan_in[k]`` and ``scan_out[k]`` are both placed at the top of the strip, and chain lengths differ by at most one register.
+The rules for stitching are:
+
+* No chain ends on the first stage of a synchroniser.
+  The first stage is stitched straight to its own second stage, so its output drives only that register's D and SI pins and keeps its resolution time.
+* Where a chain passes from one clock tree to another (``core_clk``, ``aclk``, ``fb_clk`` and the switch synchronisers), a lock-up latch is inserted, because the trees are up to 75 ps apart in shift.
+* Chains do not cross macros, and the scan pins above the capture macros route over them on M5.
+
+Shift runs at 100 MHz on ``scan_clk``, with the scan ports timed at 0 to 20% of its period.
+Every register, the switch synchronisers included, takes ``scan_clk`` in test mode, the ``dclk`` leg synchronisers through a test multiplexer on their clocks.
+
+Clock gates
+~~~~~~~~~~~
+
+Every clock gate has ``test_mode`` on its test enable (SE), so gated registers shift.
+The exceptions are the gates of the core clock switch and of the feedback macro switch, whose SE is tied low.
+ICGx1 passes the clock when ENA or SE is high, so ``test_mode`` on SE would open every leg at once, and the core clock would carry ``dclk_a``, ``dclk_b`` and ``scan_clk`` together.
+
+In the core clock switch, ``test_mode`` forces the ``dclk`` leg enables off ahead of their gates, and the scan leg gate is enabled by ``test_mode`` directly.
+No register holds the scan leg enable, because one that woke at 1 would keep both ``dclk`` legs closed after power-up, and a 0 shifted into it would stop the clock in mid-shift.
+In the feedback macro switch, both legs carry ``scan_clk`` in test mode, and the core side owns the macros after reset, so only the ``core_clk`` leg is open.
+
+Entering and leaving test mode
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``rst_n`` must be asserted, and ``scan_clk`` held low, while ``test_mode`` changes.
+``scan_clk`` must stay low for 10 ns after the change, so that the closing ``dclk`` leg has finished its last pulse.
+``dclk_a`` and ``dclk_b`` must be running or held low in test mode, because a gate whose clock stops high keeps its enable latched and holds the combined clock high.
+
+Timing across levels
+~~~~~~~~~~~~~~~~~~~~
+
+The design is flat, so there is no flat-timing script across levels.
+Shift timing is signed off in the ``shift`` mode with ``scan_clk`` as the only clock.
+
+Verification plan
+-----------------
+
+The reference model and the testbench are written from this plan and the interface specification, and the testbench is written by an engineer other than the RTL author.
+The model is a bit-exact Python model of the separator, predistorter, capture and correlation.
+Its generator writes the vector cases into ``tests/cases`` with fixed seeds, and the testbench checks every output sample, every captured word and every correlation result against them.
+The cases cover OFDM-like traffic at 8 dB PAPR, amplitude sweeps through every table segment, full-scale corners (I = Q = -32768), valid zero samples, tables with extreme slopes, every coefficient set and short capture lengths.
+
+Testbench runs
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it covers
+   * - ``workload_a``
+     - sustained traffic in mode A with coefficient changes at frame boundaries, prints ``FIGURE samples_per_cycle`` and ``FIGURE latency_cycles`` and writes the activity for power analysis
+   * - ``workload_b``
+     - the same in mode B
+   * - ``rate_switch``
+     - rate changes A to B and B to A under traffic, the write response at the old rate, no AXI address taken during the switch, ``RATE_DONE``, correct outputs within 64 cycles of the new clock
+   * - ``capture_corr``
+     - capture and correlation at short N, captured x1 + x2 against the input on every word, ``CAP_GAP``, d = 0, the largest legal positive and negative d and one beyond each, N = TAPS and the largest legal N, refused starts and ``CORR_ERR``, window reads while busy
+   * - ``fb_faults``
+     - ``fb_valid`` gaps and ``FB_GAP``, ``fb_rst_n`` mid-record and ``FB_RESET``, ``fb_clk`` stopped low and stopped high mid-record and ``FB_TIMEOUT``, each followed by a correlation and a read of the feedback window
+   * - ``axi``
+     - RREADY and BREADY held high, toggled every cycle and random, a protocol checker on every channel, write and read ordering, byte strobes, DECERR and SLVERR, and every row of "Outcomes where requests meet" in the interface specification
+   * - ``coef``
+     - loads and commits of both branches on the same ``in_frame``, a library access stalling one loader with ``in_frame`` between the two completions, a load restarted by a second ``COEF.load``
+   * - ``resets``
+     - each reset alone in mid-traffic and both together, at the minimum lengths of 40 ns and 16 ns, from a random start state and in each cycle of the macro handover and the capture start crossing, an access in the first ``aclk`` cycle after each reset, ``rst_n`` alone in mode B keeping the rate
+   * - ``zero_and_edges``
+     - \|s\| swept through every segment with the branch envelope held to the error budget, x1 + x2 = s on every sample with identity coefficients, valid zero samples at two ``R0`` values, full-scale corners, saturation, ``in_valid`` gaps and ``run`` cleared
+
+``workload_a`` and ``workload_b`` must show at least 1.0 samples per cycle and a latency of at most 20 cycles (17 in the pipeline above).
+
+CI runs ``signoff run --only lock,design,bench`` on every landing.
+Mutants are run from the first landing whose testbench passes, and every surviving mutant leads to a sharper test.
+Coverage is collected from RTL freeze on.
+
+Project scripts
+~~~~~~~~~~~~~~~
+
+These scripts cover what the ``signoff`` command does not measure.
+They run in ``make signoff`` unless marked CI.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Passes when
+   * - Scan shift simulation
+     - a pattern shifted through every chain of the scan-inserted netlist comes out unchanged after the chain length, with ``dclk_a`` and ``dclk_b`` running and one ``scan_clk`` edge per bit
+   * - Four-state reset simulation (Icarus)
+     - starting with every register unknown, after ``rst_n`` and ``fb_rst_n`` at their minimum lengths, ``core_clk`` runs and ``out_valid``, ``out_frame``, every AXI VALID and READY output, ``irq`` and ``aclk_out`` are known
+   * - Netlist clock-switch simulation
+     - the pulse and recovery rules under "Switching pulses" hold in the zero-delay run and in the SDF runs at SS, TT and FF
+   * - Insertion and skew report
+     - every domain meets its insertion cap and 80 ps skew at SS in both functional modes, on the trial tree and on every routed run
+   * - SLVT share
+     - SLVT cells are at most 28% of all cells
+   * - Floorplan check (CI)
+     - the placed design and the flow settings match this floorplan and the scan plan (utilisation, keep-outs, pin sides, macro positions and orientations, channels, chains and routing layers M1 to M7)
+
+A script that cannot run counts as failed.
