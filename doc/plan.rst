@@ -356,7 +356,7 @@ The data flow runs west to east through the centre band, with the memories along
 Macro placement
 ~~~~~~~~~~~~~~~
 
-Every macro has its signal pins on one short or long face (the west face in R0) on M4, and blocks M1 to M4 only, so M5 to M7 route over it.
+Every macro has its signal pins on M4 along its west face in R0. It blocks M1 to M4 only, so M5 to M7 route over it.
 
 .. list-table::
    :header-rows: 1
