@@ -84,12 +84,12 @@ Then g = 2^k h_k(m) with
 
 and j s g is formed as j (s h) shifted left by k.
 As k grows, h_k(m) tends to r0 / sqrt(m), which does not depend on k.
-That limit is the asymptote g = r0 / |s| written in the same floating form.
+That limit is the asymptote g = r0 / abs(s) written in the same floating form.
 
 The 64 entries are split into 8 segments of 8 entries:
 
 * Segments 0 to 6 hold h_k for k = 0 to 6.
-* Segment 7 holds the asymptote r0 / sqrt(m) and serves every k >= 7, that is every p below 2^-12 of full-scale power (|s| below 1/64).
+* Segment 7 holds the asymptote r0 / sqrt(m) and serves every k >= 7, that is every p below 2^-12 of full-scale power (abs(s) below 1/64).
 * Within a segment, entries 0 to 3 cover m in [1, 2) in steps of 1/4 and entries 4 to 7 cover m in [2, 4) in steps of 1/2.
   The entry is ``{0, m[29:28]}`` when m[31] is 0 and ``{1, m[30:29]}`` when m[31] is 1.
 * The interpolation fraction f is the 8 bits below the entry bits: ``m[27:20]`` when m[31] is 0 and ``m[28:21]`` when m[31] is 1.
@@ -116,7 +116,7 @@ We therefore budget 0.5% of r0 (-46 dB) for the branch envelope error of an idea
 
 The table generator in ``model/table.py`` fits each minimax line to the branch envelope rather than to h, because an error in h matters little where h is small.
 Over a sweep of every fraction step of every entry (66,860 samples at r0 = 0x5A82) the worst branch envelope error is 0.263% of r0, except in the last entry of segment 0.
-That entry (address 3, |s| from 1.323 to 1.414 of full scale, reachable only near the diagonals) holds the point where h_0 falls to zero with an infinite slope.
+That entry (address 3, abs(s) from 1.323 to 1.414 of full scale, reachable only near the diagonals) holds the point where h_0 falls to zero with an infinite slope.
 No straight line keeps it within 0.5%, and the generated line gives 0.534% (a line fitted to h gives 1.47%).
 The bench therefore holds address 3 to 0.6% of r0 and every other address to 0.5%.
 Entries 5 to 7 of segment 0 are never addressed, because p cannot exceed 2^31, and entry 4 is reached only by p = 2^31.
@@ -131,7 +131,7 @@ With h from the table and k from the normalisation:
     x1_i = sat16((s_i >>> 1) - qb),   x1_q = sat16((s_q >>> 1) + qa)
     x2_i = sat16(s_i - x1_i),          x2_q = sat16(s_q - x1_q)
 
-With a table that keeps |x1| below full scale the saturations never act, and x1 + x2 = s exactly.
+With a table that keeps abs(x1) below full scale the saturations never act, and x1 + x2 = s exactly.
 
 Two special cases are fixed here:
 
@@ -145,7 +145,7 @@ Compensated tables
 
 The processor may load any table, including one that follows the Chireix-compensated outphasing angle.
 In this plan the in-phase part of each branch is fixed at s/2, so the outphasing angle theta between x1 and s satisfies tan(theta) = 2 g.
-A table that sets g = tan(theta_c) / 2 for a compensated angle theta_c gives the compensated angle, but the branch envelope is then |s| / (2 cos theta_c), which equals r0 only where theta_c is the ideal angle.
+A table that sets g = tan(theta_c) / 2 for a compensated angle theta_c gives the compensated angle, but the branch envelope is then abs(s) / (2 cos theta_c), which equals r0 only where theta_c is the ideal angle.
 The constant-envelope property therefore holds only for the ideal function.
 Forming the branches as s (a +/- j g), with a second interpolated function a(p), would give both, at the price of a second table read every cycle and a correlation engine that rebuilds p through that mapping.
 This is listed as open in the design review table.
