@@ -442,7 +442,7 @@ Outcomes where requests meet
      - SLVERR, nothing changes
    * - ``CORR_CTRL.start`` while a capture or a correlation runs
      - SLVERR, nothing changes
-   * - ``CORR_CTRL.start`` with N < TAPS, max(TAPS - 1, -d) > N - 1 or N - 1 + d > 2047
+   * - ``CORR_CTRL.start`` with N < TAPS, N > 2048, max(TAPS - 1, -d) > N - 1 or N - 1 + d > 2047
      - OKAY, ``CORR_ERR`` is set, no pass runs and no result is written
    * - AXI read of the capture or feedback window while a capture or correlation runs
      - SLVERR; in particular the bus never waits on ``fb_clk``

@@ -273,7 +273,7 @@ Pass number pi computes one result, first the upper triangle of the Gram matrix 
 
 where f(k) is feedback sample k and d is the residual delay from the ``CORR_D`` register, a signed value.
 The sum runs over n from n0 = max(TAPS - 1, -d) to N - 1, with N from ``CORR_N``.
-A start is refused, with ``CORR_ERR`` set and no result written, when N < TAPS, n0 > N - 1 or N - 1 + d > 2047, so the engine never reads outside either record.
+A start is refused, with ``CORR_ERR`` set and no result written, when N < TAPS, N > 2048, n0 > N - 1 or N - 1 + d > 2047, so the engine never reads outside either record.
 Each product is a complex 16 x 16 product, and the real and imaginary sums are kept in 48-bit accumulators.
 Result pi is written to the results macro at address pi, real part sign-extended in [63:0] and imaginary part in [127:64].
 At TAPS = 2 there are 36 + 8 = 44 passes of up to 2,048 cycles, about 90,000 cycles in all.
