@@ -1,0 +1,475 @@
+// Correlation engine for the normal equations of the two-branch basis.
+module correlation #(
+  parameter int TAPS = 2
+) (
+  input  logic         clk,
+  input  logic         reset,
+  input  logic         corr_start,
+  input  logic [11:0]  corr_n,
+  input  logic [11:0]  corr_d,
+  output logic         corr_busy,
+  output logic [7:0]   corr_pass,
+  output logic         ev_corr_done,
+  output logic         ev_corr_err,
+  output logic         capture_read,
+  output logic [10:0]  capture_read_index,
+  input  logic [63:0]  capture_read_word,     // three cycles after capture_read
+  output logic         feedback_read,
+  output logic [9:0]   feedback_read_index,
+  input  logic [63:0]  feedback_read_word,    // three cycles after feedback_read
+  output logic         result_write,
+  output logic [7:0]   result_index,
+  output logic [127:0] result_word
+);
+
+  localparam int TERMS = 4 * TAPS;
+  localparam logic [3:0] LAST_TERM = 4'(TERMS - 1);
+  localparam logic [13:0] TAPS_WIDE = 14'(TAPS);
+  localparam logic [4:0] DRAIN_START = 5'd15;
+
+  typedef enum logic [2:0] {
+    S_IDLE,
+    S_CHECK,
+    S_DECIDE,
+    S_SETUP,
+    S_STREAM,
+    S_DRAIN,
+    S_WRITE
+  } state_t;
+
+  function automatic logic [1:0] term_group(input logic [3:0] term);
+    return 2'(int'(term) / TAPS);
+  endfunction
+
+  function automatic logic [1:0] term_tap(input logic [3:0] term);
+    return 2'(int'(term) % TAPS);
+  endfunction
+
+  function automatic logic [15:0] saturate(input logic signed [17:0] value);
+    if (value > 18'sd32767) begin
+      return 16'h7fff;
+    end else if (value < -18'sd32768) begin
+      return 16'h8000;
+    end else begin
+      return value[15:0];
+    end
+  endfunction
+
+  state_t             state;
+  logic signed [13:0] sample_count;       // N
+  logic signed [13:0] delay;              // d
+  logic signed [13:0] first_sample;       // n0
+  logic signed [13:0] feedback_end;       // N + d
+  logic               refused;
+  logic [11:0]        read_first;
+  logic [11:0]        read_total;
+  logic [10:0]        feedback_first;
+
+  logic [3:0]         term_i;
+  logic [3:0]         term_j;
+  logic               cross_pass;
+  logic               last_pass;
+  logic               branch_i;           // 0 for x1, 1 for x2
+  logic               branch_j;
+  logic               order_i;            // 0 for order 1, 1 for order 3
+  logic               order_j;
+  logic [1:0]         tap_i;
+  logic [1:0]         tap_j;
+
+  logic [11:0]        read_index;
+  logic [11:0]        reads_left;
+  logic [1:0]         fill_left;
+  logic [10:0]        feedback_sample;
+  logic [4:0]         drain_count;
+  logic [7:1]         stage_valid;
+  logic [16:1]        stage_use;
+
+  // PASS SEQUENCE
+  assign last_pass = cross_pass & (term_i == LAST_TERM);
+
+  always_ff @(posedge clk) begin
+    ev_corr_done <= 1'b0;
+    ev_corr_err <= 1'b0;
+
+    if (reset) begin
+      state <= S_IDLE;
+      corr_pass <= '0;
+    end else begin
+      case (state)
+        S_IDLE: begin
+          if (corr_start) begin
+            sample_count <= 14'(corr_n);
+            delay <= 14'(signed'(corr_d));
+            state <= S_CHECK;
+          end
+        end
+
+        S_CHECK: begin
+          first_sample <= (-delay > TAPS_WIDE - 14'sd1) ? -delay : TAPS_WIDE - 14'sd1;
+          feedback_end <= sample_count + delay;
+          state <= S_DECIDE;
+        end
+
+        S_DECIDE: begin
+          read_first <= 12'(first_sample - (TAPS_WIDE - 14'sd1));
+          read_total <= 12'(sample_count - first_sample + (TAPS_WIDE - 14'sd1));
+          feedback_first <= 11'(first_sample + delay);
+          term_i <= '0;
+          term_j <= '0;
+          cross_pass <= 1'b0;
+          if (refused) begin
+            ev_corr_err <= 1'b1;
+            state <= S_IDLE;
+          end else begin
+            corr_pass <= '0;
+            state <= S_SETUP;
+          end
+        end
+
+        S_SETUP: begin
+          branch_i <= term_group(term_i)[1];
+          order_i <= term_group(term_i)[0];
+          tap_i <= term_tap(term_i);
+          branch_j <= term_group(term_j)[1];
+          order_j <= term_group(term_j)[0];
+          tap_j <= term_tap(term_j);
+          read_index <= read_first;
+          reads_left <= read_total;
+          fill_left <= 2'(TAPS - 1);
+          feedback_sample <= feedback_first;
+          state <= S_STREAM;
+        end
+
+        S_STREAM: begin
+          read_index <= read_index + 12'd1;
+          reads_left <= reads_left - 12'd1;
+          if (fill_left != 2'd0) begin
+            fill_left <= fill_left - 2'd1;
+          end
+          if (reads_left == 12'd1) begin
+            drain_count <= DRAIN_START;
+            state <= S_DRAIN;
+          end
+        end
+
+        S_DRAIN: begin
+          drain_count <= drain_count - 5'd1;
+          if (drain_count == 5'd0) begin
+            state <= S_WRITE;
+          end
+        end
+
+        S_WRITE: begin
+          if (last_pass) begin
+            ev_corr_done <= 1'b1;
+            state <= S_IDLE;
+          end else begin
+            corr_pass <= corr_pass + 8'd1;
+            state <= S_SETUP;
+            if (cross_pass) begin
+              term_i <= term_i + 4'd1;
+            end else if (term_j != LAST_TERM) begin
+              term_j <= term_j + 4'd1;
+            end else if (term_i != LAST_TERM) begin
+              term_i <= term_i + 4'd1;
+              term_j <= term_i + 4'd1;
+            end else begin
+              term_i <= '0;
+              cross_pass <= 1'b1;
+            end
+          end
+        end
+
+        default: begin
+          state <= S_IDLE;
+        end
+      endcase
+    end
+
+    if (state == S_STREAM && stage_use[8]) begin
+      feedback_sample <= feedback_sample + 11'd1;
+    end
+  end
+
+  // Refused when N < TAPS, N > 2048, n0 > N - 1 or N - 1 + d > 2047.
+  assign refused = (sample_count < TAPS_WIDE)
+                 | (sample_count > 14'sd2048)
+                 | (first_sample >= sample_count)
+                 | (feedback_end > 14'sd2048);
+
+  assign corr_busy = (state != S_IDLE);
+
+  // STAGE TAGS
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stage_valid <= '0;
+      stage_use <= '0;
+    end else begin
+      stage_valid <= {stage_valid[6:1], state == S_STREAM};
+      stage_use <= {stage_use[15:1], state == S_STREAM && fill_left == 2'd0};
+    end
+  end
+
+  // CAPTURE READ (STAGE 0)
+  assign capture_read = (state == S_STREAM);
+  assign capture_read_index = read_index[10:0];
+
+  // ENVELOPE OF X1 + X2 (STAGES 3 TO 6)
+  logic signed [16:0] sum_i;
+  logic signed [16:0] sum_q;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic signed [33:0] square_i;
+  logic signed [33:0] square_q;
+  logic [33:0]        power;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [15:0]        power16;
+  logic [63:0]        word_stage [4:7];
+
+  always_ff @(posedge clk) begin
+    sum_i <= 17'(signed'(capture_read_word[15:0])) + 17'(signed'(capture_read_word[47:32]));
+    sum_q <= 17'(signed'(capture_read_word[31:16])) + 17'(signed'(capture_read_word[63:48]));
+    word_stage[4] <= capture_read_word;
+    word_stage[5] <= word_stage[4];
+    word_stage[6] <= word_stage[5];
+    word_stage[7] <= word_stage[6];
+  end
+
+  corr_mult #(.A_WIDTH(17), .B_WIDTH(17)) u_square_i (
+    .clk     (clk),
+    .a       (sum_i),
+    .b       (sum_i),
+    .product (square_i)
+  );
+
+  corr_mult #(.A_WIDTH(17), .B_WIDTH(17)) u_square_q (
+    .clk     (clk),
+    .a       (sum_q),
+    .b       (sum_q),
+    .product (square_q)
+  );
+
+  assign power = {1'b0, square_i[32:0]} + {1'b0, square_q[32:0]};
+
+  always_ff @(posedge clk) begin
+    power16 <= (power[33:32] != 2'd0) ? 16'hffff : power[31:16];
+  end
+
+  // SAMPLE DELAY LINE (STAGE 7)
+  logic [31:0] tap_x1 [TAPS];
+  logic [31:0] tap_x2 [TAPS];
+  logic [15:0] tap_power [TAPS];
+
+  always_ff @(posedge clk) begin
+    if (stage_valid[7]) begin
+      tap_x1[0] <= word_stage[7][31:0];
+      tap_x2[0] <= word_stage[7][63:32];
+      tap_power[0] <= power16;
+      for (int tap = 1; tap < TAPS; tap++) begin
+        tap_x1[tap] <= tap_x1[tap-1];
+        tap_x2[tap] <= tap_x2[tap-1];
+        tap_power[tap] <= tap_power[tap-1];
+      end
+    end
+  end
+
+  // OPERAND SELECT (STAGE 8)
+  logic [31:0] selected_i;
+  logic [31:0] selected_j;
+  logic [15:0] selected_power_i;
+  logic [15:0] selected_power_j;
+  logic [31:0] operand_i;
+  logic [31:0] operand_j;
+  logic [15:0] operand_power_i;
+  logic [15:0] operand_power_j;
+
+  always_comb begin
+    selected_i = branch_i ? tap_x2[0] : tap_x1[0];
+    selected_j = branch_j ? tap_x2[0] : tap_x1[0];
+    selected_power_i = tap_power[0];
+    selected_power_j = tap_power[0];
+    for (int tap = 1; tap < TAPS; tap++) begin
+      if (tap_i == 2'(tap)) begin
+        selected_i = branch_i ? tap_x2[tap] : tap_x1[tap];
+        selected_power_i = tap_power[tap];
+      end
+      if (tap_j == 2'(tap)) begin
+        selected_j = branch_j ? tap_x2[tap] : tap_x1[tap];
+        selected_power_j = tap_power[tap];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    operand_i <= selected_i;
+    operand_j <= selected_j;
+    operand_power_i <= selected_power_i;
+    operand_power_j <= selected_power_j;
+  end
+
+  // FEEDBACK READ (STAGE 8)
+  logic [11:9] feedback_half;
+
+  assign feedback_read = stage_use[8] & cross_pass;
+  assign feedback_read_index = feedback_sample[10:1];
+
+  always_ff @(posedge clk) begin
+    feedback_half[9] <= feedback_sample[0];
+    feedback_half[10] <= feedback_half[9];
+    feedback_half[11] <= feedback_half[10];
+  end
+
+  // ORDER 3 PRODUCTS (STAGES 9 TO 11)
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic signed [32:0] cubic_i_re;
+  logic signed [32:0] cubic_i_im;
+  logic signed [32:0] cubic_j_re;
+  logic signed [32:0] cubic_j_im;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [31:0]        operand_i_stage [10:11];
+  logic [31:0]        operand_j_stage [10:11];
+
+  corr_mult #(.A_WIDTH(16), .B_WIDTH(17)) u_cubic_i_re (
+    .clk     (clk),
+    .a       (signed'(operand_i[15:0])),
+    .b       (signed'({1'b0, operand_power_i})),
+    .product (cubic_i_re)
+  );
+
+  corr_mult #(.A_WIDTH(16), .B_WIDTH(17)) u_cubic_i_im (
+    .clk     (clk),
+    .a       (signed'(operand_i[31:16])),
+    .b       (signed'({1'b0, operand_power_i})),
+    .product (cubic_i_im)
+  );
+
+  corr_mult #(.A_WIDTH(16), .B_WIDTH(17)) u_cubic_j_re (
+    .clk     (clk),
+    .a       (signed'(operand_j[15:0])),
+    .b       (signed'({1'b0, operand_power_j})),
+    .product (cubic_j_re)
+  );
+
+  corr_mult #(.A_WIDTH(16), .B_WIDTH(17)) u_cubic_j_im (
+    .clk     (clk),
+    .a       (signed'(operand_j[31:16])),
+    .b       (signed'({1'b0, operand_power_j})),
+    .product (cubic_j_im)
+  );
+
+  always_ff @(posedge clk) begin
+    operand_i_stage[10] <= operand_i;
+    operand_i_stage[11] <= operand_i_stage[10];
+    operand_j_stage[10] <= operand_j;
+    operand_j_stage[11] <= operand_j_stage[10];
+  end
+
+  // BASIS TERMS (STAGE 11)
+  logic [31:0] feedback_sample_word;
+  logic [31:0] phi_i;
+  logic [31:0] phi_j;
+
+  assign feedback_sample_word = feedback_half[11] ? feedback_read_word[63:32] : feedback_read_word[31:0];
+
+  always_ff @(posedge clk) begin
+    if (order_i) begin
+      phi_i <= {saturate(cubic_i_im[32:15]), saturate(cubic_i_re[32:15])};
+    end else begin
+      phi_i <= operand_i_stage[11];
+    end
+
+    if (cross_pass) begin
+      phi_j <= feedback_sample_word;
+    end else if (order_j) begin
+      phi_j <= {saturate(cubic_j_im[32:15]), saturate(cubic_j_re[32:15])};
+    end else begin
+      phi_j <= operand_j_stage[11];
+    end
+  end
+
+  // CONJ(PHI_I) TIMES PHI_J (STAGES 12 TO 14)
+  logic signed [31:0] product_rr;
+  logic signed [31:0] product_ii;
+  logic signed [31:0] product_ri;
+  logic signed [31:0] product_ir;
+  logic signed [32:0] term_re;
+  logic signed [32:0] term_im;
+
+  corr_mult #(.A_WIDTH(16), .B_WIDTH(16)) u_product_rr (
+    .clk     (clk),
+    .a       (signed'(phi_i[15:0])),
+    .b       (signed'(phi_j[15:0])),
+    .product (product_rr)
+  );
+
+  corr_mult #(.A_WIDTH(16), .B_WIDTH(16)) u_product_ii (
+    .clk     (clk),
+    .a       (signed'(phi_i[31:16])),
+    .b       (signed'(phi_j[31:16])),
+    .product (product_ii)
+  );
+
+  corr_mult #(.A_WIDTH(16), .B_WIDTH(16)) u_product_ri (
+    .clk     (clk),
+    .a       (signed'(phi_i[15:0])),
+    .b       (signed'(phi_j[31:16])),
+    .product (product_ri)
+  );
+
+  corr_mult #(.A_WIDTH(16), .B_WIDTH(16)) u_product_ir (
+    .clk     (clk),
+    .a       (signed'(phi_i[31:16])),
+    .b       (signed'(phi_j[15:0])),
+    .product (product_ir)
+  );
+
+  always_ff @(posedge clk) begin
+    term_re <= 33'(product_rr) + 33'(product_ii);
+    term_im <= 33'(product_ri) - 33'(product_ir);
+  end
+
+  // ACCUMULATORS (STAGES 15 AND 16)
+  // Each 48-bit sum is split at bit 24 and the low carry is added one cycle
+  // later, so neither adder is wider than 25 bits.
+  logic [47:0] term_re_wide;
+  logic [47:0] term_im_wide;
+  logic [23:0] sum_re_low;
+  logic [23:0] sum_re_high;
+  logic [23:0] sum_im_low;
+  logic [23:0] sum_im_high;
+  logic [23:0] addend_re_high;
+  logic [23:0] addend_im_high;
+  logic        carry_re;
+  logic        carry_im;
+
+  assign term_re_wide = 48'(term_re);
+  assign term_im_wide = 48'(term_im);
+
+  always_ff @(posedge clk) begin
+    if (state == S_SETUP) begin
+      sum_re_low <= '0;
+      sum_im_low <= '0;
+    end else if (stage_use[15]) begin
+      {carry_re, sum_re_low} <= {1'b0, sum_re_low} + {1'b0, term_re_wide[23:0]};
+      {carry_im, sum_im_low} <= {1'b0, sum_im_low} + {1'b0, term_im_wide[23:0]};
+      addend_re_high <= term_re_wide[47:24];
+      addend_im_high <= term_im_wide[47:24];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == S_SETUP) begin
+      sum_re_high <= '0;
+      sum_im_high <= '0;
+    end else if (stage_use[16]) begin
+      sum_re_high <= sum_re_high + addend_re_high + 24'(carry_re);
+      sum_im_high <= sum_im_high + addend_im_high + 24'(carry_im);
+    end
+  end
+
+  // RESULT WRITE
+  assign result_write = (state == S_WRITE);
+  assign result_index = corr_pass;
+  assign result_word = {{16{sum_im_high[23]}}, sum_im_high, sum_im_low,
+                        {16{sum_re_high[23]}}, sum_re_high, sum_re_low};
+
+endmodule
