@@ -1,0 +1,207 @@
+// AXI4-Lite slave on aclk that passes one transfer at a time to the register bank.
+module axi_bridge (
+  input  logic        clk,
+  input  logic        reset,              // core_clk domain reset, sampled here
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [15:0] s_axi_awaddr,       // bits [1:0] ignored
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic        s_axi_awvalid,
+  output logic        s_axi_awready,
+  input  logic [31:0] s_axi_wdata,
+  input  logic [3:0]  s_axi_wstrb,
+  input  logic        s_axi_wvalid,
+  output logic        s_axi_wready,
+  output logic [1:0]  s_axi_bresp,
+  output logic        s_axi_bvalid,
+  input  logic        s_axi_bready,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [15:0] s_axi_araddr,       // bits [1:0] ignored
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic        s_axi_arvalid,
+  output logic        s_axi_arready,
+  output logic [31:0] s_axi_rdata,
+  output logic [1:0]  s_axi_rresp,
+  output logic        s_axi_rvalid,
+  input  logic        s_axi_rready,
+  output logic        irq,
+
+  output logic        req_toggle,
+  output logic        req_write,
+  output logic [15:2] req_address,
+  output logic [31:0] req_wdata,
+  output logic [3:0]  req_wstrb,
+  input  logic        resp_toggle,
+  input  logic [1:0]  resp_code,
+  input  logic [31:0] resp_rdata,
+  input  logic        resp_rate_change,
+  input  logic        irq_level,
+
+  output logic        rate_write,
+  output logic        rate_select,
+  input  logic        rate_running
+);
+
+  typedef enum logic [2:0] {
+    S_IDLE,
+    S_REQUEST,
+    S_WRITE_RESPONSE,
+    S_READ_RESPONSE,
+    S_RATE
+  } state_t;
+
+  state_t      state;
+  state_t      state_next;
+  logic        bridge_reset;
+  logic        response_seen;
+  logic        response_arrived;
+  logic        rate_pending;
+
+  logic        aw_full;
+  logic [15:2] aw_address;
+  logic        w_full;
+  logic [31:0] w_data;
+  logic [3:0]  w_strb;
+  logic        ar_full;
+  logic [15:2] ar_address;
+
+  logic        aw_take;
+  logic        w_take;
+  logic        ar_take;
+  logic        issue_write;
+  logic        issue_read;
+  logic        aw_full_next;
+  logic        w_full_next;
+  logic        ar_full_next;
+  logic        bvalid_next;
+  logic        rvalid_next;
+
+  // RESET
+
+  always_ff @(posedge clk) begin
+    bridge_reset <= reset;
+  end
+
+  // PORT SLICES
+
+  assign aw_take = s_axi_awready & s_axi_awvalid;
+  assign w_take  = s_axi_wready & s_axi_wvalid;
+  assign ar_take = s_axi_arready & s_axi_arvalid;
+
+  always_ff @(posedge clk) begin
+    if (aw_take)
+      aw_address <= s_axi_awaddr[15:2];
+    if (w_take) begin
+      w_data <= s_axi_wdata;
+      w_strb <= s_axi_wstrb;
+    end
+    if (ar_take)
+      ar_address <= s_axi_araddr[15:2];
+  end
+
+  // A write goes first when both address slices are full.
+  assign issue_write = (state == S_IDLE) & aw_full & w_full;
+  assign issue_read  = (state == S_IDLE) & ar_full & ~aw_full;
+
+  assign aw_full_next = aw_take | (aw_full & ~issue_write);
+  assign w_full_next  = w_take | (w_full & ~issue_write);
+  assign ar_full_next = ar_take | (ar_full & ~issue_read);
+
+  // SEQUENCE
+
+  assign response_arrived = (resp_toggle != response_seen);
+
+  always_comb begin
+    state_next = state;
+    case (state)
+      S_IDLE: begin
+        if (issue_write || issue_read)
+          state_next = S_REQUEST;
+      end
+      S_REQUEST: begin
+        if (response_arrived)
+          state_next = req_write ? S_WRITE_RESPONSE : S_READ_RESPONSE;
+      end
+      S_WRITE_RESPONSE: begin
+        if (s_axi_bready)
+          state_next = rate_pending ? S_RATE : S_IDLE;
+      end
+      S_READ_RESPONSE: begin
+        if (s_axi_rready)
+          state_next = S_IDLE;
+      end
+      S_RATE: begin
+        if (!rate_write && rate_running == rate_select)
+          state_next = S_IDLE;
+      end
+      default: begin
+        state_next = S_IDLE;
+      end
+    endcase
+  end
+
+  assign bvalid_next = (state == S_REQUEST) ? (response_arrived & req_write) : (s_axi_bvalid & ~s_axi_bready);
+  assign rvalid_next = (state == S_REQUEST) ? (response_arrived & ~req_write) : (s_axi_rvalid & ~s_axi_rready);
+
+  // CONTROL REGISTERS
+
+  // READY and VALID registers take the raw BREADY, RREADY and VALID inputs in their next state, so no beat is repeated or dropped.
+  always_ff @(posedge clk) begin
+    if (bridge_reset) begin
+      state         <= S_IDLE;
+      aw_full       <= 1'b0;
+      w_full        <= 1'b0;
+      ar_full       <= 1'b0;
+      s_axi_awready <= 1'b0;
+      s_axi_wready  <= 1'b0;
+      s_axi_arready <= 1'b0;
+      s_axi_bvalid  <= 1'b0;
+      s_axi_rvalid  <= 1'b0;
+      req_toggle    <= 1'b0;
+      response_seen <= 1'b0;
+      rate_write    <= 1'b0;
+      irq           <= 1'b0;
+    end else begin
+      state         <= state_next;
+      aw_full       <= aw_full_next;
+      w_full        <= w_full_next;
+      ar_full       <= ar_full_next;
+      s_axi_awready <= (state_next == S_IDLE) & ~aw_full_next & ~ar_full_next;
+      s_axi_arready <= (state_next == S_IDLE) & ~aw_full_next & ~ar_full_next;
+      s_axi_wready  <= (state_next != S_RATE) & ~w_full_next;
+      s_axi_bvalid  <= bvalid_next;
+      s_axi_rvalid  <= rvalid_next;
+      if (issue_write || issue_read)
+        req_toggle <= ~req_toggle;
+      if (state == S_REQUEST && response_arrived)
+        response_seen <= resp_toggle;
+      rate_write    <= (state == S_WRITE_RESPONSE) & s_axi_bready & rate_pending;
+      irq           <= irq_level;
+    end
+  end
+
+  // REQUEST AND RESPONSE DATA
+
+  always_ff @(posedge clk) begin
+    if (issue_write) begin
+      req_write   <= 1'b1;
+      req_address <= aw_address;
+      req_wdata   <= w_data;
+      req_wstrb   <= w_strb;
+    end else if (issue_read) begin
+      req_write   <= 1'b0;
+      req_address <= ar_address;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == S_REQUEST && response_arrived) begin
+      s_axi_bresp  <= resp_code;
+      s_axi_rresp  <= resp_code;
+      s_axi_rdata  <= resp_rdata;
+      rate_pending <= resp_rate_change & req_write;
+      rate_select  <= req_wdata[0];
+    end
+  end
+
+endmodule
