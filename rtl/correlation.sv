@@ -24,7 +24,7 @@ module correlation #(
 
   localparam int TERMS = 4 * TAPS;
   localparam logic [3:0] LAST_TERM = 4'(TERMS - 1);
-  localparam logic [13:0] TAPS_WIDE = 14'(TAPS);
+  localparam logic signed [13:0] TAPS_WIDE = 14'(TAPS);
   localparam logic [4:0] DRAIN_START = 5'd15;
 
   typedef enum logic [2:0] {
@@ -186,7 +186,7 @@ module correlation #(
       endcase
     end
 
-    if (state == S_STREAM && stage_use[8]) begin
+    if (stage_use[8]) begin
       feedback_sample <= feedback_sample + 11'd1;
     end
   end
