@@ -119,12 +119,16 @@ module axi_bridge (
           state_next = S_REQUEST;
       end
       S_REQUEST: begin
-        if (response_arrived)
-          state_next = req_write ? S_WRITE_RESPONSE : S_READ_RESPONSE;
+        if (response_arrived && req_write)
+          state_next = S_WRITE_RESPONSE;
+        else if (response_arrived)
+          state_next = S_READ_RESPONSE;
       end
       S_WRITE_RESPONSE: begin
-        if (s_axi_bready)
-          state_next = rate_pending ? S_RATE : S_IDLE;
+        if (s_axi_bready && rate_pending)
+          state_next = S_RATE;
+        else if (s_axi_bready)
+          state_next = S_IDLE;
       end
       S_READ_RESPONSE: begin
         if (s_axi_rready)
