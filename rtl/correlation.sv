@@ -69,6 +69,8 @@ module correlation #(
   logic [3:0]         term_j;
   logic               cross_pass;
   logic               last_pass;
+  logic [1:0]         group_i;            // 2 (b - 1) + o
+  logic [1:0]         group_j;
   logic               branch_i;           // 0 for x1, 1 for x2
   logic               branch_j;
   logic               order_i;            // 0 for order 1, 1 for order 3
@@ -85,6 +87,8 @@ module correlation #(
   logic [16:1]        stage_use;
 
   // PASS SEQUENCE
+  assign group_i = term_group(term_i);
+  assign group_j = term_group(term_j);
   assign last_pass = cross_pass & (term_i == LAST_TERM);
 
   always_ff @(posedge clk) begin
@@ -127,11 +131,11 @@ module correlation #(
         end
 
         S_SETUP: begin
-          branch_i <= term_group(term_i)[1];
-          order_i <= term_group(term_i)[0];
+          branch_i <= group_i[1];
+          order_i <= group_i[0];
           tap_i <= term_tap(term_i);
-          branch_j <= term_group(term_j)[1];
-          order_j <= term_group(term_j)[0];
+          branch_j <= group_j[1];
+          order_j <= group_j[0];
           tap_j <= term_tap(term_j);
           read_index <= read_first;
           reads_left <= read_total;
