@@ -459,8 +459,10 @@ Rate change
 -----------
 
 A write of ``CLOCK.rate`` with the other rate completes its B handshake at the old rate.
+The bridge passes the new rate to the clock switch in the ``aclk`` cycle after that handshake.
 The clock switch then closes the running leg, waits until its enable is seen off, and opens the other leg.
 ``core_clk`` and ``aclk`` stop for a few cycles in between, and no AXI address is accepted until the switch is done.
+The bridge takes the next address once ``CLOCK.rate`` reads the new rate, so a read that follows the write always returns it.
 ``RATE_DONE`` is set when the new leg runs.
 Samples presented while ``core_clk`` is stopped are lost, and the outputs are correct again within 64 cycles of the new clock.
 Rate changes are made in a TDD transmit-off gap, with both converter clocks running.
@@ -486,6 +488,15 @@ Resets
 
 ``rst_n`` keeps the running leg of the clock switch, so a core reset in mode B stays in mode B.
 Only when the switch has no single running leg (at power-up, or after an interrupted scan test) does it select ``dclk_a``.
+Each converter leg handles ``rst_n`` in its own clock, through its own synchroniser:
+
+* In reset the ``dclk_b`` leg never opens, and it stays open only while the ``dclk_a`` leg is seen closed.
+* In reset the ``dclk_a`` leg stays open if it is open, and otherwise opens after it has seen the ``dclk_b`` leg closed for 8 of its cycles.
+  By then the ``dclk_b`` leg is in reset itself, so an opening that was under way when ``rst_n`` fell has either completed, and is seen, or been dropped.
+* The rate target on ``core_clk`` follows the running leg while ``rst_n`` is low, so the legs keep that leg when the reset ends.
+
+The switch registers have no known value at power-up.
+A power-up state that already holds exactly one running ``dclk_b`` leg is kept like a core reset in mode B, so software must read ``CLOCK.rate`` after power-up and write it if needed.
 
 While ``rst_n`` is low the AXI slave holds every READY and VALID output low, and the sample inputs are ignored.
 While ``fb_rst_n`` is low the feedback inputs are ignored.
@@ -494,20 +505,23 @@ Both resets may be asserted at any time, alone or together.
 Minimum reset length
 ~~~~~~~~~~~~~~~~~~~~
 
-``rst_n`` must be held low for at least 40 ns and ``fb_rst_n`` for at least 16 ns.
+``rst_n`` must be held low for at least 55 ns and ``fb_rst_n`` for at least 16 ns.
 
-* ``rst_n`` must first bring the switch up at power-up: two ``dclk_a`` cycles through the leg's enable synchroniser and one to open its gate, 3 x 0.814 = 2.4 ns.
+* ``rst_n`` must first bring the switch up at power-up: two ``dclk_a`` cycles through the leg's reset synchroniser, 8 cycles with the ``dclk_b`` leg seen closed, one to set the leg's enable and one to open its gate, 12 x 0.814 = 9.8 ns.
 * It then passes the two-stage synchroniser on ``core_clk`` and must be held for at least two ``aclk`` cycles, so that the AXI register slices see it: 2 + 4 = 6 core cycles, 6.1 ns in mode B.
+  The rate target takes the running rate within these cycles.
 * The datapath's valid and frame bits clear in one core cycle, and the longest handshake it must clear, the macro handover, spans three synchronised stages on each side, 3 ``fb_clk`` cycles and 3 core cycles, 6.1 + 3.1 = 9.2 ns in mode B.
-* The sum is 17.7 ns, and we double it for the asynchronous assertion and round up to 40 ns.
+* The sum is 25.1 ns, and we double it for the asynchronous assertion and round up to 55 ns.
 * ``fb_rst_n`` passes its two-stage synchroniser and clears the record state in one more cycle, 3 ``fb_clk`` cycles or 6.1 ns in mode B, doubled and rounded up to 16 ns.
 
-The first AXI transfer may be presented in the first ``aclk`` cycle after ``rst_n`` has risen and passed its synchroniser.
-It is then accepted at once.
+The bridge takes its reset from the ``core_clk`` synchroniser through one ``aclk`` register, because ``aclk`` is synchronous with ``core_clk``.
+Its READY outputs rise within two ``aclk`` cycles after the core reset ends, and a transfer presented from then on is accepted at once.
 
 Test mode
 ---------
 
 ``test_mode`` selects ``scan_clk`` as ``core_clk``, ``aclk`` and the feedback clock, so only ``scan_clk`` runs any register.
 The converter legs of the clock switch are forced off by ``test_mode`` ahead of their clock gates, and the scan leg's gate is enabled by ``test_mode`` directly, without a register.
+The switch's own leg registers take ``scan_clk`` through test multiplexers, and ``aclk`` is taken from ``core_clk`` past the divider.
 ``rst_n`` must be asserted, and ``scan_clk`` held low, while ``test_mode`` changes.
+After a scan test the switch registers hold whatever was shifted in, so ``rst_n`` must stay low for its minimum length after ``test_mode`` falls, and the switch then comes up as at power-up.
