@@ -137,8 +137,11 @@ Two special cases are fixed here:
 
 * A valid sample with p = 0 has no direction, and the product j s g is zero.
   Such a sample gives x1 = (0, r0) and x2 = (0, -r0), with r0 from the ``R0`` register, so both branches keep their envelope and still sum to s = 0.
+  r0 is read as a signed Q1.15 word and x2 follows the general rule x2 = sat16(s - x1), so ``R0`` = 0x8000 gives x2 = (0, 32767).
 * A cycle without a valid sample (``in_valid`` low, or ``run`` cleared) gives x1 = x2 = 0 and p = 0 downstream.
   The predistorter's memory and the capture see these zeros.
+
+For a sample presented at the ports in cycle n, branch generation uses the ``R0`` value of cycle n + 10, so a write to ``R0`` while samples flow also applies to the samples of the 10 cycles before it.
 
 Compensated tables
 ~~~~~~~~~~~~~~~~~~
@@ -172,6 +175,11 @@ A load reads both branches' sets into their shadows in the background.
 One ready flag is set when both shadows are complete and cleared when any load starts.
 Both branches take their shadows on the first valid sample that carries ``in_frame`` while the flag is set, and that sample's output is the first that uses the new set, for every tap.
 After reset both active sets are the identity (c1 for tap 0 is 1.0, all others 0).
+
+Each library is read one word per cycle, c1 for taps 0 to TAPS - 1 and then c3, and an AXI access to a library delays its reads by one cycle.
+Without such accesses the ready flag is set 2 TAPS + 3 cycles after the cycle in which ``coef_load`` is asserted.
+For a frame sample presented at the ports in cycle n, the flag is tested in cycle n + 9, and the active registers change at the end of that cycle.
+A load that starts in the cycle of a commit does not stop that commit, and its sets wait for a later frame.
 
 Pipeline
 --------
@@ -218,6 +226,10 @@ Both branches leave in the same cycle.
 
 ``in_valid`` and ``in_frame`` travel with their sample and leave as ``out_valid`` and ``out_frame``.
 While ``out_valid`` is low the branch outputs are zero.
+
+The table-free flag (``STATUS[23]``) is a register.
+It is set in a cycle when, in the cycle before, ``run`` was low and none of the first six stages (port register to table read) held a valid sample.
+A table or library access is answered with ``mem_done`` exactly two cycles after ``mem_req``, and a refused table access is answered in the same way with ``mem_error``.
 
 Capture, feedback and correlation
 ---------------------------------
