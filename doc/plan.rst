@@ -248,14 +248,19 @@ Feedback
 
 The feedback record starts D core cycles after capture word 0, where D is the ``FB_DELAY`` register (the coarse loop delay in samples).
 The core side then toggles a start flag that crosses into ``fb_clk`` through a two-stage synchroniser, and the feedback side writes one 64-bit word per ``fb_clk`` cycle from the next edge on (``fb_i0`` in [15:0], ``fb_q0`` in [31:16], ``fb_i1`` in [47:32], ``fb_q1`` in [63:48]), 1,024 words in all.
+The flag toggles on the ``core_clk`` edge D cycles after the edge that takes capture word 0.
+If the first ``fb_clk`` edge after the toggle is edge k, word 0 is the port sample taken on edge k + 2.
 Word w goes to feedback macro w / 128 at address w mod 128 and holds feedback samples 2w and 2w + 1.
 The write address advances on every ``fb_clk`` cycle once the record has started, whatever ``fb_valid`` does, so a gap cannot shift later samples.
-A cycle with ``fb_valid`` low sets the sticky ``FB_GAP`` bit.
+A cycle with ``fb_valid`` low sets the sticky ``FB_GAP`` bit, and its word is written as zero.
 
 The eight feedback macros share one glitch-free clock switch, with ``fbmem_wclk`` taken from ``fb_clk`` and ``fbmem_rclk`` from ``core_clk``.
 The capture control owns the select.
 It hands the macros to the feedback side before a capture and back to the core side when both records are complete.
 The select, and the address, data and enable multiplexers, change only while both sides are idle, and each side confirms through a synchronised handshake in its own domain.
+Each leg is a clock gate whose enable passes a two-stage synchroniser in the leg's own clock.
+The core side sees the read leg's enable directly and the write leg's enable through a second synchroniser into ``core_clk``, and it changes the select only after both are seen low.
+In test mode the read leg's gate is opened by ``test_mode`` and the write leg's enable is forced low ahead of its gate, so the macros see ``scan_clk`` through one leg only.
 
 Three events end a feedback record early.
 In each case the capture is aborted, the error bit is set, the macros return to the core side through the normal handover, and ``CAP_DONE`` is set.
@@ -265,7 +270,15 @@ In each case the capture is aborted, the error bit is set, the macros return to 
 * ``fb_clk`` stopped while the feedback side owns the macros sets ``FB_TIMEOUT``.
   An activity monitor (a toggle flop on ``fb_clk``, synchronised into the core, with a timeout of 256 core cycles) detects it, and the feedback leg of the macro clock switch is forced off by a gate after its clock gate, which is safe because that clock is not toggling.
   The toggle flop has no reset, so a long ``fb_rst_n`` with ``fb_clk`` running is never taken for a stopped clock.
+  The monitor runs from the capture start until the macros are back on the core side, so a clock that stops during either handover is caught as well.
+  The force gate is released only at the next capture start, once the write leg's enable is seen low.
 * A second capture cannot start while one is running (its start gets SLVERR).
+
+``FB_RESET`` and ``FB_TIMEOUT`` are each set at most once per capture.
+A feedback reset that arrives after both records are complete, while the macros are being returned, sets nothing.
+A core reset during a capture returns the macros through the same handover and sets no status bit.
+The handover back takes at most two ``fb_clk`` cycles and six ``core_clk`` cycles after the synchronised reset (10.2 ns in mode B), so it completes within the minimum ``rst_n`` length.
+In a four-state simulation the toggle flop stays unknown until the testbench deposits a value, and the monitor counts an unknown toggle as activity, so a stopped-clock test must deposit one first.
 
 Correlation
 ~~~~~~~~~~~
@@ -289,6 +302,11 @@ A start is refused, with ``CORR_ERR`` set and no result written, when N < TAPS, 
 Each product is a complex 16 x 16 product, and the real and imaginary sums are kept in 48-bit accumulators.
 Result pi is written to the results macro at address pi, real part sign-extended in [63:0] and imaginary part in [127:64].
 At TAPS = 2 there are 36 + 8 = 44 passes of up to 2,048 cycles, about 90,000 cycles in all.
+Each pass streams N - n0 + TAPS - 1 capture words (the first TAPS - 1 only fill the tap delay line) and then spends 18 cycles on setup, pipeline drain and the result write.
+``corr_busy`` is high for two cycles of start checks and then for every pass, 2 + 44 (N - n0 + 19) cycles in all at TAPS = 2.
+That is 90,906 cycles for N = 2,048 with d = 0, and 1,498 cycles for N = 16.
+The ``CORR_DONE`` event comes in the first cycle with ``corr_busy`` low, and a refused start keeps ``corr_busy`` high for two cycles.
+``CORR_CTRL[15:8]`` is cleared by an accepted start and holds the last pass (43 at TAPS = 2) after it ends.
 
 Floorplan
 ---------

@@ -222,6 +222,7 @@ module capture_ctrl (
         write_leg_request <= 1'b0;
         if (!read_leg_enable && (!write_leg_on || write_leg_force_off)) begin
           fb_select <= 1'b0;
+          read_leg_request <= 1'b1;
           state <= S_READ_ON;
         end else if (timeout) begin
           ev_fb_timeout <= capture_active & ~timeout_reported;
