@@ -277,7 +277,8 @@ In each case the capture is aborted, the error bit is set, the macros return to 
 ``FB_RESET`` and ``FB_TIMEOUT`` are each set at most once per capture.
 A feedback reset that arrives after both records are complete, while the macros are being returned, sets nothing.
 A core reset during a capture returns the macros through the same handover and sets no status bit.
-The handover back takes at most two ``fb_clk`` cycles and six ``core_clk`` cycles after the synchronised reset (10.2 ns in mode B), so it completes within the minimum ``rst_n`` length.
+With ``fb_clk`` running, the handover back takes at most two ``fb_clk`` cycles and six ``core_clk`` cycles after the synchronised reset (10.2 ns in mode B), so it completes within the minimum ``rst_n`` length.
+With ``fb_clk`` stopped it waits for the monitor's timeout, which counts only outside reset, so ``cap_busy`` stays high for about 260 core cycles after the reset ends.
 In a four-state simulation the toggle flop stays unknown until the testbench deposits a value, and the monitor counts an unknown toggle as activity, so a stopped-clock test must deposit one first.
 
 Correlation
