@@ -2,16 +2,16 @@
 module predistorter #(
   parameter int TAPS = 2
 ) (
-  input  logic                       clk,
-  input  logic                       reset,
-  input  logic        [15:0]         p16,
-  input  logic                       commit,
+  input  logic                         clk,
+  input  logic                         reset,
+  input  logic        [15:0]           p16,
+  input  logic                         commit,
   input  logic        [TAPS-1:0][31:0] shadow_c1,
   input  logic        [TAPS-1:0][31:0] shadow_c3,
-  input  logic signed [15:0]         x_i,
-  input  logic signed [15:0]         x_q,
-  output logic signed [15:0]         y_i,
-  output logic signed [15:0]         y_q
+  input  logic signed [15:0]           x_i,
+  input  logic signed [15:0]           x_q,
+  output logic signed [15:0]           y_i,
+  output logic signed [15:0]           y_q
 );
 
   function automatic logic signed [15:0] sat16(input logic signed [34:0] value);
@@ -29,7 +29,7 @@ module predistorter #(
   logic signed [32:0] tap_im [TAPS];
   logic signed [15:0] x_i_history [1:TAPS-1];    // x(n - tap)
   logic signed [15:0] x_q_history [1:TAPS-1];
-  logic        [15:0] p16_tap [TAPS];              // p16(n - tap)
+  logic        [15:0] p16_tap [TAPS];             // p16(n - tap)
 
   for (genvar tap = 0; tap < TAPS; tap++) begin : g_tap
 
