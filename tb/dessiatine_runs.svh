@@ -1,0 +1,1099 @@
+  // WORKLOAD
+  task automatic wait_line(input int line);
+    while (last_line_driven < line)
+      @(stepped);
+  endtask
+
+  task automatic queue_case_lines(input bit identity);
+    foreach (line_step[index])
+      line_step[index] = -1;
+    last_line_driven = -1;
+    for (int line = 0; line < case_lines; line++)
+      sample_queue.push_back(line_slot(line, identity));
+  endtask
+
+  task automatic wait_queue_drained(input int extra);
+    while (sample_queue.size() > 0)
+      @(stepped);
+    wait_steps(extra);
+  endtask
+
+  task automatic run_workload(input bit use_b);
+    logic [31:0] status;
+    longint request_step;
+    longint owns_step;
+    int capture_frame;
+    int last_frame;
+    int ready_line;
+    int gap_lines;
+    int best_first;
+    int best_last;
+    int run_first;
+    int valid_before;
+    int first_index;
+    int last_index;
+    real samples_per_cycle;
+    longint latency;
+
+    power_up();
+    if (use_b)
+      change_rate(1);
+    load_case("workload");
+    program_table(1);
+    reg_write(REG_FB_DELAY, 32'd0);
+    start_coef_load(case_sets1[3:0], case_sets1[7:4]);
+    wait_status(COEF_READY, 1, 100, "first coefficient load", status);
+    set_run(1);
+
+    queue_case_lines(0);
+    inorder = 1;
+    feed_mode = FEED_QUEUE;
+
+    // FIRST COMMIT ON LINE 0
+    wait_status(COEF_COMMIT, 1, 300, "first commit", status);
+    check(!status[COEF_READY], "ready still set after the first commit");
+    reg_check(REG_COEF, 32'h00FF_0000, {8'd0, case_sets1, 16'd0}, "active sets after the first commit");
+    clear_status(32'h1 << COEF_COMMIT);
+
+    // CAPTURE FROM THE NEXT FRAME
+    wait_line(64);
+    request_step = step;
+    reg_write(REG_CAPTURE, 32'd1);
+    wait_status(FB_OWNS, 1, 100, "feedback macros handed over", status);
+    owns_step = step;
+    capture_frame = -1;
+    for (int line = 0; line < case_lines && capture_frame < 0; line++) begin
+      if (case_stim[line][33] && case_stim[line][32]) begin
+        if (line_step[line] > request_step)
+          fail($sformatf("frame line %0d was presented during the handover, so the capture start is not known", line));
+        if (line_step[line] < 0)
+          capture_frame = line;
+      end
+    end
+    if (capture_frame < 0)
+      fail("no frame line left for the capture");
+
+    // SECOND LOAD AFTER THE LAST FRAME BEFORE F2
+    last_frame = 0;
+    for (int line = 0; line < case_f2; line++)
+      if (case_stim[line][33] && case_stim[line][32])
+        last_frame = line;
+    wait_line(last_frame + 32);
+    start_coef_load(case_sets2[3:0], case_sets2[7:4]);
+    wait_status(COEF_READY, 1, 200, "second coefficient load", status);
+    ready_line = last_line_driven;
+    check(ready_line < case_f2, $sformatf("second load ready only at line %0d, after F2 = %0d", ready_line, case_f2));
+    wait_line(case_f2 + LATENCY + 8);
+    wait_status(COEF_COMMIT, 1, 100, "second commit", status);
+    reg_check(REG_COEF, 32'h00FF_0000, {8'd0, case_sets2, 16'd0}, "active sets after the second commit");
+
+    // CAPTURE STATUS
+    wait_status(CAP_DONE, 1, 3000, "workload capture", status);
+    gap_lines = 0;
+    for (int line = capture_frame; line < capture_frame + CAPTURE_WORDS; line++)
+      if (line >= case_lines || !case_stim[line][32])
+        gap_lines++;
+    check(status[CAP_GAP] == (gap_lines > 0), $sformatf("CAP_GAP is %0d with %0d captured cycles without a sample", status[CAP_GAP], gap_lines));
+    check(status[FB_RESET:FB_GAP] == 3'b000, $sformatf("feedback error bits set in a clean capture (STATUS 0x%08h)", status));
+    check(!status[CAP_BUSY] && !status[FB_OWNS], $sformatf("capture still busy after CAP_DONE (STATUS 0x%08h)", status));
+
+    wait_queue_drained(LATENCY + 8);
+    check(expect_pointer == case_expect_lines, $sformatf("%0d valid outputs for %0d expect lines", expect_pointer, case_expect_lines));
+
+    // CAPTURED WORDS AGAINST sep.hex AND x1 + x2 = s
+    for (int chunk = 0; chunk < CAPTURE_WORDS; chunk += 256) begin
+      read_capture(chunk, 256, "workload capture");
+      check_capture_words(line_step[capture_frame], chunk, 256, 1, "workload capture");
+    end
+    note($sformatf("capture from frame line %0d checked, %0d words", capture_frame, CAPTURE_WORDS));
+
+    // FIGURES
+    best_first = 0;
+    best_last = -1;
+    run_first = 0;
+    for (int line = 0; line < case_lines; line++) begin
+      if (!case_stim[line][32]) begin
+        run_first = line + 1;
+      end else if (line - run_first > best_last - best_first) begin
+        best_first = run_first;
+        best_last = line;
+      end
+    end
+    valid_before = 0;
+    for (int line = 0; line < best_first; line++)
+      if (case_stim[line][32])
+        valid_before++;
+    first_index = valid_before;
+    last_index = valid_before + (best_last - best_first);
+    samples_per_cycle = real'(log_output_count[last_index] - log_output_count[first_index] + 1) /
+                        real'(log_dclk[last_index] - log_dclk[first_index] + 1);
+    latency = first_valid_output - first_valid_drive;
+    note($sformatf("steady stream lines %0d to %0d, %0d outputs over %0d %s cycles", best_first, best_last,
+                   log_output_count[last_index] - log_output_count[first_index] + 1,
+                   log_dclk[last_index] - log_dclk[first_index] + 1, use_b ? "dclk_b" : "dclk_a"));
+    $display("FIGURE samples_per_cycle %0.3f", samples_per_cycle);
+    $display("FIGURE latency_cycles %0d", latency);
+    check(latency == LATENCY, $sformatf("latency %0d cycles, specified %0d", latency, LATENCY));
+    check(samples_per_cycle > 0.999, $sformatf("throughput %0.4f samples per cycle", samples_per_cycle));
+  endtask
+
+  // RATE SWITCH
+  task automatic run_rate_switch();
+    logic [31:0] status;
+    longint stops_before;
+    power_up();
+    load_case("short");
+    program_table(0);
+    feed_line = 0;
+    feed_mode = FEED_IDENTITY;
+    wait_steps(40);
+    set_run(1);
+    wait_steps(300);
+
+    junk_enable = 1;
+    change_rate(1);
+    wait_steps(300);
+    change_rate(0);
+    wait_steps(300);
+
+    // A write of the running rate must not switch.
+    stops_before = stops_seen;
+    reg_write(REG_CLOCK, 32'd0);
+    wait_steps(100);
+    status_read(status);
+    check(!status[RATE_DONE], "RATE_DONE set by a write of the running rate");
+    check(stops_seen == stops_before, "core_clk stopped after a write of the running rate");
+
+    // CORE RESET IN MODE B
+    change_rate(1);
+    wait_steps(100 + $urandom_range(0, 63));
+    pulse_rst(55.0);
+    first_access_after_reset("rst_n in mode B");
+    reg_check(REG_CLOCK, 32'h1, 32'h1, "CLOCK.rate after rst_n in mode B");
+    status_read(status);
+    check(status[RATE_B] && !status[RUN_SET], $sformatf("STATUS 0x%08h after rst_n in mode B", status));
+    begin
+      realtime start;
+      real measured;
+      wait_steps(4);
+      start = last_edge;
+      wait_steps(64);
+      measured = (last_edge - start) / 64.0;
+      check(measured > 1.0172 * 0.99 && measured < 1.0172 * 1.01, $sformatf("core_clk period %0.4f ns after rst_n in mode B", measured));
+    end
+    wait_steps(40);
+    set_run(1);
+    wait_steps(300);
+    junk_enable = 0;
+    note($sformatf("rate switch run saw %0d core_clk stops", stops_seen));
+    check(stops_seen == 3, $sformatf("%0d core_clk stops for three rate changes", stops_seen));
+  endtask
+
+  // CAPTURE AND CORRELATION
+  task automatic clear_reference_records();
+    for (int n = 0; n < CAPTURE_WORDS; n++)
+      ref_capture_read[n] = 0;
+    for (int w = 0; w < FEEDBACK_WORDS; w++)
+      ref_feedback_read[w] = 0;
+  endtask
+
+  // Capture the short case from its line 0 and return the step of that frame.
+  task automatic capture_case_lines(input int delay, output longint start_step);
+    logic [31:0] status;
+    clear_status(32'h1FF);
+    reg_write(REG_FB_DELAY, 32'(delay));
+    capture_and_wait(status);
+    queue_case_lines(1);
+    feed_mode = FEED_QUEUE;
+    wait_line(0);
+    start_step = line_step[0];
+    wait_status(CAP_DONE, 1, 3000, "capture", status);
+    check(status[CAP_GAP] == (case_lines < CAPTURE_WORDS), $sformatf("CAP_GAP is %0d for a %0d-line capture", status[CAP_GAP], case_lines));
+    check(status[FB_TIMEOUT:FB_GAP] == 3'b000, $sformatf("feedback error bits set in a clean capture (STATUS 0x%08h)", status));
+    check(!status[CAP_BUSY] && !status[FB_OWNS], $sformatf("capture still busy after CAP_DONE (STATUS 0x%08h)", status));
+    wait_queue_drained(LATENCY + 4);
+    clear_reference_records();
+  endtask
+
+  // Time from the frame sample on the ports to the fb_clk edge that wrote feedback word 0, in core cycles.
+  function automatic real feedback_lead(input longint start_step, input longint start_cycle, input real period);
+    return (fb_time[int'(start_cycle % LOG_SIZE)] - step_time[int'(start_step % LOG_SIZE)]) / period;
+  endfunction
+
+  task automatic run_capture_corr();
+    logic [31:0] status;
+    logic [31:0] data;
+    longint start_step;
+    longint start_cycle;
+    real lead_zero;
+    real lead_delay;
+    int checked;
+
+    power_up();
+    load_case("short");
+    program_table(0);
+    set_run(1);
+
+    capture_case_lines(0, start_step);
+    checked = (case_lines + 32 < CAPTURE_WORDS) ? case_lines + 32 : CAPTURE_WORDS;
+    read_capture(0, checked, "capture");
+    check_capture_words(start_step, 0, checked, 1, "capture");
+    for (int n = checked; n < CAPTURE_WORDS; n += 61) begin
+      read_capture(n, 1, "capture");
+      check_capture_words(start_step, n, 1, 1, "capture");
+    end
+    read_capture(CAPTURE_WORDS - 1, 1, "capture");
+    check_capture_words(start_step, CAPTURE_WORDS - 1, 1, 1, "capture");
+    read_feedback(0, 40, "feedback");
+    read_feedback(FEEDBACK_WORDS - 24, 24, "feedback");
+    check_feedback_words(0, FEEDBACK_WORDS, "feedback", start_cycle);
+    lead_zero = feedback_lead(start_step, start_cycle, 0.814);
+
+    // CORRELATIONS
+    correlate(16, 0, "N 16 d 0");
+    begin
+      // Collisions while a correlation runs.
+      clear_status(32'h1FF);
+      reg_write(REG_CORR_N, 32'd64);
+      reg_write(REG_CORR_D, 32'd3);
+      reg_write(REG_CORR_CTRL, 32'd1);
+      write_expect(REG_CORR_CTRL, 32'd1, 4'hF, SLVERR, "correlation start while a correlation runs");
+      write_expect(REG_CAPTURE, 32'd1, 4'hF, SLVERR, "capture start while a correlation runs");
+      read_expect(WIN_RESULTS, SLVERR, "results read while a correlation runs", data);
+      read_expect(WIN_CAPTURE, SLVERR, "capture read while a correlation runs", data);
+      read_expect(WIN_FEEDBACK, SLVERR, "feedback read while a correlation runs", data);
+      status_read(status);
+      check(status[CORR_BUSY], "STATUS[17] low while a correlation runs");
+      wait_status(CORR_DONE, 1, 2000, "N 64 d 3", status);
+      check(!status[CAP_BUSY] && !status[FB_OWNS], "a refused capture start took the macros");
+      read_capture(0, 64, "N 64 d 3");
+      read_feedback(0, 40, "N 64 d 3");
+      correlate_reference(64, 3);
+      begin
+        longint result_re [PASSES];
+        longint result_im [PASSES];
+        int wrong;
+        read_results("N 64 d 3", result_re, result_im);
+        wrong = 0;
+        for (int pass = 0; pass < PASSES; pass++) begin
+          if (result_re[pass] != ref_result_re[pass] || result_im[pass] != ref_result_im[pass]) begin
+            wrong++;
+            if (wrong <= 6)
+              fail($sformatf("N 64 d 3 result %0d is (%0d, %0d), expected (%0d, %0d)", pass, result_re[pass], result_im[pass],
+                             ref_result_re[pass], ref_result_im[pass]));
+          end
+          held_re[pass] = result_re[pass];
+          held_im[pass] = result_im[pass];
+        end
+        check(wrong == 0, $sformatf("N 64 d 3: %0d of %0d results differ", wrong, PASSES));
+        note("N 64 d 3 compared with collisions during the passes");
+      end
+    end
+    correlate(16, 2047 - 15, "largest legal d");
+    correlate(16, 2047 - 15 + 1, "d one beyond the record");
+    correlate(TAPS, 0, "N = TAPS");
+    correlate(16, -5, "negative d");
+    correlate(16, -15, "negative d with one sample");
+    correlate(16, -16, "d that leaves no samples");
+    correlate(TAPS - 1, 0, "N below TAPS");
+    correlate(2049, -1, "N above 2048");
+
+    // FEEDBACK DELAY
+    capture_case_lines(200, start_step);
+    read_capture(0, 8, "delayed capture");
+    check_capture_words(start_step, 0, 8, 1, "delayed capture");
+    read_feedback(0, 8, "delayed feedback");
+    check_feedback_words(0, 8, "delayed feedback", start_cycle);
+    lead_delay = feedback_lead(start_step, start_cycle, 0.814);
+    note($sformatf("feedback word 0 follows the frame sample by %0.1f cycles at D = 0 and %0.1f at D = 200", lead_zero, lead_delay));
+    check(lead_delay - lead_zero > 200.0 - 4.0 && lead_delay - lead_zero < 200.0 + 4.0,
+          $sformatf("FB_DELAY 200 moved the feedback record by %0.1f core cycles", lead_delay - lead_zero));
+  endtask
+
+  // FEEDBACK FAULTS
+  task automatic normal_capture(input string what);
+    logic [31:0] status;
+    longint frame;
+    longint start_cycle;
+    clear_status(32'h1FF);
+    capture_and_wait(status);
+    request_frame(frame);
+    wait_status(CAP_DONE, 1, 3000, what, status);
+    check(status[FB_TIMEOUT:FB_GAP] == 3'b000, $sformatf("%s: feedback error bits set (STATUS 0x%08h)", what, status));
+    check(!status[CAP_BUSY] && !status[FB_OWNS], $sformatf("%s: capture still busy after CAP_DONE (STATUS 0x%08h)", what, status));
+    clear_reference_records();
+    read_capture(0, 16, what);
+    check_capture_words(frame, 0, 16, 1, what);
+    read_feedback(0, 16, what);
+    read_feedback(FEEDBACK_WORDS - 4, 4, what);
+    check_feedback_words(0, FEEDBACK_WORDS, what, start_cycle);
+  endtask
+
+  // Abort the running record with the given fault and check the handover back to the core.
+  task automatic check_aborted_capture(input int error_bit, input string what);
+    logic [31:0] status;
+    logic [31:0] data;
+    wait_status(CAP_DONE, 1, 400, what, status);
+    check(status[error_bit], $sformatf("%s: STATUS[%0d] not set (STATUS 0x%08h)", what, error_bit, status));
+    check(!status[CAP_BUSY], $sformatf("%s: capture still running (STATUS 0x%08h)", what, status));
+    wait_status(FB_OWNS, 0, 40, $sformatf("%s: macros returned", what), status);
+    read_expect(WIN_FEEDBACK, OKAY, $sformatf("%s: feedback window after the abort", what), data);
+    read_expect(WIN_CAPTURE, OKAY, $sformatf("%s: capture window after the abort", what), data);
+  endtask
+
+  task automatic run_fb_faults();
+    logic [31:0] status;
+    logic [31:0] data;
+    logic [1:0] response;
+    bit done;
+    longint frame;
+    longint start_cycle;
+    longint gap_cycle [3];
+    longint stop_step;
+    int word;
+
+    power_up();
+    load_case("short");
+    program_table(0);
+    feed_line = 0;
+    feed_mode = FEED_IDENTITY;
+    set_run(1);
+
+    // GAPS IN fb_valid
+    clear_status(32'h1FF);
+    capture_and_wait(status);
+    request_frame(frame);
+    gap_cycle[0] = fb_cycle + 60;
+    gap_cycle[1] = fb_cycle + 400;
+    gap_cycle[2] = fb_cycle + 401;
+    foreach (gap_cycle[index])
+      fb_gap[int'(gap_cycle[index] % LOG_SIZE)] = 1;
+    wait_status(CAP_DONE, 1, 3000, "capture with fb_valid gaps", status);
+    check(status[FB_GAP], $sformatf("FB_GAP not set after fb_valid gaps (STATUS 0x%08h)", status));
+    check(!status[FB_RESET] && !status[FB_TIMEOUT], $sformatf("fault bits set by fb_valid gaps (STATUS 0x%08h)", status));
+    clear_reference_records();
+    read_feedback(0, 4, "gapped record");
+    check_feedback_words(0, 4, "gapped record start", start_cycle);
+    foreach (gap_cycle[index]) begin
+      word = int'(gap_cycle[index] - start_cycle);
+      if (word < 4 || word > FEEDBACK_WORDS - 4)
+        fail($sformatf("gap at fb_clk cycle %0d falls outside the record that starts at %0d", gap_cycle[index], start_cycle));
+      else
+        read_feedback(word - 3, 7, "gapped record");
+    end
+    read_feedback(FEEDBACK_WORDS - 8, 8, "gapped record");
+    check_feedback_words(0, FEEDBACK_WORDS, "gapped record", start_cycle);
+    foreach (gap_cycle[index])
+      fb_gap[int'(gap_cycle[index] % LOG_SIZE)] = 0;
+    correlate(16, 0, "correlation on the gapped record");
+    note("fb_valid gaps: FB_GAP set and later words not shifted");
+
+    // fb_rst_n IN THE MIDDLE OF A RECORD
+    clear_status(32'h1FF);
+    capture_and_wait(status);
+    request_frame(frame);
+    wait_steps(300);
+    pulse_fb_rst(16.0);
+    axi_read(WIN_FEEDBACK, data, response, done);
+    check(done && (response == OKAY || response == SLVERR),
+          $sformatf("feedback read right after fb_rst_n answered %0d", response));
+    check_aborted_capture(FB_RESET, "fb_rst_n mid-record");
+    normal_capture("capture after fb_rst_n");
+
+    // fb_clk STOPPED LOW, THEN HIGH
+    for (int level = 0; level < 2; level++) begin
+      string what;
+      what = level ? "fb_clk stopped high" : "fb_clk stopped low";
+      clear_status(32'h1FF);
+      capture_and_wait(status);
+      request_frame(frame);
+      wait_steps(300);
+      fb_stop_level = level[0];
+      fb_running = 0;
+      stop_step = step;
+      check_aborted_capture(FB_TIMEOUT, what);
+      note($sformatf("%s: FB_TIMEOUT seen %0d core cycles after the stop", what, step - stop_step));
+      check(step - stop_step > 256 && step - stop_step < 256 + 128,
+            $sformatf("%s: capture aborted %0d core cycles after the stop, the timeout is 256", what, step - stop_step));
+      clear_reference_records();
+      correlate(16, 0, $sformatf("correlation with %s", what));
+      fb_running = 1;
+      wait_steps(20);
+      pulse_fb_rst(16.0);
+      wait_steps(20);
+      normal_capture($sformatf("capture after %s", what));
+    end
+  endtask
+
+  // AXI
+  task automatic run_axi();
+    logic [31:0] status;
+    logic [31:0] data;
+    logic [31:0] read_data;
+    logic [1:0] response;
+    bit done;
+    logic [15:0] decode_errors [8];
+
+    power_up();
+
+    // RESET VALUES
+    reg_check(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID");
+    reg_check(REG_CTRL, 32'hFFFF_FFFF, 32'd0, "CTRL reset");
+    reg_check(REG_CLOCK, 32'hFFFF_FFFF, 32'd0, "CLOCK at power-up");
+    reg_check(REG_STATUS, 32'hFFFF_FFFF, 32'h1 << TABLE_FREE, "STATUS reset");
+    reg_check(REG_IRQ_EN, 32'hFFFF_FFFF, 32'd0, "IRQ_EN reset");
+    reg_check(REG_COEF, 32'hFFFF_FFFF, 32'd0, "COEF reset");
+    reg_check(REG_FB_DELAY, 32'hFFFF_FFFF, 32'd0, "FB_DELAY reset");
+    reg_check(REG_CORR_N, 32'hFFFF_FFFF, 32'h800, "CORR_N reset");
+    reg_check(REG_CORR_D, 32'hFFFF_FFFF, 32'd0, "CORR_D reset");
+    reg_check(REG_CORR_CTRL, 32'hFFFF_FFFF, 32'd0, "CORR_CTRL reset");
+    reg_check(REG_R0, 32'hFFFF_FFFF, 32'h5A82, "R0 reset");
+    reg_check(REG_SCRATCH, 32'hFFFF_FFFF, 32'd0, "SCRATCH reset");
+    check(!irq, "irq high after reset");
+
+    // UNLISTED FIELDS
+    reg_write(REG_IRQ_EN, 32'hFFFF_FFFF);
+    reg_check(REG_IRQ_EN, 32'hFFFF_FFFF, 32'h1FF, "IRQ_EN fields");
+    reg_write(REG_IRQ_EN, 32'd0);
+    reg_write(REG_FB_DELAY, 32'hFFFF_FFFF);
+    reg_check(REG_FB_DELAY, 32'hFFFF_FFFF, 32'hFFFF, "FB_DELAY fields");
+    reg_write(REG_CORR_N, 32'hFFFF_FFFF);
+    reg_check(REG_CORR_N, 32'hFFFF_FFFF, 32'hFFF, "CORR_N fields");
+    reg_write(REG_CORR_D, 32'hFFFF_FFFF);
+    reg_check(REG_CORR_D, 32'hFFFF_FFFF, 32'hFFF, "CORR_D fields");
+    reg_write(REG_R0, 32'hFFFF_FFFF);
+    reg_check(REG_R0, 32'hFFFF_FFFF, 32'hFFFF, "R0 fields");
+    reg_write(REG_SCRATCH, 32'hFFFF_FFFF);
+    reg_check(REG_SCRATCH, 32'hFFFF_FFFF, 32'hFFFF_FFFF, "SCRATCH fields");
+    reg_write(REG_COEF, 32'hFFFF_FEFF);
+    reg_check(REG_COEF, 32'hFFFF_FFFF, 32'h0000_00FF, "COEF fields without load");
+    reg_write(REG_CTRL, 32'hFFFF_FFFE);
+    reg_check(REG_CTRL, 32'hFFFF_FFFF, 32'd0, "CTRL fields");
+    reg_write(REG_CORR_CTRL, 32'hFFFF_FFFE);
+    reg_check(REG_CORR_CTRL, 32'hFFFF_FFFF, 32'd0, "CORR_CTRL fields");
+    write_expect(REG_ID, 32'h0, 4'hF, OKAY, "ID write");
+    reg_check(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after a write");
+    reg_check(REG_STATUS, 32'hFFFF_FFFF, 32'h1 << TABLE_FREE, "STATUS after the field writes");
+    reg_check(16'h0034, 32'hFFFF_FFFF, 32'd0, "unlisted register address 0x34");
+    reg_check(16'h00FC, 32'hFFFF_FFFF, 32'd0, "unlisted register address 0xFC");
+    reg_write(REG_CORR_N, 32'h800);
+    reg_write(REG_CORR_D, 32'd0);
+    reg_write(REG_R0, 32'h5A82);
+    reg_write(REG_FB_DELAY, 32'd0);
+    reg_write(REG_COEF, 32'd0);
+
+    // BYTE STROBES ON REGISTERS
+    reg_write(REG_SCRATCH, 32'h1122_3344);
+    write_expect(REG_SCRATCH, 32'hAABB_CCDD, 4'b0101, OKAY, "SCRATCH partial strobe");
+    reg_check(REG_SCRATCH, 32'hFFFF_FFFF, 32'h11BB_33DD, "SCRATCH after strobe 0101");
+    write_expect(REG_SCRATCH, 32'h5566_7788, 4'b1000, OKAY, "SCRATCH partial strobe");
+    reg_check(REG_SCRATCH, 32'hFFFF_FFFF, 32'h55BB_33DD, "SCRATCH after strobe 1000");
+
+    // DECODE ERRORS
+    decode_errors = '{16'h0200, 16'h05FC, 16'h0600, 16'h07FC, 16'h8000, 16'hA000, 16'hC004, 16'hFFFC};
+    foreach (decode_errors[index]) begin
+      read_expect(decode_errors[index], DECERR, "address outside every window", data);
+      write_expect(decode_errors[index], 32'h1234_5678, 4'hF, DECERR, "address outside every window");
+    end
+    write_expect(16'h0202, 32'h0, 4'hF, DECERR, "unaligned address outside every window");
+
+    // READ-ONLY WINDOWS
+    write_expect(WIN_RESULTS, 32'h1, 4'hF, SLVERR, "write to the results window");
+    write_expect(WIN_RESULTS + 16'h0FFC, 32'h1, 4'hF, SLVERR, "write to the results window");
+    write_expect(WIN_FEEDBACK, 32'h1, 4'hF, SLVERR, "write to the feedback window");
+    write_expect(WIN_FEEDBACK + 16'h1FFC, 32'h1, 4'hF, SLVERR, "write to the feedback window");
+    write_expect(WIN_CAPTURE, 32'h1, 4'hF, SLVERR, "write to the capture window");
+    write_expect(WIN_CAPTURE + 16'h3FFC, 32'h1, 4'hF, SLVERR, "write to the capture window");
+
+    // TABLE AND LIBRARIES
+    load_case("short");
+    program_table(1);
+    reg_check(WIN_TABLE + 16'd20, 32'hFFFF_FFFF, {4'd0, case_table[5]}, "table word 5");
+    reg_check(WIN_TABLE + 16'h00FC, 32'hFFFF_FFFF, {4'd0, case_table[63]}, "table word 63");
+    reg_check(WIN_LIB1 + 16'h03FC, 32'hFFFF_FFFF, case_lib1[255], "library 1 word 255");
+    reg_check(WIN_LIB2 + 16'h0004, 32'hFFFF_FFFF, case_lib2[1], "library 2 word 1");
+    write_expect(WIN_TABLE + 16'd20, 32'h0ABC_DEF0, 4'b0111, SLVERR, "table write with a strobe low");
+    write_expect(WIN_LIB1 + 16'd8, 32'h0ABC_DEF0, 4'b1110, SLVERR, "library 1 write with a strobe low");
+    write_expect(WIN_LIB2 + 16'd12, 32'h0ABC_DEF0, 4'b0000, SLVERR, "library 2 write with no strobe");
+    reg_check(WIN_TABLE + 16'd20, 32'hFFFF_FFFF, {4'd0, case_table[5]}, "table word 5 after a refused write");
+    reg_check(WIN_LIB1 + 16'd8, 32'hFFFF_FFFF, case_lib1[2], "library 1 word 2 after a refused write");
+    reg_check(WIN_LIB2 + 16'd12, 32'hFFFF_FFFF, case_lib2[3], "library 2 word 3 after a refused write");
+
+    // TABLE WHILE RUNNING
+    feed_line = 0;
+    feed_mode = FEED_IDENTITY;
+    set_run(1);
+    status_read(status);
+    check(!status[TABLE_FREE], $sformatf("STATUS[23] set while running (STATUS 0x%08h)", status));
+    read_expect(WIN_TABLE + 16'd20, SLVERR, "table read while running", data);
+    write_expect(WIN_TABLE + 16'd20, 32'h0123_4567, 4'hF, SLVERR, "table write while running");
+    reg_check(WIN_LIB1 + 16'd8, 32'hFFFF_FFFF, case_lib1[2], "library read while running");
+    feed_mode = FEED_IDLE;
+    wait_steps(LATENCY + 4);
+    set_run(0);
+    wait_status(TABLE_FREE, 1, 20, "table free after run cleared", status);
+    reg_check(WIN_TABLE + 16'd20, 32'hFFFF_FFFF, {4'd0, case_table[5]}, "table word 5 after writes while running");
+
+    // WRITE AND READ IN THE SAME CYCLE
+    for (int trial = 0; trial < 3; trial++) begin
+      logic [1:0] write_response;
+      bit write_done;
+      bit read_done;
+      fork
+        axi_write(REG_SCRATCH, 32'hC0DE_0000 + 32'(trial), 4'hF, write_response, write_done);
+        axi_read(REG_SCRATCH, read_data, response, read_done);
+      join
+      check(write_done && read_done && write_response == OKAY && response == OKAY, "simultaneous write and read did not both complete");
+      check(read_data == 32'hC0DE_0000 + 32'(trial), $sformatf("read presented with a write returned 0x%08h, the write goes first", read_data));
+      check(last_ar_fire > last_b_fire, $sformatf("read address taken at %0.3f ns, before the B handshake of the write presented with it at %0.3f ns",
+                                                 last_ar_fire, last_b_fire));
+    end
+
+    // STICKY BITS, W1C AND irq
+    reg_write(REG_IRQ_EN, 32'h1 << CORR_ERR);
+    wait_steps(8);
+    check(!irq, "irq high with no sticky bit set");
+    reg_write(REG_CORR_N, 32'd1);
+    reg_write(REG_CORR_CTRL, 32'd1);
+    wait_status(CORR_ERR, 1, 20, "CORR_ERR from N = 1", status);
+    wait_steps(8);
+    check(irq, "irq low with CORR_ERR set and enabled");
+    clear_status(32'h0);
+    reg_check(REG_STATUS, 32'h1 << CORR_ERR, 32'h1 << CORR_ERR, "CORR_ERR after writing zero");
+    clear_status(32'h1FF & ~(32'h1 << CORR_ERR));
+    reg_check(REG_STATUS, 32'h1 << CORR_ERR, 32'h1 << CORR_ERR, "CORR_ERR after clearing other bits");
+    reg_write(REG_IRQ_EN, 32'h1FF & ~(32'h1 << CORR_ERR));
+    wait_steps(8);
+    check(!irq, "irq high with CORR_ERR set but not enabled");
+    reg_write(REG_IRQ_EN, 32'h1FF);
+    wait_steps(8);
+    check(irq, "irq low with every bit enabled");
+    clear_status(32'h1 << CORR_ERR);
+    reg_check(REG_STATUS, 32'h1FF, 32'd0, "STATUS after W1C");
+    wait_steps(8);
+    check(!irq, "irq still high after W1C");
+    reg_write(REG_IRQ_EN, 32'd0);
+    reg_write(REG_CORR_N, 32'h800);
+
+    // STARTS WHILE BUSY
+    clear_status(32'h1FF);
+    reg_write(REG_CAPTURE, 32'd1);
+    wait_status(FB_OWNS, 1, 100, "handover", status);
+    check(status[CAP_BUSY], "STATUS[16] low while a capture waits for its frame");
+    write_expect(REG_CAPTURE, 32'd1, 4'hF, SLVERR, "capture start while a capture runs");
+    write_expect(REG_CORR_CTRL, 32'd1, 4'hF, SLVERR, "correlation start while a capture runs");
+    read_expect(WIN_CAPTURE + 16'h0010, SLVERR, "capture read while a capture runs", data);
+    read_expect(WIN_FEEDBACK + 16'h0010, SLVERR, "feedback read while a capture runs", data);
+    set_run(1);
+    feed_mode = FEED_IDENTITY;
+    begin
+      longint frame;
+      request_frame(frame);
+    end
+    wait_status(CAP_DONE, 1, 3000, "capture", status);
+    check(!status[CORR_BUSY] && !status[CORR_DONE], "a refused correlation start ran");
+    feed_mode = FEED_IDLE;
+
+    // READY POLICIES ON B AND R
+    for (int policy = 0; policy < 3; policy++) begin
+      ready_policy = policy;
+      for (int index = 0; index < 24; index++) begin
+        reg_check(WIN_LIB1 + 16'(index * 4), 32'hFFFF_FFFF, case_lib1[index], $sformatf("library 1 word %0d, ready policy %0d", index, policy));
+        reg_write(REG_SCRATCH, 32'h5000_0000 + 32'(policy * 256 + index));
+        reg_check(REG_SCRATCH, 32'hFFFF_FFFF, 32'h5000_0000 + 32'(policy * 256 + index), $sformatf("SCRATCH, ready policy %0d", policy));
+      end
+      read_expect(16'h9000, DECERR, $sformatf("DECERR, ready policy %0d", policy), data);
+      write_expect(WIN_RESULTS, 32'h0, 4'hF, SLVERR, $sformatf("SLVERR, ready policy %0d", policy));
+      note($sformatf("ready policy %0d: %0d writes and %0d reads answered once each", policy, b_count, r_count));
+    end
+    ready_policy = 0;
+    check(aw_count == b_count && ar_count == r_count, $sformatf("%0d writes with %0d responses, %0d reads with %0d responses",
+                                                              aw_count, b_count, ar_count, r_count));
+  endtask
+
+  // COEFFICIENT SETS
+  logic [31:0] set_c1 [2][16][TAPS];
+  logic [31:0] set_c3 [2][16][TAPS];
+
+  function automatic logic [63:0] pair_for(input logic [63:0] x, input longint p16, input int set1, input int set2);
+    logic [31:0] y1;
+    logic [31:0] y2;
+    y1 = predistort_constant(x[31:0], p16, set_c1[0][set1], set_c3[0][set1]);
+    y2 = predistort_constant(x[63:32], p16, set_c1[1][set2], set_c3[1][set2]);
+    return {y2, y1};
+  endfunction
+
+  task automatic expect_commit(input logic [63:0] next, input int set1, input int set2, input string what);
+    logic [31:0] status;
+    longint frame;
+    const_next = next;
+    const_next_valid = 1;
+    request_frame(frame);
+    wait_steps(LATENCY + 8);
+    wait_status(COEF_COMMIT, 1, 20, what, status);
+    check(!status[COEF_READY], $sformatf("%s: ready still set after the commit", what));
+    reg_check(REG_COEF, 32'h00FF_0000, 32'(set2 * 16 + set1) << 16, $sformatf("%s: active sets", what));
+    clear_status(32'h1 << COEF_COMMIT);
+  endtask
+
+  task automatic run_coef();
+    logic [31:0] status;
+    logic [31:0] data;
+    logic [63:0] x;
+    longint p16;
+    int sets [6][2];
+
+    power_up();
+    load_case("short");
+    program_table(0);
+
+    // OWN SETS, DISTINCT PER BRANCH AND SET
+    for (int branch = 0; branch < 2; branch++) begin
+      for (int set = 0; set < 16; set++) begin
+        for (int tap = 0; tap < TAPS; tap++) begin
+          set_c1[branch][set][tap] = '0;
+          set_c3[branch][set][tap] = '0;
+        end
+      end
+      set_c1[branch][0][0] = 32'h0000_4000;
+      for (int set = 1; set <= 5; set++) begin
+        set_c1[branch][set][0] = {16'(set * 256 - branch * 128), 16'(16384 - set * 384 - branch * 64)};
+        set_c1[branch][set][1] = {16'(-144 * (branch + 1)), 16'(set * 512)};
+        set_c3[branch][set][0] = {16'(288 * (branch + 1)), 16'(-768 * set)};
+        set_c3[branch][set][1] = {16'(51), 16'(85 * set)};
+        for (int tap = 0; tap < TAPS; tap++) begin
+          reg_write((branch ? WIN_LIB2 : WIN_LIB1) + 16'((16 * set + tap) * 4), set_c1[branch][set][tap]);
+          reg_write((branch ? WIN_LIB2 : WIN_LIB1) + 16'((16 * set + 8 + tap) * 4), set_c3[branch][set][tap]);
+        end
+      end
+    end
+
+    // IDENTITY GIVES THE BRANCHES
+    const_i = 16'h2400;
+    const_q = 16'hED00;
+    const_expect = '0;
+    const_has_data = 0;
+    feed_mode = FEED_CONSTANT;
+    set_run(1);
+    wait_steps(LATENCY + 8);
+    x = {out2_q, out2_i, out1_q, out1_i};
+    check(sx16(x[15:0]) + sx16(x[47:32]) == sx16(const_i) && sx16(x[31:16]) + sx16(x[63:48]) == sx16(const_q),
+          $sformatf("identity outputs %s do not sum to s", pair_text(x)));
+    check(x == separate(1, const_i, const_q), $sformatf("identity outputs %s, separator reference %s", pair_text(x), pair_text(separate(1, const_i, const_q))));
+    p16 = p16_of(const_i, const_q);
+    const_expect = x;
+    const_has_data = 1;
+    wait_steps(40);
+
+    // COMMIT ON THE FRAME SAMPLE
+    start_coef_load(1, 2);
+    wait_status(COEF_READY, 1, 100, "load of sets 1 and 2", status);
+    wait_steps(60);
+    expect_commit(pair_for(x, p16, 1, 2), 1, 2, "sets 1 and 2");
+    begin
+      longint frame;
+      request_frame(frame);
+      wait_steps(LATENCY + 8);
+      status_read(status);
+      check(!status[COEF_COMMIT], "a frame without a load committed again");
+    end
+
+    // LOAD RESTARTED AFTER READY
+    start_coef_load(3, 4);
+    wait_status(COEF_READY, 1, 100, "load of sets 3 and 4", status);
+    start_coef_load(4, 3);
+    wait_status(COEF_READY, 1, 100, "restarted load of sets 4 and 3", status);
+    expect_commit(pair_for(x, p16, 4, 3), 4, 3, "restart after ready");
+
+    // LOAD RESTARTED WHILE RUNNING
+    fork
+      start_coef_load(5, 1);
+      begin
+        bus_cycle();
+        start_coef_load(2, 5);
+      end
+    join
+    wait_status(COEF_READY, 1, 100, "restarted load of sets 2 and 5", status);
+    expect_commit(pair_for(x, p16, 2, 5), 2, 5, "restart while loading");
+
+    // BOTH BRANCHES ON ONE FRAME WHILE A LIBRARY ACCESS STALLS ONE LOADER
+    sets = '{'{1, 1}, '{3, 5}, '{5, 3}, '{2, 4}, '{4, 2}, '{1, 3}};
+    frame_always = 1;
+    for (int attempt = 0; attempt < 6; attempt++) begin
+      int set1;
+      int set2;
+      int old1;
+      int old2;
+      set1 = sets[attempt][0];
+      set2 = sets[attempt][1];
+      old1 = (attempt == 0) ? 2 : sets[attempt - 1][0];
+      old2 = (attempt == 0) ? 5 : sets[attempt - 1][1];
+      const_alternate = pair_for(x, p16, set1, set2);
+      const_switched = 0;
+      const_has_alternate = 1;
+      clear_status(32'h1 << COEF_COMMIT);
+      wait_steps(LATENCY + 4);
+      fork
+        start_coef_load(4'(set1), 4'(set2));
+        begin
+          int branch;
+          int set;
+          branch = attempt % 2;
+          set = branch ? set2 : set1;
+          repeat (1 + attempt % 3) bus_cycle();
+          for (int tap = 0; tap < TAPS; tap++) begin
+            reg_check((branch ? WIN_LIB2 : WIN_LIB1) + 16'((16 * set + tap) * 4), 32'hFFFF_FFFF, set_c1[branch][set][tap],
+                      "library read during a load");
+            reg_check((branch ? WIN_LIB2 : WIN_LIB1) + 16'((16 * set + 8 + tap) * 4), 32'hFFFF_FFFF, set_c3[branch][set][tap],
+                      "library read during a load");
+          end
+        end
+      join
+      wait_status(COEF_COMMIT, 1, 40, "commit with every sample a frame", status);
+      wait_steps(LATENCY + 4);
+      check(const_switched, $sformatf("attempt %0d: outputs never showed sets %0d and %0d", attempt, set1, set2));
+      reg_check(REG_COEF, 32'h00FF_0000, 32'(set2 * 16 + set1) << 16, "active sets after a stalled load");
+      const_expect = const_alternate;
+      const_has_alternate = 0;
+      note($sformatf("attempt %0d: both branches moved from sets %0d/%0d to %0d/%0d at step %0d", attempt, old1, old2, set1, set2, const_switch_step));
+      wait_steps(LATENCY + 4);
+    end
+    frame_always = 0;
+    wait_steps(40);
+  endtask
+
+  // RESETS
+  task automatic run_resets();
+    logic [31:0] status;
+    logic [31:0] data;
+    logic [31:0] old_word;
+    logic [1:0] response;
+    bit done;
+    longint frame;
+    int start_state;
+
+    power_up();
+    load_case("short");
+    program_table(1);
+    feed_line = 0;
+    feed_mode = FEED_IDENTITY;
+    set_run(1);
+    wait_steps(100);
+
+    // rst_n ALONE FROM A RANDOM START
+    start_state = $urandom_range(0, 3);
+    note($sformatf("random start state %0d", start_state));
+    case (start_state)
+      1: begin
+        capture_and_wait(status);
+        request_frame(frame);
+      end
+      2: begin
+        start_coef_load(4'($urandom_range(0, 15)), 4'($urandom_range(0, 15)));
+        wait_status(COEF_READY, 1, 100, "load before reset", status);
+      end
+      3: begin
+        reg_write(REG_SCRATCH, $urandom);
+        reg_write(REG_IRQ_EN, 32'h1FF);
+        reg_write(REG_FB_DELAY, 32'(16'($urandom)));
+        reg_write(REG_CORR_N, 32'd1);
+        reg_write(REG_CORR_CTRL, 32'd1);
+      end
+      default: ;
+    endcase
+    wait_steps($urandom_range(1, 200));
+    fork
+      begin
+        axi_read(WIN_LIB1 + 16'($urandom_range(0, 255) * 4), data, response, done);
+      end
+      begin
+        #($urandom_range(0, 4000) / 1000.0);
+        pulse_rst(55.0);
+      end
+    join
+    first_access_after_reset("rst_n alone");
+    check(handshakes_in_reset == 0, $sformatf("%0d AXI handshakes while rst_n was low", handshakes_in_reset));
+    reg_check(REG_CTRL, 32'hFFFF_FFFF, 32'd0, "CTRL after rst_n");
+    reg_check(REG_STATUS, 32'hFFFF_FFFF, 32'h1 << TABLE_FREE, "STATUS after rst_n");
+    reg_check(REG_IRQ_EN, 32'hFFFF_FFFF, 32'd0, "IRQ_EN after rst_n");
+    reg_check(REG_COEF, 32'hFFFF_FFFF, 32'd0, "COEF after rst_n");
+    reg_check(REG_FB_DELAY, 32'hFFFF_FFFF, 32'd0, "FB_DELAY after rst_n");
+    reg_check(REG_CORR_N, 32'hFFFF_FFFF, 32'h800, "CORR_N after rst_n");
+    reg_check(REG_CORR_D, 32'hFFFF_FFFF, 32'd0, "CORR_D after rst_n");
+    reg_check(REG_R0, 32'hFFFF_FFFF, 32'h5A82, "R0 after rst_n");
+    reg_check(REG_SCRATCH, 32'hFFFF_FFFF, 32'd0, "SCRATCH after rst_n");
+    reg_check(REG_CLOCK, 32'hFFFF_FFFF, 32'd0, "CLOCK after rst_n");
+    check(!irq, "irq high after rst_n");
+    reg_check(WIN_TABLE + 16'h0040, 32'hFFFF_FFFF, {4'd0, case_table[16]}, "table kept over rst_n");
+    reg_check(WIN_LIB2 + 16'h0200, 32'hFFFF_FFFF, case_lib2[128], "library kept over rst_n");
+    wait_steps(LATENCY + 8);
+    reg_write(REG_R0, {16'd0, case_r0});
+    set_run(1);
+    wait_steps(200);
+    normal_capture("capture after rst_n");
+
+    // fb_rst_n ALONE IN THE MIDDLE OF A RECORD
+    clear_status(32'h1FF);
+    capture_and_wait(status);
+    request_frame(frame);
+    wait_steps($urandom_range(50, 1500));
+    pulse_fb_rst(16.0);
+    axi_read(WIN_FEEDBACK, data, response, done);
+    check(done && (response == OKAY || response == SLVERR), $sformatf("feedback read right after fb_rst_n answered %0d", response));
+    check_aborted_capture(FB_RESET, "fb_rst_n alone");
+    normal_capture("capture after fb_rst_n");
+
+    // BOTH TOGETHER
+    clear_status(32'h1FF);
+    capture_and_wait(status);
+    request_frame(frame);
+    wait_steps($urandom_range(50, 1500));
+    fork
+      pulse_rst(55.0);
+      pulse_fb_rst(16.0);
+    join
+    first_access_after_reset("rst_n and fb_rst_n together");
+    wait_status(FB_OWNS, 0, 40, "macros after both resets", status);
+    reg_check(REG_STATUS, 32'h00FF_0000 & ~(32'h1 << RATE_B), 32'h1 << TABLE_FREE, "live STATUS after both resets");
+    reg_write(REG_R0, {16'd0, case_r0});
+    set_run(1);
+    wait_steps(100);
+    normal_capture("capture after both resets");
+
+    // rst_n IN EACH CYCLE OF A TABLE ACCESS
+    set_run(0);
+    wait_status(TABLE_FREE, 1, 20, "table free", status);
+    for (int cycle = 0; cycle < 12; cycle++) begin
+      int index;
+      index = cycle + 20;
+      old_word = {4'd0, case_table[index]};
+      fork
+        axi_write(WIN_TABLE + 16'(index * 4), {4'd0, ~case_table[index]}, 4'hF, response, done);
+        begin
+          bus_cycle();
+          repeat (cycle) bus_cycle();
+          pulse_rst(55.0);
+        end
+      join
+      first_access_after_reset($sformatf("rst_n in cycle %0d of a table write", cycle));
+      reg_read(WIN_TABLE + 16'(index * 4), data);
+      check(data == old_word || data == {4'd0, ~case_table[index]},
+            $sformatf("table word %0d is 0x%08h after rst_n in cycle %0d of its write", index, data, cycle));
+      reg_write(WIN_TABLE + 16'(index * 4), old_word);
+      fork
+        axi_read(WIN_TABLE + 16'(index * 4), data, response, done);
+        begin
+          bus_cycle();
+          repeat (cycle) bus_cycle();
+          pulse_rst(55.0);
+        end
+      join
+      first_access_after_reset($sformatf("rst_n in cycle %0d of a table read", cycle));
+      reg_check(WIN_TABLE + 16'(index * 4), 32'hFFFF_FFFF, old_word, "table word after a read cut by rst_n");
+    end
+    check(handshakes_in_reset == 0, $sformatf("%0d AXI handshakes while rst_n was low", handshakes_in_reset));
+
+    // fb_rst_n IN EACH CYCLE OF THE FEEDBACK START CROSSING
+    reg_write(REG_R0, {16'd0, case_r0});
+    set_run(1);
+    for (int cycle = 0; cycle < 16; cycle++) begin
+      clear_status(32'h1FF);
+      capture_and_wait(status);
+      request_frame(frame);
+      repeat (cycle) @(posedge fb_clk);
+      #0.3;
+      pulse_fb_rst(16.0);
+      check_aborted_capture(FB_RESET, $sformatf("fb_rst_n %0d fb_clk cycles after the frame", cycle));
+    end
+    normal_capture("capture after the crossing sweep");
+  endtask
+
+  // ZERO POWER AND SEGMENT SWEEP
+  task automatic run_zero_and_edges();
+    logic [31:0] status;
+    longint start_step;
+    slot_t slot;
+    int count;
+    int wrong;
+    bit covered [64];
+    int missing;
+    real r0;
+    real magnitude;
+    real tolerance;
+    logic [15:0] corners [8][2];
+    logic [15:0] r0_values [2];
+
+    power_up();
+    load_case("workload");
+    program_table(0);
+    set_run(1);
+    r0 = real'(case_r0);
+    r0_values = '{16'h4000, 16'h8000};
+
+    // SWEEP OF EVERY SEGMENT AND ENTRY
+    foreach (covered[index])
+      covered[index] = 0;
+    count = 0;
+    for (int segment = 0; segment < 8; segment++) begin
+      for (int entry = 0; entry < 8; entry++) begin
+        for (int part = 0; part < 3; part++) begin
+          logic [31:0] mantissa;
+          int pairs;
+          real power;
+          real angle;
+          longint value_i;
+          longint value_q;
+          pairs = (segment < 7) ? segment : 7 + 3 * part;
+          if (entry < 4)
+            mantissa = 32'h4000_0000 | (32'(entry) << 28) | (32'(8 + 120 * part) << 20);
+          else
+            mantissa = 32'h8000_0000 | (32'(entry - 4) << 29) | (32'(8 + 120 * part) << 21);
+          power = real'(mantissa) / (4.0 ** pairs);
+          magnitude = $sqrt(power);
+          if (magnitude > 46340.0)
+            continue;
+          angle = (magnitude > 32000.0) ? 0.7854 + 0.02 * (real'($urandom_range(0, 100)) / 100.0 - 0.5) * (46341.0 - magnitude) / 14341.0
+                                        : 6.2832 * real'($urandom_range(0, 9999)) / 10000.0;
+          value_i = longint'(magnitude * $cos(angle));
+          value_q = longint'(magnitude * $sin(angle));
+          slot = idle_slot();
+          slot.valid = 1;
+          slot.sample_i = 16'(sat16(value_i));
+          slot.sample_q = 16'(sat16(value_q));
+          slot.exp_data = separate(1, slot.sample_i, slot.sample_q);
+          sample_queue.push_back(slot);
+          count++;
+        end
+      end
+    end
+
+    // ZERO POWER, THE 3 0 -3 PATTERN, GAPS AND CORNERS
+    corners = '{'{16'h8000, 16'h8000}, '{16'h7FFF, 16'h7FFF}, '{16'h8000, 16'h0000}, '{16'h0000, 16'h8000},
+                '{16'h7FFF, 16'h8000}, '{16'h0001, 16'h0000}, '{16'h0000, 16'h0001}, '{16'hFFFF, 16'hFFFF}};
+    for (int index = 0; index < 20; index++) begin
+      slot = idle_slot();
+      slot.valid = (index % 5) != 4;
+      if (index < 8) begin
+        slot.sample_i = (index % 4 == 0) ? 16'd3 : (index % 4 == 2) ? 16'hFFFD : 16'd0;
+        slot.sample_q = 16'd0;
+      end else if (index < 16) begin
+        slot.sample_i = corners[index - 8][0];
+        slot.sample_q = corners[index - 8][1];
+      end else begin
+        slot.sample_i = 16'd0;
+        slot.sample_q = 16'd0;
+      end
+      slot.exp_data = separate(slot.valid, slot.sample_i, slot.sample_q);
+      sample_queue.push_back(slot);
+      count++;
+    end
+    for (int index = 0; index < sample_queue.size(); index++)
+      if (sample_queue[index].valid && (sample_queue[index].sample_i != 0 || sample_queue[index].sample_q != 0))
+        covered[table_address(power_of(sample_queue[index].sample_i, sample_queue[index].sample_q))] = 1;
+    missing = 0;
+    for (int address = 0; address < 64; address++)
+      if (!covered[address] && !(address >= 5 && address <= 7))
+        missing++;
+    check(missing == 0, $sformatf("the sweep misses %0d reachable table addresses", missing));
+
+    // CAPTURE THE SWEEP
+    sample_queue[0].frame = 1;
+    clear_status(32'h1FF);
+    capture_and_wait(status);
+    frame_step = -1;
+    feed_mode = FEED_QUEUE;
+    wait_queue_drained(LATENCY + 4);
+    start_step = frame_step;
+    wait_status(CAP_DONE, 1, 3000, "sweep capture", status);
+    check(status[CAP_GAP], "CAP_GAP not set by a capture with gaps");
+    read_capture(0, count + 8, "sweep capture");
+    check_capture_words(start_step, 0, count + 8, 0, "sweep capture");
+
+    // BRANCH ENVELOPE AND ZERO POWER
+    wrong = 0;
+    for (int n = 0; n < count; n++) begin
+      int index;
+      logic [63:0] word;
+      index = int'((start_step + n) % LOG_SIZE);
+      word = ref_capture[n];
+      if (!log_valid[index])
+        continue;
+      if (log_i[index] == 0 && log_q[index] == 0) begin
+        if (word != pack_pair(0, sx16(case_r0), 0, sat16(-sx16(case_r0)))) begin
+          wrong++;
+          fail($sformatf("zero-power sample captured as %s", pair_text(word)));
+        end
+        continue;
+      end
+      // The last entry of segment 0 holds the zero of h_0 with an infinite slope, so its budget is 0.6%.
+      tolerance = (table_address(power_of(log_i[index], log_q[index])) == 6'd3) ? 0.006 : 0.005;
+      for (int branch = 0; branch < 2; branch++) begin
+        magnitude = $sqrt(real'(sx16(word[32 * branch +: 16]) * sx16(word[32 * branch +: 16]) +
+                                sx16(word[32 * branch + 16 +: 16]) * sx16(word[32 * branch + 16 +: 16])));
+        if (magnitude > r0 * (1.0 + tolerance) || magnitude < r0 * (1.0 - tolerance)) begin
+          wrong++;
+          if (wrong <= 8)
+            fail($sformatf("s = (%0d,%0d): branch %0d envelope %0.1f is %0.2f%% from r0", sx16(log_i[index]), sx16(log_q[index]),
+                           branch + 1, magnitude, 100.0 * (magnitude - r0) / r0));
+        end
+      end
+    end
+    check(wrong == 0, $sformatf("%0d envelope or zero-power errors over %0d swept samples", wrong, count));
+    note($sformatf("sweep of %0d samples over every reachable table address checked", count));
+
+    // ZERO POWER AT OTHER R0 VALUES
+    foreach (r0_values[trial]) begin
+      reg_write(REG_R0, {16'd0, r0_values[trial]});
+      bench_r0 = r0_values[trial];
+      wait_steps(LATENCY);
+      for (int index = 0; index < 6; index++) begin
+        slot = idle_slot();
+        slot.valid = (index != 3);
+        slot.sample_i = 16'd0;
+        slot.sample_q = 16'd0;
+        slot.exp_data = separate(slot.valid, 16'd0, 16'd0);
+        sample_queue.push_back(slot);
+      end
+      wait_queue_drained(LATENCY + 4);
+      note($sformatf("zero-power samples checked at R0 = 0x%04h", r0_values[trial]));
+    end
+    reg_write(REG_R0, {16'd0, case_r0});
+    bench_r0 = case_r0;
+    wait_steps(LATENCY);
+
+    // RUN CLEARED UNDER TRAFFIC
+    for (int index = 0; index < 200; index++) begin
+      slot = idle_slot();
+      slot.valid = 1;
+      slot.sample_i = 16'($urandom);
+      slot.sample_q = 16'($urandom);
+      slot.exp_data = separate(1, slot.sample_i, slot.sample_q);
+      sample_queue.push_back(slot);
+    end
+    wait_steps(60);
+    set_run(0);
+    wait_queue_drained(LATENCY + 4);
+    note("run cleared under traffic: inputs ignored and outputs zero");
+
+    // SATURATION WITH AN EXTREME TABLE
+    for (int address = 0; address < 64; address++) begin
+      reg_write(WIN_TABLE + 16'(address * 4), 32'h0FFF_F7FF);
+      bench_table[address] = 28'hFFF_F7FF;
+    end
+    set_run(1);
+    for (int index = 0; index < 64; index++) begin
+      slot = idle_slot();
+      slot.valid = 1;
+      slot.sample_i = (index % 2) ? 16'(16'h7FFF >> (index / 4)) : 16'(-(16'h4000 >> (index / 4)));
+      slot.sample_q = 16'(index * 911);
+      slot.exp_data = separate(1, slot.sample_i, slot.sample_q);
+      sample_queue.push_back(slot);
+    end
+    wait_queue_drained(LATENCY + 4);
+    set_run(0);
+    for (int address = 0; address < 64; address++) begin
+      reg_write(WIN_TABLE + 16'(address * 4), {4'd0, case_table[address]});
+      bench_table[address] = case_table[address];
+    end
+    note("saturating table checked against the reference");
+  endtask
