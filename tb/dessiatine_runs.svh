@@ -207,6 +207,8 @@
     feed_mode = FEED_QUEUE;
     wait_line(0);
     start_step = line_step[0];
+    if (delay != 0)
+      reg_write(REG_FB_DELAY, 32'd0);
     wait_status(CAP_DONE, 1, 3000, "capture", status);
     check(status[CAP_GAP] == (case_lines < CAPTURE_WORDS), $sformatf("CAP_GAP is %0d for a %0d-line capture", status[CAP_GAP], case_lines));
     check(status[FB_TIMEOUT:FB_GAP] == 3'b000, $sformatf("feedback error bits set in a clean capture (STATUS 0x%08h)", status));
@@ -257,6 +259,10 @@
       reg_write(REG_CORR_N, 32'd64);
       reg_write(REG_CORR_D, 32'd3);
       reg_write(REG_CORR_CTRL, 32'd1);
+      reg_write(REG_CORR_N, 32'd20);
+      reg_write(REG_CORR_D, 32'hFFE);
+      reg_check(REG_CORR_N, 32'hFFFF_FFFF, 32'd20, "CORR_N written while a correlation runs");
+      reg_check(REG_CORR_D, 32'hFFFF_FFFF, 32'hFFE, "CORR_D written while a correlation runs");
       write_expect(REG_CORR_CTRL, 32'd1, 4'hF, SLVERR, "correlation start while a correlation runs");
       write_expect(REG_CAPTURE, 32'd1, 4'hF, SLVERR, "capture start while a correlation runs");
       read_expect(WIN_RESULTS, SLVERR, "results read while a correlation runs", data);
@@ -286,7 +292,7 @@
           held_im[pass] = result_im[pass];
         end
         check(wrong == 0, $sformatf("N 64 d 3: %0d of %0d results differ", wrong, PASSES));
-        note("N 64 d 3 compared with collisions during the passes");
+        note("N 64 d 3 compared with collisions and CORR_N and CORR_D writes during the passes");
       end
     end
     correlate(16, 2047 - 15, "largest legal d");
@@ -297,9 +303,15 @@
     correlate(16, -16, "d that leaves no samples");
     correlate(TAPS - 1, 0, "N below TAPS");
     correlate(2049, -1, "N above 2048");
+    read_capture(0, CAPTURE_WORDS, "largest N");
+    read_feedback(0, FEEDBACK_WORDS, "largest N");
+    check_capture_words(start_step, 0, CAPTURE_WORDS, 1, "largest N");
+    check_feedback_words(0, FEEDBACK_WORDS, "largest N", start_cycle);
+    correlate(2048, 0, "largest N");
 
-    // FEEDBACK DELAY
+    // FEEDBACK DELAY, CHANGED WHILE THE CAPTURE RUNS
     capture_case_lines(200, start_step);
+    reg_check(REG_FB_DELAY, 32'hFFFF_FFFF, 32'd0, "FB_DELAY written while the capture ran");
     read_capture(0, 8, "delayed capture");
     check_capture_words(start_step, 0, 8, 1, "delayed capture");
     read_feedback(0, 8, "delayed feedback");
@@ -439,7 +451,7 @@
     // RESET VALUES
     reg_check(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID");
     reg_check(REG_CTRL, 32'hFFFF_FFFF, 32'd0, "CTRL reset");
-    reg_check(REG_CLOCK, 32'hFFFF_FFFF, 32'd0, "CLOCK at power-up");
+    reg_check(REG_CLOCK, 32'hFFFF_FFFF, 32'd0, "CLOCK in mode A");
     reg_check(REG_STATUS, 32'hFFFF_FFFF, 32'h1 << TABLE_FREE, "STATUS reset");
     reg_check(REG_IRQ_EN, 32'hFFFF_FFFF, 32'd0, "IRQ_EN reset");
     reg_check(REG_COEF, 32'hFFFF_FFFF, 32'd0, "COEF reset");
@@ -893,9 +905,40 @@
     end
     check(handshakes_in_reset == 0, $sformatf("%0d AXI handshakes while rst_n was low", handshakes_in_reset));
 
-    // fb_rst_n IN EACH CYCLE OF THE FEEDBACK START CROSSING
+    // rst_n IN EACH CYCLE OF THE HANDOVER TO THE FEEDBACK SIDE
+    for (int cycle = 0; cycle < 10; cycle++) begin
+      clear_status(32'h1FF);
+      fork
+        reg_write(REG_CAPTURE, 32'd1);
+        begin
+          bus_cycle();
+          repeat (cycle) bus_cycle();
+          pulse_rst(55.0);
+        end
+      join
+      first_access_after_reset($sformatf("rst_n in cycle %0d of a capture start", cycle));
+      reg_check(REG_STATUS, ~(32'h1 << RATE_B), 32'h1 << TABLE_FREE, $sformatf("STATUS after rst_n in cycle %0d of a capture start", cycle));
+    end
+
+    // rst_n AROUND THE HANDOVER BACK AT THE END OF A RECORD
+    for (int offset = 0; offset < 12; offset++) begin
+      reg_write(REG_R0, {16'd0, case_r0});
+      set_run(1);
+      clear_status(32'h1FF);
+      capture_and_wait(status);
+      request_frame(frame);
+      while (step < frame + 2050 + 5 * offset)
+        @(stepped);
+      pulse_rst(55.0);
+      first_access_after_reset($sformatf("rst_n %0d cycles after the captured frame", 2050 + 5 * offset));
+      reg_check(REG_STATUS, ~(32'h1 << RATE_B), 32'h1 << TABLE_FREE,
+                $sformatf("STATUS after rst_n %0d cycles after the captured frame", 2050 + 5 * offset));
+    end
     reg_write(REG_R0, {16'd0, case_r0});
     set_run(1);
+    normal_capture("capture after the handover sweeps");
+
+    // fb_rst_n IN EACH CYCLE OF THE FEEDBACK START CROSSING
     for (int cycle = 0; cycle < 16; cycle++) begin
       clear_status(32'h1FF);
       capture_and_wait(status);

@@ -1285,10 +1285,13 @@ module dessiatine_tb;
       fail($sformatf("%s: first read after reset gave 0x%08h response %0d", what, rdata_sampled, r_sampled));
   endtask
 
+  // The switch registers have no known value at power-up and may wake with the dclk_b leg running, so the rate is read
+  // and set to mode A before a run starts.
   task automatic power_up();
+    logic [31:0] clock;
     rst_n = 1'b0;
     fb_rst_n = 1'b0;
-    #60;
+    #100;
     fb_rst_n = 1'b1;
     rst_n = 1'b1;
     @(posedge aclk_out);
@@ -1296,6 +1299,13 @@ module dessiatine_tb;
     protocol_armed = 1;
     first_access_after_reset("power-up");
     check_armed = 1;
+    reg_read(REG_CLOCK, clock);
+    if (clock[0]) begin
+      note("the switch came up in mode B");
+      mode_b = 1;
+      fb_half = 1.017;
+      change_rate(0);
+    end
   endtask
 
   task automatic program_table(input bit with_libraries);
@@ -1491,10 +1501,12 @@ module dessiatine_tb;
       note($sformatf("%s: N %0d d %0d refused", what, count, delay));
       return;
     end
-    wait_status(CORR_DONE, 1, 2000, what, status);
+    wait_status(CORR_DONE, 1, 400 + 8 * count, what, status);
     check(!status[CORR_ERR], $sformatf("%s: legal start N %0d d %0d set CORR_ERR", what, count, delay));
     reg_check(REG_CORR_CTRL, 32'hFF00, 32'(PASSES - 1) << 8, $sformatf("%s: last pass number", what));
-    read_capture(0, count, what);
+    for (int n = 0; n < count; n++)
+      if (!ref_capture_read[n])
+        read_capture(n, 1, what);
     for (int n = first + delay; n <= count - 1 + delay; n++)
       if (!ref_feedback_read[n / 2])
         read_feedback(n / 2, 1, what);
@@ -1651,7 +1663,7 @@ module dessiatine_tb;
       ref_result_im[pass] = 0;
     end
 
-    watchdog = 600000.0;
+    watchdog = 400000.0;
     fork
       begin
         #(watchdog);
