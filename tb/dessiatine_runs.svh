@@ -150,9 +150,17 @@
     set_run(1);
     wait_steps(300);
 
+    // The B handshake of the rate write is taken under each READY policy.
     junk_enable = 1;
     change_rate(1);
     wait_steps(300);
+    ready_policy = 1;
+    change_rate(0);
+    wait_steps(300);
+    ready_policy = 2;
+    change_rate(1);
+    wait_steps(300);
+    ready_policy = 0;
     change_rate(0);
     wait_steps(300);
 
@@ -186,7 +194,7 @@
     wait_steps(300);
     junk_enable = 0;
     note($sformatf("rate switch run saw %0d core_clk stops", stops_seen));
-    check(stops_seen == 3, $sformatf("%0d core_clk stops for three rate changes", stops_seen));
+    check(stops_seen == 5, $sformatf("%0d core_clk stops for five rate changes", stops_seen));
   endtask
 
   // CAPTURE AND CORRELATION

@@ -594,6 +594,7 @@ module dessiatine_tb;
   // Samples offered while core_clk is stopped are lost, so the slot that was on the ports is marked unknown.
   initial begin : junk_source
     forever begin
+      wait (junk_enable);
       #0.3;
       if (junk_enable && ($realtime - last_edge) > 1.4) begin
         in_valid = 1'b1;
@@ -1337,16 +1338,22 @@ module dessiatine_tb;
   task automatic change_rate(input bit to_b);
     logic [31:0] status;
     longint edges_before;
+    int stops_before;
     realtime start;
+    realtime response_time;
     real measured;
     stop_allowed = 1;
     edges_before = step;
+    stops_before = stops_seen;
     fb_half = to_b ? 1.017 : 0.814;
     reg_write(REG_CLOCK, {31'd0, to_b});
+    response_time = last_b_fire;
     mode_b = to_b;
     reg_check(REG_CLOCK, 32'h1, {31'd0, to_b}, "first CLOCK read after the rate write");
     wait_status(RATE_DONE, 1, 200, "rate change", status);
     check(status[RATE_B] == to_b, $sformatf("STATUS[21] is %0d after the rate change to mode %s", status[RATE_B], to_b ? "B" : "A"));
+    check(stops_seen == stops_before + 1, $sformatf("%0d core_clk stops during one rate change", stops_seen - stops_before));
+    check(response_time <= stop_start, $sformatf("rate write answered at %0.3f ns, after core_clk stopped at %0.3f ns", response_time, stop_start));
     clear_status(32'h1 << RATE_DONE);
     reg_check(REG_STATUS, 32'h1 << RATE_DONE, 32'd0, "RATE_DONE after W1C");
     wait_steps(8);
