@@ -1,0 +1,117 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+
+BLOCK ?= dessiatine
+TAPS ?= 2
+THREADS ?= 6
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+SDC_DIR ?= constraints
+
+FLOW_DIR := build/flow
+HASH_DIR := $(FLOW_DIR)/hash
+LOG_DIR := $(FLOW_DIR)/logs
+
+export BLOCK TAPS THREADS RTL_FILES SDC_DIR FLOW_DIR
+
+TIMED = /usr/bin/time -f "%e s, %M KB" -o $(LOG_DIR)/$(1).time
+
+# A failing step shows the tail of its own log.
+OPENROAD = $(call TIMED,$(1)) openroad -exit -no_init -no_splash -threads $(THREADS) $(2) \
+	  > $(LOG_DIR)/$(1).log 2>&1 || { tail -n 20 $(LOG_DIR)/$(1).log; exit 1; }
+
+# Pictures leave out the straps above M5 so that the cells show.
+IMAGE = klayout -zz -r flow/lib/image.py -rd def_file=$(basename $(1)).def -rd png_file=$(FLOW_DIR)/reports/$(2).png
+
+COMMON_TCL := flow/lib/asap7.tcl flow/$(BLOCK)/setup.tcl
+OPEN_TCL := $(COMMON_TCL) flow/lib/open.tcl
+SDC_FILES := $(SDC_DIR)/mode_a.sdc $(wildcard $(SDC_DIR)/mode_b.sdc)
+MODES := $(patsubst $(SDC_DIR)/%.sdc,%,$(SDC_FILES))
+
+SYNTH_NETLIST := $(FLOW_DIR)/synth/$(BLOCK).v
+FLOORPLAN_DB := $(FLOW_DIR)/2_floorplan.odb
+PDN_DB := $(FLOW_DIR)/3_pdn.odb
+GLOBAL_DB := $(FLOW_DIR)/4_global_place.odb
+PLACE_DB := $(FLOW_DIR)/5_place.odb
+CTS_TRIAL_DB := $(FLOW_DIR)/6_cts_trial.odb
+
+.PHONY: synth floorplan place cts-trial ci-place ci check-floorplan clean-flow FORCE
+
+synth: $(SYNTH_NETLIST)
+floorplan: $(PDN_DB)
+place: $(PLACE_DB)
+cts-trial: $(CTS_TRIAL_DB)
+ci-place: check-floorplan
+ci: ci-place
+
+# CONTENT HASHES
+# A stage runs again only when the hash of its inputs changes, so touching a
+# file or rebuilding an identical netlist costs nothing.
+define hash_inputs
+	@mkdir -p $(HASH_DIR) $(LOG_DIR)
+	@{ sha256sum $(1); echo "$(2)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(HASH_DIR)/synth: FORCE
+	$(call hash_inputs,$(RTL_FILES) flow/lib/synth.tcl $(COMMON_TCL),TAPS=$(TAPS))
+
+$(HASH_DIR)/floorplan: $(SYNTH_NETLIST) FORCE
+	$(call hash_inputs,$< $(SDC_FILES) flow/lib/floorplan.tcl flow/$(BLOCK)/floorplan.tcl \
+	  flow/$(BLOCK)/clock.tcl $(OPEN_TCL))
+
+$(HASH_DIR)/pdn: $(FLOORPLAN_DB) FORCE
+	$(call hash_inputs,$< flow/lib/pdn.tcl flow/$(BLOCK)/pdn.tcl $(OPEN_TCL))
+
+$(HASH_DIR)/global_place: $(PDN_DB) FORCE
+	$(call hash_inputs,$< $(FLOW_DIR)/synth/sync_instances.txt $(SDC_FILES) flow/lib/global_place.tcl \
+	  flow/scan/swap.tcl flow/scan/stitch.tcl $(OPEN_TCL))
+
+$(HASH_DIR)/place: $(GLOBAL_DB) FORCE
+	$(call hash_inputs,$< $(SDC_FILES) flow/lib/place.tcl flow/lib/report.tcl $(OPEN_TCL))
+
+$(HASH_DIR)/cts_trial: $(PLACE_DB) FORCE
+	$(call hash_inputs,$< $(SDC_FILES) flow/lib/cts_trial.tcl flow/$(BLOCK)/clock.tcl flow/lib/report.tcl $(OPEN_TCL))
+
+# STAGES
+$(SYNTH_NETLIST): $(HASH_DIR)/synth
+	mkdir -p $(FLOW_DIR)/synth $(FLOW_DIR)/reports
+	OUT_DIR=$(FLOW_DIR)/synth REPORT_DIR=$(FLOW_DIR)/reports \
+	  $(call TIMED,synth) yosys -c flow/lib/synth.tcl > $(LOG_DIR)/synth.log
+
+$(FLOORPLAN_DB): $(HASH_DIR)/floorplan
+	INPUT=$(SYNTH_NETLIST) OUTPUT=$@ \
+	  $(call OPENROAD,floorplan,flow/lib/floorplan.tcl)
+
+$(PDN_DB): $(HASH_DIR)/pdn
+	INPUT=$(FLOORPLAN_DB) OUTPUT=$@ \
+	  $(call OPENROAD,pdn,flow/lib/pdn.tcl)
+
+$(GLOBAL_DB): $(HASH_DIR)/global_place
+	INPUT=$(PDN_DB) OUTPUT=$@ \
+	  $(call OPENROAD,global_place,flow/lib/global_place.tcl)
+	$(call IMAGE,$@,global_place)
+
+$(PLACE_DB): $(HASH_DIR)/place
+	INPUT=$(GLOBAL_DB) OUTPUT=$@ \
+	  $(call OPENROAD,place,flow/lib/place.tcl)
+	$(call IMAGE,$@,place)
+	for mode in $(MODES); do \
+	  INPUT=$@ MODE=$$mode STAGE=place $(call OPENROAD,report_place_$$mode,flow/lib/report.tcl); \
+	done
+
+$(CTS_TRIAL_DB): $(HASH_DIR)/cts_trial
+	INPUT=$(PLACE_DB) OUTPUT=$@ \
+	  $(call OPENROAD,cts_trial,flow/lib/cts_trial.tcl)
+	$(call IMAGE,$@,cts_trial)
+	for mode in $(MODES); do \
+	  INPUT=$@ MODE=$$mode STAGE=cts_trial $(call OPENROAD,report_cts_trial_$$mode,flow/lib/report.tcl); \
+	done
+
+# CHECKS
+check-floorplan: $(GLOBAL_DB)
+	INPUT=$(GLOBAL_DB) $(call OPENROAD,check_floorplan,flow/check_floorplan.tcl)
+
+clean-flow:
+	rm -rf $(FLOW_DIR)/synth $(FLOW_DIR)/reports $(HASH_DIR) $(LOG_DIR) $(FLOW_DIR)/*.odb
+
+FORCE:

@@ -1,0 +1,83 @@
+# CLOCK SOURCE CELLS
+# The core switch, the aclk divider mux and the feedback clock mux stand at
+# the core centre, so every tree starts the same distance from its sinks.
+# They are SLVT and fixed before global placement.
+set clock_source_cells {
+  u_clock_switch.u_leg_a_clock_mux.u_cell
+  u_clock_switch.u_leg_b_clock_mux.u_cell
+  u_clock_switch.u_gate_a.u_icg
+  u_clock_switch.u_gate_b.u_icg
+  u_clock_switch.u_gate_scan.u_icg
+  u_clock_switch.u_combine_nor
+  u_clock_switch.u_combine_inv
+  u_clock_divider.u_bypass_mux.u_cell
+  u_fb_clock_mux.u_cell
+}
+
+proc place_clock_source_cells {} {
+  global clock_source_cells
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set site [expr {round(0.054 * $dbu)}]
+  set row [expr {round(0.270 * $dbu)}]
+  set y [expr {[$core yMin] + $row * round(([$core yMax] - [$core yMin]) / 2.0 / $row)}]
+  set x [expr {[$core xMin] + $site * round(([$core xMax] - [$core xMin] - 12.0 * $dbu) / 2.0 / $site)}]
+  foreach candidate [$block getRows] {
+    if {[[$candidate getBBox] yMin] == $y} {
+      set orient [$candidate getOrient]
+    }
+  }
+
+  # Taps already stand in the rows, so each cell moves east past any overlap.
+  set taken {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[$box yMin] < $y + $row && [$box yMax] > $y} {
+      lappend taken [list [$box xMin] [$box xMax]]
+    }
+  }
+  foreach name $clock_source_cells {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "clock source cell $name not found"
+    }
+    set master_name [regsub {_ASAP7_75t_\w+$} [[$inst getMaster] getName] _ASAP7_75t_SL]
+    $inst swapMaster [$db findMaster $master_name]
+    set width [[$inst getMaster] getWidth]
+    set moved 1
+    while {$moved} {
+      set moved 0
+      foreach span $taken {
+        if {$x < [lindex $span 1] && $x + $width > [lindex $span 0]} {
+          set x [lindex $span 1]
+          set moved 1
+        }
+      }
+    }
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    lappend taken [list $x [expr {$x + $width}]]
+    set x [expr {$x + $width + $site}]
+  }
+}
+
+# TRIAL TREE
+# Clock wires are estimated on M5 rather than the platform's mixed average,
+# which is more than twice as resistive.
+proc set_clock_wire_rc {} {
+  set_wire_rc -clock -layer M5
+}
+
+set tree_buffers {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
+set tree_root_buffer BUFx24_ASAP7_75t_SL
+
+proc build_trial_tree {} {
+  global tree_buffers tree_root_buffer
+  set_clock_wire_rc
+  clock_tree_synthesis -buf_list $tree_buffers -root_buf $tree_root_buffer \
+    -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 40 \
+    -balance_levels -repair_clock_nets
+}

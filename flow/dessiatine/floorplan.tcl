@@ -1,0 +1,187 @@
+set core_x [expr {$core_margin}]
+set core_y [expr {$core_margin}]
+set core_top [expr {$core_y + $core_height}]
+set core_right [expr {$core_x + $core_width}]
+
+proc snap {value grid} {
+  expr {$grid * round($value / $grid)}
+}
+
+proc macros_of {master} {
+  set block [ord::get_db_block]
+  set names {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      lappend names [$inst getName]
+    }
+  }
+  lsort -dictionary $names
+}
+
+proc place_fixed {name x y orientation} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set inst [$block findInst $name]
+  $inst setOrient $orientation
+  $inst setLocation [expr {round([snap $x 0.054] * $dbu)}] [expr {round([snap $y 0.270] * $dbu)}]
+  $inst setPlacementStatus FIRM
+}
+
+# CAPTURE MACROS
+# Two rows of four in the north-east, turned so that both rows face the
+# channel between them, where the capture bus register sits.
+set capture_width 42.000
+set capture_height 16.720
+set capture_channel 11.880
+set capture_upper_y [expr {$core_top - $capture_height}]
+set capture_lower_y [expr {$capture_upper_y - $capture_channel - $capture_height}]
+set capture_x [expr {$core_right - 4 * $capture_width}]
+foreach name [macros_of fakeram_256x64] index {0 1 2 3 4 5 6 7} {
+  set x [expr {$capture_x + ($index % 4) * $capture_width}]
+  if {$index < 4} {
+    place_fixed $name $x $capture_upper_y R90
+  } else {
+    place_fixed $name $x $capture_lower_y R270
+  }
+}
+
+# RESULTS AND COEFFICIENT LIBRARIES
+# North-west corner, mirrored so that the pins face east. The libraries
+# stand in a column east of the results macro, with a channel for its pins.
+set results_width 16.720
+set results_height 84.000
+set library_width 8.360
+set library_height 42.000
+set results_channel 6.480
+place_fixed [macros_of fakeram_256x128] $core_x [expr {$core_top - $results_height}] MY
+set library_x [expr {$core_x + $results_width + $results_channel}]
+foreach name [macros_of fakeram7_256x32] index {0 1} {
+  place_fixed $name $library_x [expr {$core_top - ($index + 1) * $library_height}] MY
+}
+set north_west_right [expr {$library_x + $library_width}]
+
+# OUTPHASING TABLE
+# West edge below the results macro, pins east towards the separator.
+set table_height 6.000
+set table_y [expr {$core_top - $results_height - 12.0 - $table_height}]
+place_fixed [macros_of fakeram7_64x28] $core_x $table_y MY
+
+# FEEDBACK MACROS
+# South edge, turned so that the pins face north, in two groups of four
+# flush with the corners. The feedback pins and front end use the gap.
+set feedback_width 21.600
+set feedback_height 16.720
+foreach name [macros_of fakeram7_128x64] index {0 1 2 3 4 5 6 7} {
+  if {$index < 4} {
+    set x [expr {$core_x + $index * $feedback_width}]
+  } else {
+    set x [expr {$core_right - (8 - $index) * $feedback_width}]
+  }
+  place_fixed $name $x $core_y R270
+}
+set feedback_gap_left [expr {$core_x + 4 * $feedback_width}]
+set feedback_gap_right [expr {$core_right - 4 * $feedback_width}]
+
+# KEEP-OUTS
+# Soft blockages keep the global placer off the strips in front of macro
+# pins. The capture channel is only thinned to 40%, because the capture bus
+# register must stay inside it.
+set pin_strip 2.160
+create_blockage -soft -region [list [expr {$core_x + $results_width}] [expr {$core_top - $results_height}] \
+  $library_x $core_top]
+create_blockage -soft -region [list $north_west_right [expr {$core_top - $results_height}] \
+  [expr {$north_west_right + $pin_strip}] $core_top]
+create_blockage -soft -region [list [expr {$core_x + 14.630}] [expr {$table_y - 1.08}] \
+  [expr {$core_x + 14.630 + $pin_strip}] [expr {$table_y + $table_height + 1.08}]]
+create_blockage -max_density 40 -region [list $capture_x [expr {$capture_lower_y + $capture_height}] \
+  $core_right $capture_upper_y]
+create_blockage -soft -region [list $capture_x [expr {$capture_lower_y - $pin_strip}] \
+  $core_right $capture_lower_y]
+create_blockage -soft -region [list $core_x [expr {$core_y + $feedback_height}] \
+  $feedback_gap_left [expr {$core_y + $feedback_height + $pin_strip}]]
+create_blockage -soft -region [list $feedback_gap_right [expr {$core_y + $feedback_height}] \
+  $core_right [expr {$core_y + $feedback_height + $pin_strip}]]
+
+# PINS
+# Pins sit on the die edge: M4 on the west and east sides, M5 on the north
+# and south sides, centred on their tracks.
+set die_top [expr {$core_top + $core_margin}]
+set die_right [expr {$core_right + $core_margin}]
+
+proc pin_row {side names first pitch} {
+  global die_top die_right
+  set position $first
+  foreach name $names {
+    switch $side {
+      west {
+        place_pin -pin_name $name -layer M4 -pin_size {0.192 0.024} \
+          -location [list 0.096 [expr {0.012 + 0.048 * round(($position - 0.012) / 0.048)}]]
+      }
+      east {
+        place_pin -pin_name $name -layer M4 -pin_size {0.192 0.024} \
+          -location [list [expr {$die_right - 0.096}] [expr {0.012 + 0.048 * round(($position - 0.012) / 0.048)}]]
+      }
+      south {
+        place_pin -pin_name $name -layer M5 -pin_size {0.032 0.192} \
+          -location [list [expr {0.012 + 0.048 * round(($position - 0.012) / 0.048)}] 0.096]
+      }
+      north {
+        place_pin -pin_name $name -layer M5 -pin_size {0.032 0.192} \
+          -location [list [expr {0.012 + 0.048 * round(($position - 0.012) / 0.048)}] [expr {$die_top - 0.096}]]
+      }
+    }
+    set position [expr {$position + $pitch}]
+  }
+}
+
+proc bus {name width} {
+  set bits {}
+  for {set bit 0} {$bit < $width} {incr bit} {
+    lappend bits "$name\[$bit\]"
+  }
+  return $bits
+}
+
+# west: sample input, read north to south, ending at the table
+set west_pins [concat in_valid in_frame [lreverse [bus in_i 16]] [lreverse [bus in_q 16]]]
+set west_pitch 0.864
+pin_row west $west_pins [expr {$table_y - 1.0}] [expr {-$west_pitch}]
+
+# east: branch 1 above branch 2, between the capture and feedback rows
+set east_pins [concat out_valid out_frame [lreverse [bus out1_i 16]] [lreverse [bus out1_q 16]] \
+  [lreverse [bus out2_i 16]] [lreverse [bus out2_q 16]]]
+set east_pitch 1.080
+set east_middle [expr {($capture_lower_y + $core_y + $feedback_height) / 2}]
+pin_row east $east_pins [expr {$east_middle + $east_pitch * ([llength $east_pins] - 1) / 2}] [expr {-$east_pitch}]
+
+# south: feedback, centred in the gap between the macro groups
+set south_pins [concat [bus fb_i0 16] [bus fb_q0 16] fb_valid fb_clk fb_rst_n [bus fb_i1 16] [bus fb_q1 16]]
+set south_pitch 0.768
+set south_middle [expr {($feedback_gap_left + $feedback_gap_right) / 2}]
+pin_row south $south_pins [expr {$south_middle - $south_pitch * ([llength $south_pins] - 1) / 2}] $south_pitch
+
+# north: register bridge between the north-west macros and the capture rows
+set axi_pins {}
+foreach group {
+  {s_axi_awaddr 16} {s_axi_awprot 3} {s_axi_awvalid 0} {s_axi_awready 0}
+  {s_axi_wdata 32} {s_axi_wstrb 4} {s_axi_wvalid 0} {s_axi_wready 0}
+  {s_axi_bresp 2} {s_axi_bvalid 0} {s_axi_bready 0}
+  {s_axi_araddr 16} {s_axi_arprot 3} {s_axi_arvalid 0} {s_axi_arready 0}
+  {s_axi_rdata 32} {s_axi_rresp 2} {s_axi_rvalid 0} {s_axi_rready 0}
+} {
+  lassign $group name width
+  if {$width == 0} {
+    lappend axi_pins $name
+  } else {
+    lappend axi_pins {*}[bus $name $width]
+  }
+}
+lappend axi_pins irq aclk_out
+set axi_left [expr {$north_west_right + 1.0}]
+set axi_pitch [expr {($capture_x - 1.0 - $axi_left) / ([llength $axi_pins] - 1)}]
+pin_row north $axi_pins $axi_left $axi_pitch
+
+# north: converter clocks at the middle of the edge, reset and test beside them
+set north_middle [expr {$core_x + $core_width / 2}]
+pin_row north {rst_n dclk_a dclk_b scan_clk test_mode scan_en} [expr {$north_middle - 2.4}] 0.960
+pin_row north [concat [bus scan_in 8] [bus scan_out 8]] [expr {$north_middle + 4.8}] 0.960

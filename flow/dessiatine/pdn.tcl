@@ -1,0 +1,38 @@
+# SUPPLY NETS
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# STANDARD CELL GRID
+# Rails on M1 and M2, straps on M5 to M7, and the block's supply pins on M8
+# and M9, where the chip grid lands on them.
+define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.400 -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.400 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.224 -pitch 10.800 -offset 1.000
+add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 0.800 -pitch 21.600 -offset 4.000
+add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 0.800 -pitch 21.600 -offset 4.000
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# Default V6 arrays stand too close for the deck's cut spacing, and V8 arrays
+# break the GDS wire check, so both get a wider cut pitch.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# MACRO GRIDS
+# Unturned macros keep their M4 supply bars horizontal, so the M5 straps cross
+# them. On a turned macro the bars run north-south beside the M5 straps, and
+# the M6 straps reach them through a stacked via instead.
+define_pdn_grid -name macro_unturned -voltage_domains CORE -macro \
+  -orient {R0 R180 MX MY} -halo {1.0 1.0 1.0 1.0} -cells {fakeram_256x128 fakeram7_256x32 fakeram7_64x28}
+add_pdn_connect -grid macro_unturned -layers {M4 M5}
+
+define_pdn_grid -name macro_turned -voltage_domains CORE -macro \
+  -orient {R90 R270 MXR90 MYR90} -halo {1.0 1.0 1.0 1.0} -cells {fakeram_256x64 fakeram7_128x64}
+add_pdn_connect -grid macro_turned -layers {M4 M6}
