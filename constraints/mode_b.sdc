@@ -128,24 +128,37 @@ set_input_delay {*}$scan_reference -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$scan_reference -max [expr {0.20 * $scan_period}] [get_ports {scan_out[*]}]
 set_output_delay {*}$scan_reference -min 0 [get_ports {scan_out[*]}]
 
-# SWITCH LEG CROSSINGS
+# DCLK_A CROSSINGS
 
-# The two legs of the core switch hand over through two-stage synchronisers in each leg clock.
-# Bound these paths to one dclk_a period and cut their hold, because the two clocks have no fixed phase.
-set_max_delay -ignore_clock_latency $dclk_a_period -from [get_clocks {dclk_b core_clk}] -to [get_clocks dclk_a]
-set_max_delay -ignore_clock_latency $dclk_a_period -from [get_clocks dclk_a] -to [get_clocks {dclk_b core_clk}]
-set_false_path -hold -from [get_clocks {dclk_b core_clk}] -to [get_clocks dclk_a]
-set_false_path -hold -from [get_clocks dclk_a] -to [get_clocks {dclk_b core_clk}]
+# dclk_a has no fixed phase to dclk_b or to the clocks derived from it. The legs of the core switch hand over
+# through two-stage synchronisers in each leg clock, the running leg is reported back to core_clk the same way,
+# and a scan chain may pass between the two sides.
+# Bound these paths to one dclk_a period and cut their hold.
+set_max_delay -ignore_clock_latency $dclk_a_period -from [get_clocks {dclk_b core_clk aclk}] -to [get_clocks dclk_a]
+set_max_delay -ignore_clock_latency $dclk_a_period -from [get_clocks dclk_a] -to [get_clocks {dclk_b core_clk aclk}]
+set_false_path -hold -from [get_clocks {dclk_b core_clk aclk}] -to [get_clocks dclk_a]
+set_false_path -hold -from [get_clocks dclk_a] -to [get_clocks {dclk_b core_clk aclk}]
 
 # FEEDBACK CROSSINGS
 
-# fb_clk has no fixed phase to core_clk. Control crosses through two-stage synchronisers, and the macro
-# ports change sides only while both legs of the macro clock switch are off.
+# fb_clk has no fixed phase to any other clock. Control crosses through two-stage synchronisers, the macro
+# ports change sides only while both legs of the macro clock switch are off, and a scan chain may pass
+# between fb_clk and the other clocks.
 # Bound these paths to one core period and cut their hold.
-set_max_delay -ignore_clock_latency $core_period -from [get_clocks core_clk] -to [get_clocks fb_clk]
-set_max_delay -ignore_clock_latency $core_period -from [get_clocks fb_clk] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fb_clk]
-set_false_path -hold -from [get_clocks fb_clk] -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks {dclk_a dclk_b core_clk aclk}] -to [get_clocks fb_clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks fb_clk] -to [get_clocks {dclk_a dclk_b core_clk aclk}]
+set_false_path -hold -from [get_clocks {dclk_a dclk_b core_clk aclk}] -to [get_clocks fb_clk]
+set_false_path -hold -from [get_clocks fb_clk] -to [get_clocks {dclk_a dclk_b core_clk aclk}]
+
+# SCAN CROSSINGS
+
+# With scan_en held low the scan ports carry no data, but the scan inputs of the flops keep their timing checks,
+# so scan_in and scan_out still meet the functional clocks at the ends of each chain.
+# Bound these paths to one scan_clk period, as in the shift mode, and cut their hold.
+set_max_delay -ignore_clock_latency $scan_period -from [get_clocks scan_clk] -to [get_clocks {dclk_a dclk_b core_clk aclk fb_clk}]
+set_max_delay -ignore_clock_latency $scan_period -from [get_clocks {dclk_a dclk_b core_clk aclk fb_clk}] -to [get_clocks scan_clk]
+set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks {dclk_a dclk_b core_clk aclk fb_clk}]
+set_false_path -hold -from [get_clocks {dclk_a dclk_b core_clk aclk fb_clk}] -to [get_clocks scan_clk]
 
 # ASYNCHRONOUS INPUTS
 
