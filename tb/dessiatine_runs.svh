@@ -226,7 +226,7 @@
   endtask
 
   // Time from the frame sample on the ports to the fb_clk edge that wrote feedback word 0, in core cycles.
-  function automatic real feedback_lead(input longint start_step, input longint start_cycle, input real period);
+  function automatic real feedback_offset(input longint start_step, input longint start_cycle, input real period);
     return (fb_time[int'(start_cycle % LOG_SIZE)] - step_time[int'(start_step % LOG_SIZE)]) / period;
   endfunction
 
@@ -235,8 +235,8 @@
     logic [31:0] data;
     longint start_step;
     longint start_cycle;
-    real lead_zero;
-    real lead_delay;
+    real offset_zero;
+    real offset_delay;
     int checked;
 
     power_up();
@@ -257,7 +257,7 @@
     read_feedback(0, 40, "feedback");
     read_feedback(FEEDBACK_WORDS - 24, 24, "feedback");
     check_feedback_words(0, FEEDBACK_WORDS, "feedback", start_cycle);
-    lead_zero = feedback_lead(start_step, start_cycle, 0.814);
+    offset_zero = feedback_offset(start_step, start_cycle, 0.814);
 
     // CORRELATIONS
     correlate(16, 0, "N 16 d 0");
@@ -324,10 +324,10 @@
     check_capture_words(start_step, 0, 8, 1, "delayed capture");
     read_feedback(0, 8, "delayed feedback");
     check_feedback_words(0, 8, "delayed feedback", start_cycle);
-    lead_delay = feedback_lead(start_step, start_cycle, 0.814);
-    note($sformatf("feedback word 0 follows the frame sample by %0.1f cycles at D = 0 and %0.1f at D = 200", lead_zero, lead_delay));
-    check(lead_delay - lead_zero > 200.0 - 4.0 && lead_delay - lead_zero < 200.0 + 4.0,
-          $sformatf("FB_DELAY 200 moved the feedback record by %0.1f core cycles", lead_delay - lead_zero));
+    offset_delay = feedback_offset(start_step, start_cycle, 0.814);
+    note($sformatf("feedback word 0 follows the frame sample by %0.1f cycles at D = 0 and %0.1f at D = 200", offset_zero, offset_delay));
+    check(offset_delay - offset_zero > 200.0 - 4.0 && offset_delay - offset_zero < 200.0 + 4.0,
+          $sformatf("FB_DELAY 200 moved the feedback record by %0.1f core cycles", offset_delay - offset_zero));
   endtask
 
   // FEEDBACK FAULTS
@@ -736,6 +736,39 @@
     wait_status(COEF_READY, 1, 100, "restarted load of sets 2 and 5", status);
     expect_commit(pair_for(x, p16, 2, 5), 2, 5, "restart while loading");
 
+    // LIBRARY WRITE TO A WORD THAT THE LOAD READS
+    // The shadow may take the old or the new word, so the outputs after the commit must match one of the two sets.
+    begin
+      logic [63:0] with_old;
+      logic [63:0] with_new;
+      logic [63:0] seen;
+      logic [31:0] old_word;
+      longint frame;
+      old_word = set_c1[0][3][0];
+      with_old = pair_for(x, p16, 3, 3);
+      set_c1[0][3][0] = old_word ^ 32'h0040_0100;
+      with_new = pair_for(x, p16, 3, 3);
+      fork
+        start_coef_load(3, 3);
+        begin
+          bus_cycle();
+          reg_write(WIN_LIB1 + 16'((16 * 3) * 4), set_c1[0][3][0]);
+        end
+      join
+      wait_status(COEF_READY, 1, 100, "load with a library write", status);
+      grace_until = 64'h7FFF_FFFF_FFFF_FFFF;
+      request_frame(frame);
+      wait_steps(LATENCY + 8);
+      seen = {out2_q, out2_i, out1_q, out1_i};
+      check(seen == with_old || seen == with_new, $sformatf("outputs %s after a load with a library write, expected %s or %s",
+                                                             pair_text(seen), pair_text(with_old), pair_text(with_new)));
+      note($sformatf("library write during the load: the shadow took the %s word", seen == with_new ? "new" : "old"));
+      const_expect = seen;
+      wait_steps(2);
+      hold_checks(LATENCY + 2);
+      clear_status(32'h1 << COEF_COMMIT);
+    end
+
     // BOTH BRANCHES ON ONE FRAME WHILE A LIBRARY ACCESS STALLS ONE LOADER
     sets = '{'{1, 1}, '{3, 5}, '{5, 3}, '{2, 4}, '{4, 2}, '{1, 3}};
     frame_always = 1;
@@ -746,8 +779,8 @@
       int old2;
       set1 = sets[attempt][0];
       set2 = sets[attempt][1];
-      old1 = (attempt == 0) ? 2 : sets[attempt - 1][0];
-      old2 = (attempt == 0) ? 5 : sets[attempt - 1][1];
+      old1 = (attempt == 0) ? 3 : sets[attempt - 1][0];
+      old2 = (attempt == 0) ? 3 : sets[attempt - 1][1];
       const_alternate = pair_for(x, p16, set1, set2);
       const_switched = 0;
       const_has_alternate = 1;

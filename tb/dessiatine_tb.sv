@@ -227,7 +227,6 @@ module dessiatine_tb;
   always @(posedge dclk_a) dclk_a_count++;
   always @(posedge dclk_b) dclk_b_count++;
 
-  // SIGNED HELPERS
   // CASE FILES
   logic [27:0] case_table  [64];
   logic [31:0] case_lib1   [256];
@@ -248,7 +247,6 @@ module dessiatine_tb;
   logic [27:0] bench_table [64];
   logic [15:0] bench_r0;
 
-  // PREDISTORTER REFERENCE
   // CORRELATION REFERENCE
   logic [63:0] ref_capture  [CAPTURE_WORDS];
   logic [63:0] ref_feedback [FEEDBACK_WORDS];
@@ -624,8 +622,7 @@ module dessiatine_tb;
     fb_valid = !fb_gap[int'((fb_cycle + 1) % LOG_SIZE)];
   end
 
-  // RESETS
-  // COMMON SEQUENCES
+  // RESULTS OF THE LAST LEGAL CORRELATION
   longint held_re [PASSES];
   longint held_im [PASSES];
 
@@ -633,6 +630,7 @@ module dessiatine_tb;
   // Every procedure lives in one class so that Verilator compiles it once instead of inlining it at each call.
   class Bench;
 
+  // RESULT BOOKKEEPING
   task automatic fail(input string message);
     errors++;
     if (errors <= 40) begin
@@ -668,6 +666,7 @@ module dessiatine_tb;
     return mode_b ? dclk_b_count : dclk_a_count;
   endfunction
 
+  // SIGNED ARITHMETIC
   function automatic longint sx16(input logic [15:0] value);
     return longint'($signed(value));
   endfunction
@@ -688,6 +687,7 @@ module dessiatine_tb;
     return $sformatf("x1=(%0d,%0d) x2=(%0d,%0d)", sx16(word[15:0]), sx16(word[31:16]), sx16(word[47:32]), sx16(word[63:48]));
   endfunction
 
+  // CASE FILES
   function automatic bit file_exists(input string path);
     int handle;
     handle = $fopen(path, "r");
@@ -743,16 +743,17 @@ module dessiatine_tb;
     case_loaded = 1;
   endtask
 
+  // SEPARATOR REFERENCE
   function automatic logic [5:0] table_address(input logic [31:0] power);
-    int leading;
+    int zero_bits;
     int pairs;
     logic [31:0] mantissa;
     logic [2:0] segment;
     logic [2:0] entry;
-    leading = 0;
-    while (leading < 32 && power[31 - leading] == 1'b0)
-      leading++;
-    pairs = leading / 2;
+    zero_bits = 0;
+    while (zero_bits < 32 && power[31 - zero_bits] == 1'b0)
+      zero_bits++;
+    pairs = zero_bits / 2;
     mantissa = power << (2 * pairs);
     segment = (pairs < 7) ? 3'(pairs) : 3'd7;
     entry = mantissa[31] ? {1'b1, mantissa[30:29]} : {1'b0, mantissa[29:28]};
@@ -763,7 +764,7 @@ module dessiatine_tb;
     longint s_i;
     longint s_q;
     longint power;
-    int leading;
+    int zero_bits;
     int pairs;
     logic [31:0] mantissa;
     logic [2:0] segment;
@@ -786,10 +787,10 @@ module dessiatine_tb;
     power = s_i * s_i + s_q * s_q;
     if (power == 0)
       return pack_pair(0, sx16(bench_r0), 0, sat16(-sx16(bench_r0)));
-    leading = 0;
-    while (leading < 32 && power[31 - leading] == 1'b0)
-      leading++;
-    pairs = leading / 2;
+    zero_bits = 0;
+    while (zero_bits < 32 && power[31 - zero_bits] == 1'b0)
+      zero_bits++;
+    pairs = zero_bits / 2;
     mantissa = power[31:0] << (2 * pairs);
     segment = (pairs < 7) ? 3'(pairs) : 3'd7;
     if (mantissa[31]) begin
@@ -816,6 +817,7 @@ module dessiatine_tb;
     return pack_pair(x1_i, x1_q, sat16(s_i - x1_i), sat16(s_q - x1_q));
   endfunction
 
+  // PREDISTORTER REFERENCE
   function automatic logic [31:0] power_of(input logic [15:0] sample_i, input logic [15:0] sample_q);
     longint power;
     power = sx16(sample_i) * sx16(sample_i) + sx16(sample_q) * sx16(sample_q);
@@ -851,6 +853,7 @@ module dessiatine_tb;
     return {sum_im[15:0], sum_re[15:0]};
   endfunction
 
+  // CORRELATION REFERENCE
   function automatic longint wrap48(input longint value);
     logic [47:0] low;
     low = value[47:0];
@@ -941,6 +944,7 @@ module dessiatine_tb;
     end
   endtask
 
+  // AXI MASTER
   task automatic bus_cycle();
     @(posedge aclk_out);
     #(AXI_DRIVE);
@@ -980,6 +984,7 @@ module dessiatine_tb;
     done = answer.done;
   endtask
 
+  // AXI ACCESSES
   task automatic write_expect(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobe,
                               input logic [1:0] expected, input string what);
     logic [1:0] response;
@@ -1050,6 +1055,7 @@ module dessiatine_tb;
       response = 2'b01;
   endtask
 
+  // SAMPLE ENGINE
   function automatic slot_t idle_slot();
     slot_t slot;
     slot.valid = 0;
@@ -1222,11 +1228,12 @@ module dessiatine_tb;
     step_of_frame = frame_step;
   endtask
 
-  // Expected outputs are unknown from now until the given number of steps after the reset sequence.
+  // Outputs are not compared for the given number of steps.
   task automatic hold_checks(input longint steps);
     grace_until = step + steps;
   endtask
 
+  // FEEDBACK SOURCE
   function automatic logic [63:0] feedback_pattern(input longint cycle);
     logic [15:0] tag;
     logic [15:0] mix;
@@ -1244,6 +1251,7 @@ module dessiatine_tb;
     return candidate;
   endfunction
 
+  // RESETS
   task automatic pulse_rst(input real length);
     axi_abort = 1;
     run_on = 0;
@@ -1286,6 +1294,7 @@ module dessiatine_tb;
       fail($sformatf("%s: first read after reset gave 0x%08h response %0d", what, rdata_sampled, r_sampled));
   endtask
 
+  // COMMON SEQUENCES
   // The switch registers have no known value at power-up and may wake with the dclk_b leg running, so the rate is read
   // and set to mode A before a run starts.
   task automatic power_up();
@@ -1401,7 +1410,8 @@ module dessiatine_tb;
     end
   endtask
 
-  // Captured word n against the sample driven n steps after the frame: the model's sep.hex where the sample is a case line, else the reference.
+  // Captured word n belongs to the sample driven n steps after the frame. It is compared with sep.hex for a case line
+  // and with the separator reference otherwise.
   task automatic check_capture_words(input longint start_step, input int first, input int count, input bit with_case, input string what);
     int index;
     logic [63:0] expected;
