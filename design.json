@@ -84,7 +84,16 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload_a"
+      "+test=workload_a",
+      "+test=workload_b",
+      "+test=rate_switch",
+      "+test=capture_corr",
+      "+test=fb_faults",
+      "+test=axi",
+      "+test=coef",
+      "+test=resets +seed=1",
+      "+test=resets +seed=2",
+      "+test=zero_and_edges"
     ]
   },
   "spec": "doc/plan.rst",

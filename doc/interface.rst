@@ -194,8 +194,9 @@ Register bridge
 ---------------
 
 The slave is AXI4-Lite with 32-bit data and a 16-bit byte address.
-It accepts one transfer at a time: a write completes with its B handshake and a read with its R handshake before the next address is taken.
-Writes and reads are served in the order their address handshakes complete, and when a write and a read address are both presented in the same ``aclk`` cycle the write goes first.
+It serves one transfer at a time, and a write completes with its B handshake and a read with its R handshake before the next address is taken.
+When a write and a read address are presented in the same ``aclk`` cycle, both addresses are taken on that edge and the write is served first, so the read returns the written value.
+Otherwise transfers are served in the order of their address handshakes.
 Byte strobes apply to registers.
 A write to the table or a coefficient library with any strobe low gets SLVERR, because the macros have no byte enables.
 Addresses are word aligned; bits [1:0] are ignored.

@@ -565,8 +565,8 @@
       join
       check(write_done && read_done && write_response == OKAY && response == OKAY, "simultaneous write and read did not both complete");
       check(read_data == 32'hC0DE_0000 + 32'(trial), $sformatf("read presented with a write returned 0x%08h, the write goes first", read_data));
-      check(last_ar_fire > last_b_fire, $sformatf("read address taken at %0.3f ns, before the B handshake of the write presented with it at %0.3f ns",
-                                                 last_ar_fire, last_b_fire));
+      check(last_ar_fire == last_aw_fire, $sformatf("read address taken at %0.3f ns and write address at %0.3f ns, not on the same edge",
+                                                    last_ar_fire, last_aw_fire));
     end
 
     // STICKY BITS, W1C AND irq

@@ -417,6 +417,7 @@ module dessiatine_tb;
   longint ar_count;
   longint r_count;
   bit     held_bvalid;
+  bit     pair_taken;
   bit     held_rvalid;
   logic [1:0]  held_bresp;
   logic [1:0]  held_rresp;
@@ -443,6 +444,7 @@ module dessiatine_tb;
       r_count = 0;
       held_bvalid = 0;
       held_rvalid = 0;
+      pair_taken = 0;
       if (reset_low_edges >= 6) begin
         if (s_axi_awready || s_axi_wready || s_axi_bvalid || s_axi_arready || s_axi_rvalid)
           bench.fail($sformatf("AXI READY or VALID high while rst_n is low (awready %b wready %b bvalid %b arready %b rvalid %b)",
@@ -458,7 +460,7 @@ module dessiatine_tb;
       if ((aw_fired || ar_fired) && (aw_count != b_count || ar_count != r_count))
         bench.fail("an address was accepted while another transfer was still open");
       if (aw_fired && ar_fired)
-        bench.fail("write and read addresses accepted in the same cycle");
+        pair_taken = 1;
       if (aw_fired) begin
         aw_count++;
         last_aw_fire = $realtime;
@@ -478,6 +480,9 @@ module dessiatine_tb;
       if (r_fired) begin
         if (r_count >= ar_count)
           bench.fail("R beat without an open read (repeated response)");
+        if (pair_taken && b_count < aw_count)
+          bench.fail("read answered before the write taken in the same cycle");
+        pair_taken = 0;
         r_count++;
       end
       held_bvalid = s_axi_bvalid && !s_axi_bready;
