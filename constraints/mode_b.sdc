@@ -152,13 +152,16 @@ set_false_path -hold -from [get_clocks fb_clk] -to [get_clocks {dclk_a dclk_b co
 
 # SCAN CROSSINGS
 
-# With scan_en held low the scan ports carry no data, but the scan inputs of the flops keep their timing checks,
-# so scan_in and scan_out still meet the functional clocks at the ends of each chain.
-# Bound these paths to one scan_clk period, as in the shift mode, and cut their hold.
-set_max_delay -ignore_clock_latency $scan_period -from [get_clocks scan_clk] -to [get_clocks {dclk_a dclk_b core_clk aclk fb_clk}]
-set_max_delay -ignore_clock_latency $scan_period -from [get_clocks {dclk_a dclk_b core_clk aclk fb_clk}] -to [get_clocks scan_clk]
-set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks {dclk_a dclk_b core_clk aclk fb_clk}]
-set_false_path -hold -from [get_clocks {dclk_a dclk_b core_clk aclk fb_clk}] -to [get_clocks scan_clk]
+# The chains are stitched after placement. Before that scan_in drives nothing, and these bounds would match no path.
+if {[llength [get_pins -quiet -of_objects [get_nets -quiet {scan_in[*]}]]]} {
+  # With scan_en held low the scan ports carry no data, but the scan inputs of the flops keep their timing checks,
+  # so scan_in and scan_out still meet the functional clocks at the ends of each chain.
+  # Bound these paths to one scan_clk period, as in the shift mode, and cut their hold.
+  set_max_delay -ignore_clock_latency $scan_period -from [get_clocks scan_clk] -to [get_clocks {dclk_a dclk_b core_clk aclk fb_clk}]
+  set_max_delay -ignore_clock_latency $scan_period -from [get_clocks {dclk_a dclk_b core_clk aclk fb_clk}] -to [get_clocks scan_clk]
+  set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks {dclk_a dclk_b core_clk aclk fb_clk}]
+  set_false_path -hold -from [get_clocks {dclk_a dclk_b core_clk aclk fb_clk}] -to [get_clocks scan_clk]
+}
 
 # ASYNCHRONOUS INPUTS
 
