@@ -1,6 +1,6 @@
 foreach name {ODB MODE} {
   if {![info exists ::env($name)]} {
-    puts "usage: ODB=DATABASE MODE=mode_a|mode_b \[SPEF=FILE\] \[RC_SETUP=FILE\] openroad -exit -threads 2 flow/reports/clock_insertion.tcl"
+    puts "usage: ODB=DATABASE MODE=mode_a|mode_b \[SPEF=FILE\] \[SINKS_FILE=FILE\] openroad -exit -threads 2 flow/reports/clock_insertion.tcl"
     exit 2
   }
 }
@@ -33,15 +33,13 @@ foreach master [lsort -unique [lmap inst [[ord::get_db_block] getInsts] {[$inst 
 
 # PARASITICS
 
-# A routed database brings its extracted SPEF. Otherwise the wires are estimated from placement with the flow's own RC.
+# A routed database brings its extracted SPEF. Otherwise the wires are estimated from placement, with clock
+# wires on M5 as the tree builder assumed, because the platform's average is more than twice as resistive.
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   read_spef $::env(SPEF)
 } else {
-  if {[info exists ::env(RC_SETUP)] && $::env(RC_SETUP) ne ""} {
-    source $::env(RC_SETUP)
-  } else {
-    source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-  }
+  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  set_wire_rc -clock -layer M5
   estimate_parasitics -placement
 }
 
