@@ -63,15 +63,16 @@ module datapath #(
   );
 
   // SAMPLE AND CONTROL DELAY (S2 TO S9)
-  logic [15:0] s_i_delay [2:9];
-  logic [15:0] s_q_delay [2:9];
+  // Branch generation takes the sample at S8, a stage ahead of h.
+  logic [15:0] s_i_delay [2:8];
+  logic [15:0] s_q_delay [2:8];
   logic [9:2]  valid_delay;
   logic [9:2]  frame_delay;
 
   always_ff @(posedge clk) begin
     s_i_delay[2] <= s_i;
     s_q_delay[2] <= s_q;
-    for (int stage = 3; stage <= 9; stage++) begin
+    for (int stage = 3; stage <= 8; stage++) begin
       s_i_delay[stage] <= s_i_delay[stage - 1];
       s_q_delay[stage] <= s_q_delay[stage - 1];
     end
@@ -137,7 +138,7 @@ module datapath #(
 
   // INTERPOLATION (S8 TO S9)
   logic [15:0] h;
-  logic [4:0]  k_delay [8:9];
+  logic [4:0]  k_delay;    // S8
 
   outphase_interp u_outphase_interp (
     .clk (clk),
@@ -148,8 +149,7 @@ module datapath #(
   );
 
   always_ff @(posedge clk) begin
-    k_delay[8] <= k;
-    k_delay[9] <= k_delay[8];
+    k_delay <= k;
   end
 
   // BRANCH GENERATION (S10 TO S12)
@@ -162,12 +162,12 @@ module datapath #(
     .clk     (clk),
     .reset   (reset),
     .r0      (r0),
-    .s_i     (s_i_delay[9]),
-    .s_q     (s_q_delay[9]),
+    .s_i     (s_i_delay[8]),
+    .s_q     (s_q_delay[8]),
+    .k       (k_delay),
+    .s_valid (valid_delay[8]),
+    .s_frame (frame_delay[8]),
     .h       (h),
-    .k       (k_delay[9]),
-    .s_valid (valid_delay[9]),
-    .s_frame (frame_delay[9]),
     .x1_i    (x1_i),
     .x1_q    (x1_q),
     .x2_i    (x2_i),

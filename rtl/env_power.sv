@@ -6,42 +6,90 @@ module env_power (
   output logic        [31:0] p
 );
 
-  // OPERAND BYTES
-  logic signed [8:0] i_low;    // unsigned low byte, kept positive
-  logic signed [8:0] q_low;
-  logic signed [7:0] i_high;
-  logic signed [7:0] q_high;
+  localparam int ROWS = 33;
 
-  assign i_low = {1'b0, s_i[7:0]};
-  assign q_low = {1'b0, s_q[7:0]};
-  assign i_high = s_i[15:8];
-  assign q_high = s_q[15:8];
+  function automatic int rows_after(int levels);
+    int count;
+    count = ROWS;
+    for (int level = 0; level < levels; level++) begin
+      count = (count / 3) * 2 + count % 3;
+    end
+    return count;
+  endfunction
 
-  // PARTIAL PRODUCTS
-  logic signed [24:0] i_low_product;
-  logic signed [24:0] q_low_product;
-  logic signed [23:0] i_high_product;
-  logic signed [23:0] q_high_product;
+  function automatic int tree_depth();
+    int levels;
+    levels = 0;
+    while (rows_after(levels) > 2) begin
+      levels++;
+    end
+    return levels;
+  endfunction
 
-  always_ff @(posedge clk) begin
-    i_low_product <= 25'(s_i) * 25'(i_low);
-    q_low_product <= 25'(s_q) * 25'(q_low);
-    i_high_product <= 24'(s_i) * 24'(i_high);
-    q_high_product <= 24'(s_q) * 24'(q_high);
+  localparam int LEVELS = tree_depth();
+
+  // PARTIAL PRODUCT ROWS
+  // Bit 15 of each operand weighs -2^15, so its row is complemented and the
+  // two +1 terms of the negation ride in the last row.
+  logic [31:0] rows [ROWS];
+
+  for (genvar bit_index = 0; bit_index < 15; bit_index++) begin : g_row
+    assign rows[bit_index] = s_i[bit_index] ? 32'(s_i) << bit_index : 32'd0;
+    assign rows[16 + bit_index] = s_q[bit_index] ? 32'(s_q) << bit_index : 32'd0;
   end
 
-  // SQUARES
-  logic signed [31:0] i_square;
-  logic signed [31:0] q_square;
+  assign rows[15] = ~(s_i[15] ? 32'(s_i) << 15 : 32'd0);
+  assign rows[31] = ~(s_q[15] ? 32'(s_q) << 15 : 32'd0);
+  assign rows[32] = 32'd2;
 
-  always_ff @(posedge clk) begin
-    i_square <= (32'(i_high_product) <<< 8) + 32'(i_low_product);
-    q_square <= (32'(q_high_product) <<< 8) + 32'(q_low_product);
+  // CARRY-SAVE TREE
+  for (genvar level = 0; level <= LEVELS; level++) begin : g_level
+    localparam int COUNT = rows_after(level);
+    logic [31:0] row [COUNT];
+
+    if (level == 0) begin : g_input
+      for (genvar index = 0; index < COUNT; index++) begin : g_copy
+        assign row[index] = rows[index];
+      end
+    end else begin : g_compress
+      localparam int INPUTS = rows_after(level - 1);
+
+      for (genvar group = 0; group < INPUTS / 3; group++) begin : g_group
+        logic [31:0] a;
+        logic [31:0] b;
+        logic [31:0] c;
+
+        assign a = g_level[level - 1].row[3 * group];
+        assign b = g_level[level - 1].row[3 * group + 1];
+        assign c = g_level[level - 1].row[3 * group + 2];
+        assign row[2 * group] = a ^ b ^ c;
+        assign row[2 * group + 1] = ((a & b) | (a & c) | (b & c)) << 1;
+      end
+
+      for (genvar index = 0; index < INPUTS % 3; index++) begin : g_pass
+        assign row[2 * (INPUTS / 3) + index] = g_level[level - 1].row[3 * (INPUTS / 3) + index];
+      end
+    end
   end
 
-  // SUM
+  // SUM AND CARRY
+  logic [31:0] power_sum;
+  logic [31:0] power_carry;
+
   always_ff @(posedge clk) begin
-    p <= i_square + q_square;
+    power_sum <= g_level[LEVELS].row[0];
+    power_carry <= g_level[LEVELS].row[1];
+  end
+
+  // POWER
+  logic [31:0] power;
+
+  always_ff @(posedge clk) begin
+    power <= power_sum + power_carry;
+  end
+
+  always_ff @(posedge clk) begin
+    p <= power;
   end
 
 endmodule

@@ -24,12 +24,40 @@ module predistorter #(
     end
   endfunction
 
+  function automatic int rows_after(int rows, int levels);
+    int count;
+    count = rows;
+    for (int level = 0; level < levels; level++) begin
+      count = (count / 3) * 2 + count % 3;
+    end
+    return count;
+  endfunction
+
+  function automatic int tree_depth(int rows);
+    int levels;
+    levels = 0;
+    while (rows_after(rows, levels) > 2) begin
+      levels++;
+    end
+    return levels;
+  endfunction
+
+  localparam int GAIN_ROWS = 17;       // c3 p16 and c1
+  localparam int TAP_ROWS = 33;        // two 16 x 16 products and a constant
+  localparam int SUM_ROWS = 2 * TAPS;
+  localparam int GAIN_LEVELS = tree_depth(GAIN_ROWS);
+  localparam int TAP_LEVELS = tree_depth(TAP_ROWS);
+  localparam int SUM_LEVELS = tree_depth(SUM_ROWS);
+
   // PER TAP
-  logic signed [32:0] tap_re [TAPS];    // Q3.29
-  logic signed [32:0] tap_im [TAPS];
-  logic signed [15:0] x_i_history [1:TAPS-1];    // x(n - tap)
-  logic signed [15:0] x_q_history [1:TAPS-1];
-  logic        [15:0] p16_tap [TAPS];             // p16(n - tap)
+  logic        [34:0] tap_sum [TAPS][2];      // real and imaginary part, Q3.29
+  logic        [34:0] tap_carry [TAPS][2];
+  logic signed [15:0] x_i_history [TAPS];    // x(n - tap)
+  logic signed [15:0] x_q_history [TAPS];
+  logic        [15:0] p16_tap [TAPS];        // p16(n - tap)
+  logic        [20:0] output_sum [2];
+  logic        [20:0] output_carry [2];
+  logic               output_low [2];
 
   for (genvar tap = 0; tap < TAPS; tap++) begin : g_tap
 
@@ -50,136 +78,232 @@ module predistorter #(
     end
 
     // P16 COPY AND SAMPLE HISTORY
-    logic signed [15:0] x_i_operand;
-    logic signed [15:0] x_q_operand;
-
+    // x waits one cycle here while the gain is saturated.
     if (tap == 0) begin : g_first
       always_ff @(posedge clk) begin
         p16_tap[0] <= p16;
+        x_i_history[0] <= x_i;
+        x_q_history[0] <= x_q;
       end
-
-      assign x_i_operand = x_i;
-      assign x_q_operand = x_q;
     end else begin : g_later
       always_ff @(posedge clk) begin
         p16_tap[tap] <= p16_tap[tap - 1];
+        x_i_history[tap] <= x_i_history[tap - 1];
+        x_q_history[tap] <= x_q_history[tap - 1];
       end
-
-      if (tap == 1) begin : g_second
-        always_ff @(posedge clk) begin
-          x_i_history[1] <= x_i;
-          x_q_history[1] <= x_q;
-        end
-      end else begin : g_older
-        always_ff @(posedge clk) begin
-          x_i_history[tap] <= x_i_history[tap - 1];
-          x_q_history[tap] <= x_q_history[tap - 1];
-        end
-      end
-
-      assign x_i_operand = x_i_history[tap];
-      assign x_q_operand = x_q_history[tap];
     end
 
-    // C3 P16 PARTIAL PRODUCTS
-    logic signed [15:0] c3_re;
-    logic signed [15:0] c3_im;
-    logic signed [8:0]  p16_low;
-    logic signed [8:0]  p16_high;
-    logic signed [24:0] c3p_re_low;
-    logic signed [24:0] c3p_re_high;
-    logic signed [24:0] c3p_im_low;
-    logic signed [24:0] c3p_im_high;
-    logic signed [15:0] c1_re;
-    logic signed [15:0] c1_im;
+    logic signed [15:0] x_i_operand;
+    logic signed [15:0] x_q_operand;
 
-    assign c3_re = c3[15:0];
-    assign c3_im = c3[31:16];
-    assign p16_low = {1'b0, p16_tap[tap][7:0]};
-    assign p16_high = {1'b0, p16_tap[tap][15:8]};
+    assign x_i_operand = x_i_history[tap];
+    assign x_q_operand = x_q_history[tap];
 
-    always_ff @(posedge clk) begin
-      c3p_re_low <= 25'(c3_re) * 25'(p16_low);
-      c3p_re_high <= 25'(c3_re) * 25'(p16_high);
-      c3p_im_low <= 25'(c3_im) * 25'(p16_low);
-      c3p_im_high <= 25'(c3_im) * 25'(p16_high);
-      c1_re <= c1[15:0];
-      c1_im <= c1[31:16];
+    // TAP GAIN ROWS
+    // c1 enters the product sum scaled by 2^14, which equals adding it after the shift.
+    logic [33:0] gain_sum [2];
+    logic [33:0] gain_carry [2];
+
+    for (genvar part = 0; part < 2; part++) begin : g_gain
+      logic signed [15:0] c3_part;
+      logic signed [15:0] c1_part;
+      logic        [33:0] rows [GAIN_ROWS];
+
+      assign c3_part = (part == 0) ? c3[15:0] : c3[31:16];
+      assign c1_part = (part == 0) ? c1[15:0] : c1[31:16];
+
+      for (genvar bit_index = 0; bit_index < 16; bit_index++) begin : g_row
+        assign rows[bit_index] = p16_tap[tap][bit_index] ? 34'(c3_part) << bit_index : 34'd0;
+      end
+
+      assign rows[16] = 34'(c1_part) << 14;
+
+      for (genvar level = 0; level <= GAIN_LEVELS; level++) begin : g_level
+        localparam int COUNT = rows_after(GAIN_ROWS, level);
+        logic [33:0] row [COUNT];
+
+        if (level == 0) begin : g_input
+          for (genvar index = 0; index < COUNT; index++) begin : g_copy
+            assign row[index] = rows[index];
+          end
+        end else begin : g_compress
+          localparam int INPUTS = rows_after(GAIN_ROWS, level - 1);
+
+          for (genvar group = 0; group < INPUTS / 3; group++) begin : g_group
+            logic [33:0] a;
+            logic [33:0] b;
+            logic [33:0] c;
+
+            assign a = g_level[level - 1].row[3 * group];
+            assign b = g_level[level - 1].row[3 * group + 1];
+            assign c = g_level[level - 1].row[3 * group + 2];
+            assign row[2 * group] = a ^ b ^ c;
+            assign row[2 * group + 1] = ((a & b) | (a & c) | (b & c)) << 1;
+          end
+
+          for (genvar index = 0; index < INPUTS % 3; index++) begin : g_pass
+            assign row[2 * (INPUTS / 3) + index] = g_level[level - 1].row[3 * (INPUTS / 3) + index];
+          end
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        gain_sum[part] <= g_level[GAIN_LEVELS].row[0];
+        gain_carry[part] <= g_level[GAIN_LEVELS].row[1];
+      end
     end
 
     // TAP GAIN
-    // c1 enters the product sum scaled by 2^14, which equals adding it after the shift.
+    logic signed [33:0] gain_re;
+    logic signed [33:0] gain_im;
     logic signed [15:0] g_re;
     logic signed [15:0] g_im;
 
     always_ff @(posedge clk) begin
-      g_re <= sat16(((35'(c3p_re_high) <<< 8) + 35'(c3p_re_low) + (35'(c1_re) <<< 14)) >>> 14);
-      g_im <= sat16(((35'(c3p_im_high) <<< 8) + 35'(c3p_im_low) + (35'(c1_im) <<< 14)) >>> 14);
+      gain_re <= gain_sum[0] + gain_carry[0];
+      gain_im <= gain_sum[1] + gain_carry[1];
     end
 
-    // TAP PARTIAL PRODUCTS
-    // Each real product x g is split on the bytes of g. The low byte is unsigned.
-    logic signed [8:0]  g_re_low;
-    logic signed [8:0]  g_im_low;
-    logic signed [7:0]  g_re_high;
-    logic signed [7:0]  g_im_high;
-    logic signed [24:0] rr_low;
-    logic signed [24:0] rr_high;
-    logic signed [24:0] ii_low;
-    logic signed [24:0] ii_high;
-    logic signed [24:0] ri_low;
-    logic signed [24:0] ri_high;
-    logic signed [24:0] ir_low;
-    logic signed [24:0] ir_high;
-
-    assign g_re_low = {1'b0, g_re[7:0]};
-    assign g_im_low = {1'b0, g_im[7:0]};
-    assign g_re_high = g_re[15:8];
-    assign g_im_high = g_im[15:8];
-
     always_ff @(posedge clk) begin
-      rr_low <= 25'(x_i_operand) * 25'(g_re_low);
-      rr_high <= 25'(x_i_operand) * 25'(g_re_high);
-      ii_low <= 25'(x_q_operand) * 25'(g_im_low);
-      ii_high <= 25'(x_q_operand) * 25'(g_im_high);
-      ri_low <= 25'(x_i_operand) * 25'(g_im_low);
-      ri_high <= 25'(x_i_operand) * 25'(g_im_high);
-      ir_low <= 25'(x_q_operand) * 25'(g_re_low);
-      ir_high <= 25'(x_q_operand) * 25'(g_re_high);
+      g_re <= sat16(35'(gain_re) >>> 14);
+      g_im <= sat16(35'(gain_im) >>> 14);
     end
 
-    // TAP PRODUCT
-    always_ff @(posedge clk) begin
-      tap_re[tap] <= (33'(rr_high) <<< 8) + 33'(rr_low) - (33'(ii_high) <<< 8) - 33'(ii_low);
-      tap_im[tap] <= (33'(ri_high) <<< 8) + 33'(ri_low) + (33'(ir_high) <<< 8) + 33'(ir_low);
+    // TAP PRODUCT ROWS
+    // Bit 15 of g weighs -2^15. A negated row is complemented and its +1 is
+    // collected in the constant row, which also carries the rounding 2^13 on tap 0.
+    logic signed [15:0] multiplier [4];
+    logic signed [15:0] multiplicand [4];
+
+    assign multiplicand[0] = x_i_operand;    // x_i g_re
+    assign multiplier[0] = g_re;
+    assign multiplicand[1] = x_q_operand;    // -x_q g_im
+    assign multiplier[1] = g_im;
+    assign multiplicand[2] = x_i_operand;    // x_i g_im
+    assign multiplier[2] = g_im;
+    assign multiplicand[3] = x_q_operand;    // x_q g_re
+    assign multiplier[3] = g_re;
+
+    for (genvar part = 0; part < 2; part++) begin : g_product
+      logic [34:0] rows [TAP_ROWS];
+
+      for (genvar term = 0; term < 2; term++) begin : g_term
+        localparam int INDEX = 2 * part + term;
+        localparam bit NEGATE = (INDEX == 1);
+
+        for (genvar bit_index = 0; bit_index < 16; bit_index++) begin : g_row
+          localparam bit INVERT = NEGATE ^ (bit_index == 15);
+          logic [34:0] row;
+
+          assign row = multiplier[INDEX][bit_index] ? 35'(multiplicand[INDEX]) << bit_index : 35'd0;
+          assign rows[16 * term + bit_index] = INVERT ? ~row : row;
+        end
+      end
+
+      // Tap 0 carries 2^13 for the output rounding. The real part has 16
+      // negated rows (15 of -x_q g_im and bit 15 of x_i g_re), the imaginary part two.
+      assign rows[32] = ((part == 0) ? 35'd16 : 35'd2) + ((tap == 0) ? 35'd8192 : 35'd0);
+
+      for (genvar level = 0; level <= TAP_LEVELS; level++) begin : g_level
+        localparam int COUNT = rows_after(TAP_ROWS, level);
+        logic [34:0] row [COUNT];
+
+        if (level == 0) begin : g_input
+          for (genvar index = 0; index < COUNT; index++) begin : g_copy
+            assign row[index] = rows[index];
+          end
+        end else begin : g_compress
+          localparam int INPUTS = rows_after(TAP_ROWS, level - 1);
+
+          for (genvar group = 0; group < INPUTS / 3; group++) begin : g_group
+            logic [34:0] a;
+            logic [34:0] b;
+            logic [34:0] c;
+
+            assign a = g_level[level - 1].row[3 * group];
+            assign b = g_level[level - 1].row[3 * group + 1];
+            assign c = g_level[level - 1].row[3 * group + 2];
+            assign row[2 * group] = a ^ b ^ c;
+            assign row[2 * group + 1] = ((a & b) | (a & c) | (b & c)) << 1;
+          end
+
+          for (genvar index = 0; index < INPUTS % 3; index++) begin : g_pass
+            assign row[2 * (INPUTS / 3) + index] = g_level[level - 1].row[3 * (INPUTS / 3) + index];
+          end
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        tap_sum[tap][part] <= g_level[TAP_LEVELS].row[0];
+        tap_carry[tap][part] <= g_level[TAP_LEVELS].row[1];
+      end
     end
   end
 
   // TAP SUM
-  // The rounding constant 2^13 rides in the sum to keep the adder off the next stage.
-  logic signed [34:0] sum_re;
-  logic signed [34:0] sum_im;
-  logic signed [34:0] sum_re_next;
-  logic signed [34:0] sum_im_next;
+  // The taps are added in carry-save form and only the carry out of bits
+  // 13 to 0 is kept, because the output needs bits 34 to 14.
+  for (genvar part = 0; part < 2; part++) begin : g_sum
+    logic [34:0] rows [SUM_ROWS];
 
-  always_comb begin
-    sum_re_next = 35'sd8192;
-    sum_im_next = 35'sd8192;
-    for (int tap = 0; tap < TAPS; tap++) begin
-      sum_re_next = sum_re_next + 35'(tap_re[tap]);
-      sum_im_next = sum_im_next + 35'(tap_im[tap]);
+    for (genvar tap = 0; tap < TAPS; tap++) begin : g_row
+      assign rows[2 * tap] = tap_sum[tap][part];
+      assign rows[2 * tap + 1] = tap_carry[tap][part];
+    end
+
+    for (genvar level = 0; level <= SUM_LEVELS; level++) begin : g_level
+      localparam int COUNT = rows_after(SUM_ROWS, level);
+      logic [34:0] row [COUNT];
+
+      if (level == 0) begin : g_input
+        for (genvar index = 0; index < COUNT; index++) begin : g_copy
+          assign row[index] = rows[index];
+        end
+      end else begin : g_compress
+        localparam int INPUTS = rows_after(SUM_ROWS, level - 1);
+
+        for (genvar group = 0; group < INPUTS / 3; group++) begin : g_group
+          logic [34:0] a;
+          logic [34:0] b;
+          logic [34:0] c;
+
+          assign a = g_level[level - 1].row[3 * group];
+          assign b = g_level[level - 1].row[3 * group + 1];
+          assign c = g_level[level - 1].row[3 * group + 2];
+          assign row[2 * group] = a ^ b ^ c;
+          assign row[2 * group + 1] = ((a & b) | (a & c) | (b & c)) << 1;
+        end
+
+        for (genvar index = 0; index < INPUTS % 3; index++) begin : g_pass
+          assign row[2 * (INPUTS / 3) + index] = g_level[level - 1].row[3 * (INPUTS / 3) + index];
+        end
+      end
+    end
+
+    logic [34:0] sum;
+    logic [34:0] carry;
+
+    assign sum = g_level[SUM_LEVELS].row[0];
+    assign carry = g_level[SUM_LEVELS].row[1];
+
+    // The low bits carry out exactly when sum + carry >= 2^14, that is sum > ~carry.
+    always_ff @(posedge clk) begin
+      output_sum[part] <= sum[34:14];
+      output_carry[part] <= carry[34:14];
+      output_low[part] <= (sum[13:0] > ~carry[13:0]);
     end
   end
 
-  always_ff @(posedge clk) begin
-    sum_re <= sum_re_next;
-    sum_im <= sum_im_next;
-  end
-
   // ROUND AND SATURATE
+  logic signed [20:0] y_re_wide;
+  logic signed [20:0] y_im_wide;
+
+  assign y_re_wide = output_sum[0] + output_carry[0] + 21'(output_low[0]);
+  assign y_im_wide = output_sum[1] + output_carry[1] + 21'(output_low[1]);
+
   always_ff @(posedge clk) begin
-    y_i <= sat16(sum_re >>> 14);
-    y_q <= sat16(sum_im >>> 14);
+    y_i <= sat16(35'(y_re_wide));
+    y_q <= sat16(35'(y_im_wide));
   end
 
 endmodule
