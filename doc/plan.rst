@@ -196,7 +196,7 @@ Both branches leave in the same cycle.
    * - Port register
      - ``sample_in``
      - 1
-   * - p = I^2 + Q^2 (two squares in two stages, then the sum)
+   * - p = I^2 + Q^2 (partial products of both squares to four carry-save rows, last compressor levels and low half of the add, high half)
      - ``env_power``
      - 3
    * - Count of leading zero pairs k, mantissa m
@@ -205,16 +205,16 @@ Both branches leave in the same cycle.
    * - Table address, 64 x 28 read, output register
      - ``outphase_table``
      - 2
-   * - Interpolation h = v + d f
+   * - Interpolation h = v + d f (carry-save rows, then the add and clamp)
      - ``outphase_interp``
      - 2
-   * - Branch generation (s h in two stages, shift by k, x1 and x2)
+   * - Branch generation (s shifted by k while h is formed, (s << k) h in carry-save form, rounding terms, x1 and x2)
      - ``branch_gen``
      - 3
-   * - Tap products x_b(n-m) * G_b,m(n)
+   * - Tap products x_b(n-m) * G_b,m(n) (x waits while G is saturated, then four carry-save rows per tap)
      - ``predistorter``
      - 2
-   * - Tap sum, round and saturate
+   * - Tap sum to carry-save form, then round and saturate
      - ``predistorter``
      - 2
    * - Output register

@@ -20,7 +20,7 @@ module env_power (
   function automatic int tree_depth();
     int levels;
     levels = 0;
-    while (rows_after(levels) > 2) begin
+    while (rows_after(levels) > 4) begin
       levels++;
     end
     return levels;
@@ -72,24 +72,40 @@ module env_power (
     end
   end
 
-  // SUM AND CARRY
-  logic [31:0] power_sum;
-  logic [31:0] power_carry;
+  // FOUR ROWS
+  logic [31:0] power_rows [4];
 
   always_ff @(posedge clk) begin
-    power_sum <= g_level[LEVELS].row[0];
-    power_carry <= g_level[LEVELS].row[1];
+    power_rows <= g_level[LEVELS].row;
   end
 
-  // POWER
-  logic [31:0] power;
+  // LOW HALF
+  // The last two compressor levels and the low 16 bits of the add share a stage.
+  logic [31:0] sum_1;
+  logic [31:0] carry_1;
+  logic [31:0] sum_2;
+  logic [31:0] carry_2;
+  logic [16:0] low;
+  logic [15:0] high_sum;
+  logic [15:0] high_carry;
+  logic [16:0] power_low;
+
+  assign sum_1 = power_rows[0] ^ power_rows[1] ^ power_rows[2];
+  assign carry_1 = ((power_rows[0] & power_rows[1]) | (power_rows[0] & power_rows[2])
+                  | (power_rows[1] & power_rows[2])) << 1;
+  assign sum_2 = sum_1 ^ carry_1 ^ power_rows[3];
+  assign carry_2 = ((sum_1 & carry_1) | (sum_1 & power_rows[3]) | (carry_1 & power_rows[3])) << 1;
+  assign low = 17'(sum_2[15:0]) + 17'(carry_2[15:0]);
 
   always_ff @(posedge clk) begin
-    power <= power_sum + power_carry;
+    high_sum <= sum_2[31:16];
+    high_carry <= carry_2[31:16];
+    power_low <= low;
   end
 
+  // HIGH HALF
   always_ff @(posedge clk) begin
-    p <= power;
+    p <= {high_sum + high_carry + 16'(power_low[16]), power_low[15:0]};
   end
 
 endmodule

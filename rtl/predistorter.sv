@@ -33,10 +33,10 @@ module predistorter #(
     return count;
   endfunction
 
-  function automatic int tree_depth(int rows);
+  function automatic int tree_depth(int rows, int target);
     int levels;
     levels = 0;
-    while (rows_after(rows, levels) > 2) begin
+    while (rows_after(rows, levels) > target) begin
       levels++;
     end
     return levels;
@@ -44,14 +44,14 @@ module predistorter #(
 
   localparam int GAIN_ROWS = 17;       // c3 p16 and c1
   localparam int TAP_ROWS = 33;        // two 16 x 16 products and a constant
-  localparam int SUM_ROWS = 2 * TAPS;
-  localparam int GAIN_LEVELS = tree_depth(GAIN_ROWS);
-  localparam int TAP_LEVELS = tree_depth(TAP_ROWS);
-  localparam int SUM_LEVELS = tree_depth(SUM_ROWS);
+  localparam int TAP_OUTPUTS = 4;      // rows left per tap part after its own stage
+  localparam int SUM_ROWS = TAP_OUTPUTS * TAPS;
+  localparam int GAIN_LEVELS = tree_depth(GAIN_ROWS, 2);
+  localparam int TAP_LEVELS = tree_depth(TAP_ROWS, TAP_OUTPUTS);
+  localparam int SUM_LEVELS = tree_depth(SUM_ROWS, 2);
 
   // PER TAP
-  logic        [34:0] tap_sum [TAPS][2];      // real and imaginary part, Q3.29
-  logic        [34:0] tap_carry [TAPS][2];
+  logic        [34:0] tap_rows [TAPS][2][TAP_OUTPUTS];    // real and imaginary part, Q3.29
   logic signed [15:0] x_i_history [TAPS];    // x(n - tap)
   logic signed [15:0] x_q_history [TAPS];
   logic        [15:0] p16_tap [TAPS];        // p16(n - tap)
@@ -234,21 +234,21 @@ module predistorter #(
       end
 
       always_ff @(posedge clk) begin
-        tap_sum[tap][part] <= g_level[TAP_LEVELS].row[0];
-        tap_carry[tap][part] <= g_level[TAP_LEVELS].row[1];
+        tap_rows[tap][part] <= g_level[TAP_LEVELS].row;
       end
     end
   end
 
   // TAP SUM
-  // The taps are added in carry-save form and only the carry out of bits
-  // 13 to 0 is kept, because the output needs bits 34 to 14.
+  // The last compressor levels of every tap and the tap sum share one tree.
+  // Only bits 34 to 14 of its sum reach the output, so the low bits give just their carry.
   for (genvar part = 0; part < 2; part++) begin : g_sum
     logic [34:0] rows [SUM_ROWS];
 
-    for (genvar tap = 0; tap < TAPS; tap++) begin : g_row
-      assign rows[2 * tap] = tap_sum[tap][part];
-      assign rows[2 * tap + 1] = tap_carry[tap][part];
+    for (genvar tap = 0; tap < TAPS; tap++) begin : g_tap_rows
+      for (genvar index = 0; index < TAP_OUTPUTS; index++) begin : g_row
+        assign rows[TAP_OUTPUTS * tap + index] = tap_rows[tap][part][index];
+      end
     end
 
     for (genvar level = 0; level <= SUM_LEVELS; level++) begin : g_level
