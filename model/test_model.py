@@ -1,3 +1,4 @@
+import math
 import random
 
 import numpy as np
@@ -192,3 +193,22 @@ def test_word_packing():
     assert stim_word(Sample(1, 1, -1, 2)) == 0x3_0002_FFFF
     output = Output(0, 1, (-2, 3), (4, -32768))
     assert output_word(output) == 0x1_8000_0004_0003_FFFE
+
+
+# COMPENSATED TABLE
+
+@pytest.mark.xfail(strict=True, reason="open: with the in-phase part fixed at s/2, a compensated angle changes the branch envelope")
+def test_compensated_angle_keeps_constant_envelope():
+    r0 = 0x5A82
+    sample = Sample(True, False, 16384, 0)
+    compensated_angle = math.radians(60.0)
+
+    # abs(s) = 0.5 gives k = 1, so h = g / 2 with g = tan(angle) / 2.
+    h = round(math.tan(compensated_angle) / 4 * 2 ** 15)
+    table = [table_word(h, 0)] * 64
+    x1, _, _ = separate(sample, table, r0)
+
+    angle = math.atan2(x1[1], x1[0])
+    envelope = math.hypot(*x1) / r0
+    assert abs(angle - compensated_angle) < math.radians(0.5)
+    assert abs(envelope - 1) < 0.005
