@@ -54,7 +54,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     }
   ],
@@ -93,7 +93,8 @@
       "+test=coef",
       "+test=resets +seed=1",
       "+test=resets +seed=2",
-      "+test=zero_and_edges"
+      "+test=zero_and_edges",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/plan.rst",

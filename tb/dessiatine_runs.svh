@@ -107,6 +107,12 @@
     end
     note($sformatf("capture from frame line %0d checked, %0d words", capture_frame, CAPTURE_WORDS));
 
+    // CORRELATION OVER THE WORKLOAD CAPTURE
+    if (use_b)
+      correlate(1024, -9, "workload correlation");
+    else
+      correlate(1024, 5, "workload correlation");
+
     // FIGURES
     best_first = 0;
     best_last = -1;
@@ -230,6 +236,70 @@
     return (fb_time[int'(start_cycle % LOG_SIZE)] - step_time[int'(start_step % LOG_SIZE)]) / period;
   endfunction
 
+  // Random samples, with samples mixed in whose order-3 products x * P16 end in 15 ones or 15 zeros for every branch
+  // component. A product bit forced the wrong way then carries or borrows into the basis term, which random data
+  // reaches only once in thousands of samples.
+  task automatic queue_boundary_samples(input int count, input int per_target, output int boundary);
+    slot_t slot;
+    slot_t found [$];
+    int hits [4][2];
+    logic [63:0] word;
+    longint product;
+    longint p16;
+    bit wanted;
+    int trials;
+    int missing;
+    foreach (hits[component, target])
+      hits[component][target] = 0;
+    trials = 0;
+    missing = 8 * per_target;
+    while (missing > 0 && trials < 2000000) begin
+      trials++;
+      slot = idle_slot();
+      slot.valid = 1;
+      slot.sample_i = 16'($urandom_range(0, 46000) - 23000);
+      slot.sample_q = 16'($urandom_range(0, 46000) - 23000);
+      p16 = p16_of(slot.sample_i, slot.sample_q);
+      if (p16 == 0)
+        continue;
+      word = separate(1, slot.sample_i, slot.sample_q);
+      wanted = 0;
+      for (int component = 0; component < 4; component++) begin
+        product = sx16(word[16 * component +: 16]) * p16;
+        if (product == 0 || product >= 64'sd1073741824 || product < -64'sd1073741824)
+          continue;
+        for (int target = 0; target < 2; target++) begin
+          if (hits[component][target] < per_target && (product & 32'h7FFF) == (target ? 32'h7FFF : 32'h0)) begin
+            hits[component][target]++;
+            missing--;
+            wanted = 1;
+          end
+        end
+      end
+      if (wanted) begin
+        slot.exp_data = word;
+        found.push_back(slot);
+      end
+    end
+    check(missing == 0, $sformatf("%0d boundary products still missing after %0d trials", missing, trials));
+    note($sformatf("%0d boundary samples found in %0d trials", found.size(), trials));
+    boundary = found.size();
+    for (int index = 0; index < count; index++) begin
+      if (found.size() > 0 && index % (count / (boundary + 1)) == 1) begin
+        slot = found.pop_front();
+      end else begin
+        slot = idle_slot();
+        slot.valid = 1;
+        slot.sample_i = 16'($urandom);
+        slot.sample_q = 16'($urandom);
+        slot.exp_data = separate(1, slot.sample_i, slot.sample_q);
+      end
+      sample_queue.push_back(slot);
+    end
+    while (found.size() > 0)
+      sample_queue.push_back(found.pop_front());
+  endtask
+
   task automatic run_capture_corr();
     logic [31:0] status;
     logic [31:0] data;
@@ -328,6 +398,26 @@
     note($sformatf("feedback word 0 follows the frame sample by %0.1f cycles at D = 0 and %0.1f at D = 200", offset_zero, offset_delay));
     check(offset_delay - offset_zero > 200.0 - 4.0 && offset_delay - offset_zero < 200.0 + 4.0,
           $sformatf("FB_DELAY 200 moved the feedback record by %0.1f core cycles", offset_delay - offset_zero));
+
+    // BOUNDARY PRODUCTS
+    begin
+      int boundary;
+      wait_queue_drained(LATENCY + 4);
+      feed_mode = FEED_IDLE;
+      queue_boundary_samples(400, 4, boundary);
+      sample_queue[0].frame = 1;
+      clear_status(32'h1FF);
+      capture_and_wait(status);
+      frame_step = -1;
+      feed_mode = FEED_QUEUE;
+      wait_queue_drained(LATENCY + 4);
+      start_step = frame_step;
+      wait_status(CAP_DONE, 1, 3000, "boundary capture", status);
+      clear_reference_records();
+      read_capture(0, 400 + boundary, "boundary capture");
+      check_capture_words(start_step, 0, 400 + boundary, 0, "boundary capture");
+      correlate(400 + boundary, 7, "boundary products");
+    end
   endtask
 
   // FEEDBACK FAULTS
@@ -1005,14 +1095,15 @@
     real magnitude;
     real tolerance;
     logic [15:0] corners [8][2];
-    logic [15:0] r0_values [2];
+    logic [15:0] r0_values [4];
 
     power_up();
     load_case("workload");
     program_table(0);
     set_run(1);
     r0 = real'(case_r0);
-    r0_values = '{16'h4000, 16'h8000};
+    // 0x7C01 and 0x83FF put x2 within 2,048 LSB of each saturation limit.
+    r0_values = '{16'h4000, 16'h8000, 16'h7C01, 16'h83FF};
 
     // SWEEP OF EVERY SEGMENT AND ENTRY
     foreach (covered[index])
@@ -1180,4 +1271,134 @@
       bench_table[address] = case_table[address];
     end
     note("saturating table checked against the reference");
+  endtask
+
+  // TEST MODE
+  function automatic string start_name(input int start);
+    case (start)
+      0: return "mode A";
+      1: return "mode B";
+      default: return "a rate change";
+    endcase
+  endfunction
+
+  task automatic check_core_period(input string what);
+    realtime start;
+    real measured;
+    real expected;
+    wait_steps(4);
+    start = last_edge;
+    wait_steps(64);
+    measured = (last_edge - start) / 64.0;
+    expected = mode_b ? 1.01725 : 0.8138;
+    check(measured > expected * 0.99 && measured < expected * 1.01,
+          $sformatf("%s: core_clk period %0.4f ns in mode %s", what, measured, mode_b ? "B" : "A"));
+  endtask
+
+  // Every scan_clk edge must give exactly one aclk_out edge of the same sense at the same time, and nothing between.
+  task automatic scan_cycles(input int count, input string what);
+    longint rises;
+    longint falls;
+    realtime edge_time;
+    int wrong;
+    wrong = 0;
+    for (int cycle = 0; cycle < count; cycle++) begin
+      rises = aclk_rises;
+      falls = aclk_falls;
+      edge_time = $realtime;
+      scan_clk = 1'b1;
+      #5.0;
+      if (aclk_rises != rises + 1 || aclk_falls != falls || aclk_out !== 1'b1 || last_aclk_rise - edge_time > 0.05) begin
+        wrong++;
+        if (wrong <= 6)
+          fail($sformatf("%s: scan_clk high phase %0d gave %0d aclk_out rises and %0d falls, aclk_out %b, first rise %0.3f ns after scan_clk",
+                         what, cycle, aclk_rises - rises, aclk_falls - falls, aclk_out, last_aclk_rise - edge_time));
+      end
+      rises = aclk_rises;
+      falls = aclk_falls;
+      scan_clk = 1'b0;
+      #5.0;
+      if (aclk_falls != falls + 1 || aclk_rises != rises || aclk_out !== 1'b0) begin
+        wrong++;
+        if (wrong <= 6)
+          fail($sformatf("%s: scan_clk low phase %0d gave %0d aclk_out rises and %0d falls, aclk_out %b",
+                         what, cycle, aclk_rises - rises, aclk_falls - falls, aclk_out));
+      end
+    end
+    check(wrong == 0, $sformatf("%s: %0d of %0d scan_clk phases wrong on aclk_out", what, wrong, 2 * count));
+  endtask
+
+  task automatic run_test_mode();
+    logic [31:0] status;
+    logic [31:0] clock;
+    longint rises;
+    longint falls;
+
+    power_up();
+    load_case("short");
+    program_table(0);
+    feed_line = 0;
+    feed_mode = FEED_IDENTITY;
+    set_run(1);
+
+    for (int start = 0; start < 3; start++) begin
+      string what;
+      what = {"test mode from ", start_name(start)};
+
+      // START STATE
+      if (start == 1 && !mode_b)
+        change_rate(1);
+      if (start == 2 && mode_b)
+        change_rate(0);
+      wait_steps(100 + $urandom_range(0, 63));
+      if (start == 2) begin
+        // The reset and test_mode arrive while the switch is between legs, so its registers start from a mixed state.
+        stop_allowed = 1;
+        reg_write(REG_CLOCK, 32'd1);
+        #($urandom_range(0, 3000) / 1000.0);
+        assert_rst();
+        #1.0;
+      end else begin
+        assert_rst();
+        #60.0;
+      end
+      edges_armed = 0;
+
+      // ENTRY WITH scan_clk LOW
+      check(scan_clk == 1'b0, $sformatf("%s: scan_clk high before test_mode rises", what));
+      test_mode = 1'b1;
+      #2.0;
+      rises = aclk_rises;
+      falls = aclk_falls;
+      #40.0;
+      check(aclk_rises == rises && aclk_falls == falls && aclk_out == 1'b0,
+            $sformatf("%s: aclk_out made %0d rises and %0d falls in 40 ns with scan_clk low (aclk_out %b)", what,
+                      aclk_rises - rises, aclk_falls - falls, aclk_out));
+
+      // SCAN CLOCK ALONE
+      scan_cycles(40, what);
+
+      // EXIT
+      #5.0;
+      test_mode = 1'b0;
+      #60.0;
+      rst_n = 1'b1;
+      first_access_after_reset({what, ": exit"});
+      stop_allowed = 0;
+      reg_read(REG_CLOCK, clock);
+      mode_b = clock[0];
+      fb_half = mode_b ? 1.017 : 0.814;
+      reg_check(REG_STATUS, 32'h1 << RATE_B, 32'(clock[0]) << RATE_B, {what, ": STATUS[21] against CLOCK.rate after the exit"});
+      check_core_period({what, ": exit"});
+      edges_armed = 1;
+      reg_check(REG_ID, 32'hFFFF_FFFF, ID_VALUE, {what, ": ID after the exit"});
+      reg_write(REG_SCRATCH, 32'h7E57_0000 + 32'(start));
+      reg_check(REG_SCRATCH, 32'hFFFF_FFFF, 32'h7E57_0000 + 32'(start), {what, ": SCRATCH after the exit"});
+      note($sformatf("%s: aclk_out followed scan_clk alone, block back in mode %s", what, mode_b ? "B" : "A"));
+
+      // TRAFFIC AFTER THE EXIT
+      program_table(0);
+      set_run(1);
+      wait_steps(200);
+    end
   endtask

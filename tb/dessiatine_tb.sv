@@ -537,6 +537,18 @@ module dessiatine_tb;
 
   always @(negedge rst_n) reset_since_edge = 1;
 
+  // ACLK_OUT EDGES IN TEST MODE
+  longint  aclk_rises;
+  longint  aclk_falls;
+  realtime last_aclk_rise;
+
+  always @(posedge aclk_out) begin
+    aclk_rises++;
+    last_aclk_rise = $realtime;
+  end
+
+  always @(negedge aclk_out) aclk_falls++;
+
 
   // SAMPLE ENGINE
   typedef struct {
@@ -586,6 +598,8 @@ module dessiatine_tb;
   longint      output_count;
   longint      output_mismatches;
   bit          junk_enable;
+  bit          quiet_armed;          // outputs must stay zero until run is set again
+  longint      quiet_from;
 
   bit          log_valid [LOG_SIZE];
   logic [15:0] log_i [LOG_SIZE];
@@ -1193,6 +1207,11 @@ module dessiatine_tb;
       end
     end
 
+    // QUIET AFTER RESET
+    // rst_n clears the valid pipeline and CTRL.run, so nothing may leave the datapath until run is set again.
+    if (quiet_armed && step >= quiet_from && (out_valid || out_frame || seen != 64'd0))
+      fail($sformatf("step %0d: out_valid %b out_frame %b outputs %s after rst_n, before run was set", step, out_valid, out_frame, pair_text(seen)));
+
     // DRIVE
     slot = next_slot();
     slot.exp_valid = slot.valid && run_on;
@@ -1257,11 +1276,17 @@ module dessiatine_tb;
   endfunction
 
   // RESETS
-  task automatic pulse_rst(input real length);
+  task automatic assert_rst();
     axi_abort = 1;
     run_on = 0;
     grace_until = 64'h7FFF_FFFF_FFFF_FFFF;
+    quiet_armed = 1;
+    quiet_from = step + 6;
     rst_n = 1'b0;
+  endtask
+
+  task automatic pulse_rst(input real length);
+    assert_rst();
     #(length);
     rst_n = 1'b1;
   endtask
@@ -1341,6 +1366,7 @@ module dessiatine_tb;
   task automatic set_run(input bit value);
     logic [31:0] status;
     grace_until = 64'h7FFF_FFFF_FFFF_FFFF;
+    quiet_armed = 0;
     reg_write(REG_CTRL, {31'd0, value});
     wait_status(RUN_SET, value, 20, "CTRL.run", status);
     wait_steps(4);
@@ -1647,6 +1673,11 @@ module dessiatine_tb;
     output_count = 0;
     output_mismatches = 0;
     junk_enable = 0;
+    quiet_armed = 0;
+    quiet_from = 0;
+    aclk_rises = 0;
+    aclk_falls = 0;
+    last_aclk_rise = 0;
     fb_cycle = 0;
     case_loaded = 0;
     case_lines = 1;
@@ -1705,6 +1736,7 @@ module dessiatine_tb;
       "coef":           bench.run_coef();
       "resets":         bench.run_resets();
       "zero_and_edges": bench.run_zero_and_edges();
+      "test_mode":      bench.run_test_mode();
       default:          bench.fail({"unknown run ", test_name});
     endcase
     bench.finish_run();
