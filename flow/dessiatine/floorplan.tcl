@@ -3,8 +3,16 @@ set core_y [expr {$core_margin}]
 set core_top [expr {$core_y + $core_height}]
 set core_right [expr {$core_x + $core_width}]
 
+# Macro sizes are not multiples of the site or the row, so positions are
+# rounded down onto the grid and macros in a line step by a rounded-up pitch.
+# A macro flush with the north or east edge may then stand up to one row or
+# site inside it.
 proc snap {value grid} {
-  expr {$grid * round($value / $grid)}
+  expr {$grid * floor($value / $grid + 1e-6)}
+}
+
+proc pitch {size grid} {
+  expr {$grid * ceil($size / $grid - 1e-6)}
 }
 
 proc macros_of {master} {
@@ -33,11 +41,12 @@ proc place_fixed {name x y orientation} {
 set capture_width 42.000
 set capture_height 16.720
 set capture_channel 11.880
-set capture_upper_y [expr {$core_top - $capture_height}]
-set capture_lower_y [expr {$capture_upper_y - $capture_channel - $capture_height}]
-set capture_x [expr {$core_right - 4 * $capture_width}]
+set capture_upper_y [snap [expr {$core_top - $capture_height}] 0.270]
+set capture_lower_y [snap [expr {$capture_upper_y - $capture_channel - $capture_height}] 0.270]
+set capture_pitch [pitch $capture_width 0.054]
+set capture_x [snap [expr {$core_right - 4 * $capture_pitch}] 0.054]
 foreach name [macros_of fakeram_256x64] index {0 1 2 3 4 5 6 7} {
-  set x [expr {$capture_x + ($index % 4) * $capture_width}]
+  set x [expr {$capture_x + ($index % 4) * $capture_pitch}]
   if {$index < 4} {
     place_fixed $name $x $capture_upper_y R90
   } else {
@@ -53,17 +62,19 @@ set results_height 84.000
 set library_width 8.360
 set library_height 42.000
 set results_channel 6.480
-place_fixed [macros_of fakeram_256x128] $core_x [expr {$core_top - $results_height}] MY
-set library_x [expr {$core_x + $results_width + $results_channel}]
+place_fixed [macros_of fakeram_256x128] $core_x [snap [expr {$core_top - $results_height}] 0.270] MY
+set library_x [snap [expr {$core_x + $results_width + $results_channel}] 0.054]
+set library_pitch [pitch $library_height 0.270]
+set library_top [snap [expr {$core_top - $library_height}] 0.270]
 foreach name [macros_of fakeram7_256x32] index {0 1} {
-  place_fixed $name $library_x [expr {$core_top - ($index + 1) * $library_height}] MY
+  place_fixed $name $library_x [expr {$library_top - $index * $library_pitch}] MY
 }
 set north_west_right [expr {$library_x + $library_width}]
 
 # OUTPHASING TABLE
 # West edge below the results macro, pins east towards the separator.
 set table_height 6.000
-set table_y [expr {$core_top - $results_height - 12.0 - $table_height}]
+set table_y [snap [expr {$core_top - $results_height - 12.0 - $table_height}] 0.270]
 place_fixed [macros_of fakeram7_64x28] $core_x $table_y MY
 
 # FEEDBACK MACROS
@@ -75,12 +86,12 @@ foreach name [macros_of fakeram7_128x64] index {0 1 2 3 4 5 6 7} {
   if {$index < 4} {
     set x [expr {$core_x + $index * $feedback_width}]
   } else {
-    set x [expr {$core_right - (8 - $index) * $feedback_width}]
+    set x [snap [expr {$core_right - (8 - $index) * $feedback_width}] 0.054]
   }
   place_fixed $name $x $core_y R270
 }
 set feedback_gap_left [expr {$core_x + 4 * $feedback_width}]
-set feedback_gap_right [expr {$core_right - 4 * $feedback_width}]
+set feedback_gap_right [snap [expr {$core_right - 4 * $feedback_width}] 0.054]
 
 # KEEP-OUTS
 # Soft blockages keep the global placer off the strips in front of macro
@@ -160,7 +171,7 @@ set south_pitch 0.768
 set south_middle [expr {($feedback_gap_left + $feedback_gap_right) / 2}]
 pin_row south $south_pins [expr {$south_middle - $south_pitch * ([llength $south_pins] - 1) / 2}] $south_pitch
 
-# north: register bridge between the north-west macros and the capture rows
+# north: register bridge, reset and scan between the north-west macros and the capture rows
 set axi_pins {}
 foreach group {
   {s_axi_awaddr 16} {s_axi_awprot 3} {s_axi_awvalid 0} {s_axi_awready 0}
@@ -176,12 +187,15 @@ foreach group {
     lappend axi_pins {*}[bus $name $width]
   }
 }
-lappend axi_pins irq aclk_out
+lappend axi_pins irq aclk_out rst_n test_mode scan_clk scan_en
+for {set chain 0} {$chain < 8} {incr chain} {
+  lappend axi_pins "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
 set axi_left [expr {$north_west_right + 1.0}]
 set axi_pitch [expr {($capture_x - 1.0 - $axi_left) / ([llength $axi_pins] - 1)}]
 pin_row north $axi_pins $axi_left $axi_pitch
 
-# north: converter clocks at the middle of the edge, reset and test beside them
+# north: converter clocks at the middle of the edge, above the capture rows.
+# Only clock pins stand over macros, because port buffers could not be legalised there.
 set north_middle [expr {$core_x + $core_width / 2}]
-pin_row north {rst_n dclk_a dclk_b scan_clk test_mode scan_en} [expr {$north_middle - 2.4}] 0.960
-pin_row north [concat [bus scan_in 8] [bus scan_out 8]] [expr {$north_middle + 4.8}] 0.960
+pin_row north {dclk_a dclk_b} [expr {$north_middle - 0.48}] 0.960

@@ -1,0 +1,58 @@
+Floorplan, power grid and first placement
+=========================================
+
+Outline
+-------
+
+The outline comes from the synthesised netlist at 53% utilisation and 3:2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Standard cells after synthesis
+     - 9,794 um2
+   * - Macros (8 x 702.2, 8 x 361.2, 2 x 351.1, 1,404.5, 87.8)
+     - 10,702 um2
+   * - Core area, (9,794 + 10,702) / 0.53
+     - 38,717 um2
+   * - Core, rounded to sites and rows
+     - 241.0 x 160.7 um
+   * - Die, with a 2.16 um margin
+     - 245.3 x 165.0 um
+
+Macro sizes are not multiples of the 0.054 um site or the 0.27 um row.
+The first floorplan rounded every macro position to the nearest grid point, and the floorplan check caught it on the first global placement:
+
+.. code-block:: text
+
+   FAIL u_capture.u_capture_memory.g_macro\[0\].u_sram.u_macro is not flush with the core edge
+   FAIL u_capture.u_capture_memory.g_macro\[1\].u_sram.u_macro overlaps u_capture.u_capture_memory.g_macro\[2\].u_sram.u_macro
+   FAIL u_capture.u_corr_results.u_sram.u_macro lies outside the core
+   FAIL u_datapath.u_coef_loader.g_library\[0\].u_library.u_macro overlaps u_datapath.u_coef_loader.g_library\[1\].u_library.u_macro
+
+A 42.0 um capture macro is 777.8 sites wide, so rounding each of four abutted macros separately overlapped two of them by one site, and the 84 um results macro rounded 0.03 um above the core.
+We now round positions down and step macros in a line by their size rounded up to the grid (42.012 um for the capture rows, 42.12 um for the library column).
+A macro flush with the north or east edge then stands less than one row or site inside it, which the check accepts as flush.
+
+Port buffers over the capture rows
+----------------------------------
+
+The first placement put ``rst_n``, ``test_mode`` and the scan ports beside ``dclk_a`` and ``dclk_b`` at the middle of the north edge, above the capture rows.
+``buffer_ports`` puts its buffers at the pins, 45 um of macro away from the nearest row, and legalisation failed:
+
+.. code-block:: text
+
+   [INFO DPL-0034] Detailed placement failed on the following 310 instances:
+   [ERROR DPL-0036] Detailed placement failed.
+
+Only the two converter clocks now stand over the macros, because they get no port buffer.
+The reset, test and scan ports join the register bridge between the north-west macros and the capture rows, at a 0.28 um pitch, and the legaliser may move a cell up to 54 um (200 rows) to clear what global placement leaves on a macro edge.
+
+Power grid
+----------
+
+``check_power_grid`` finds every shape of ``VDD`` and ``VSS`` connected, and each of the twenty macros has vias from its own M4 bars.
+On the results macro 109 vias from M4 to M5 were dropped (``PDN-0110``) where a strap lands on the edge of a bar, and the other vias on each bar still connect it.
+IR drop has not been analysed yet, and M8 and M9 still need the ``set_layer_rc`` values from the extraction rules before the flow's own analysis runs.
