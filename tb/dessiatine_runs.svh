@@ -1271,6 +1271,66 @@
       bench_table[address] = case_table[address];
     end
     note("saturating table checked against the reference");
+
+    // BRANCHES NEAR FULL SCALE
+    // The table scaled by 1.42 gives branches of 32,700 to 32,900 for inputs of 5,000 to 7,000, so every branch component
+    // can be brought within 2,048 of either limit without saturating.
+    begin
+      int hits [4][2];
+      int missing;
+      int trials;
+      int offset;
+      longint value;
+      longint slope;
+      bit wanted;
+      logic [63:0] word;
+      for (int address = 0; address < 64; address++) begin
+        value = (longint'(case_table[address][27:12]) * 142) / 100;
+        slope = (longint'($signed(case_table[address][11:0])) * 142) / 100;
+        value = (value > 65535) ? 65535 : value;
+        slope = (slope > 2047) ? 2047 : (slope < -2048) ? -2048 : slope;
+        bench_table[address] = {value[15:0], slope[11:0]};
+        reg_write(WIN_TABLE + 16'(address * 4), {4'd0, bench_table[address]});
+      end
+      set_run(1);
+      foreach (hits[component, side])
+        hits[component][side] = 0;
+      missing = 8;
+      trials = 0;
+      while (missing > 0 && trials < 400000) begin
+        trials++;
+        slot = idle_slot();
+        slot.valid = 1;
+        slot.sample_i = 16'($urandom_range(0, 18000) - 9000);
+        slot.sample_q = 16'($urandom_range(0, 18000) - 9000);
+        word = separate(1, slot.sample_i, slot.sample_q);
+        wanted = 0;
+        for (int component = 0; component < 4; component++) begin
+          value = sx16(word[16 * component +: 16]);
+          for (int side = 0; side < 2; side++) begin
+            offset = side ? int'(32767 - value) : int'(value + 32768);
+            if (offset >= 1 && offset < 2048 && hits[component][side] < 4) begin
+              hits[component][side]++;
+              if (hits[component][side] == 4)
+                missing--;
+              wanted = 1;
+            end
+          end
+        end
+        if (wanted) begin
+          slot.exp_data = word;
+          sample_queue.push_back(slot);
+        end
+      end
+      check(missing == 0, $sformatf("%0d branch components not brought within 2,048 of a limit in %0d trials", missing, trials));
+      note($sformatf("%0d samples near full scale found in %0d trials", sample_queue.size(), trials));
+      wait_queue_drained(LATENCY + 4);
+      set_run(0);
+      for (int address = 0; address < 64; address++) begin
+        reg_write(WIN_TABLE + 16'(address * 4), {4'd0, case_table[address]});
+        bench_table[address] = case_table[address];
+      end
+    end
   endtask
 
   // TEST MODE
