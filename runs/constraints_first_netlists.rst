@@ -46,9 +46,12 @@ They are now set only when ``scan_in`` has loads.
    * - stitched netlist
      - scan port paths timed with no common period
      - every path between clocks timed or bounded
-   * - ``4_global_place.odb``
+   * - ``4_global_place.odb``, 77,785 cells
      -
      - lock, placement, constrained, exceptions and sdc PASS (42 exceptions, 3,416 excepted endpoints)
+   * - ``4_global_place.odb`` rebuilt, 87,186 cells
+     -
+     - the same five PASS (42 exceptions, 3,196 excepted endpoints)
 
 Known differences from plain OpenSTA
 ------------------------------------
