@@ -129,3 +129,7 @@ The switch itself adds 64 ps and the register tree 249 ps.
 The skew comes from the SRAM clock pins, which arrive from 788 ps (feedback macro 3, through the read leg) to 947 ps, while 6,068 of the 6,366 flops lie within 20 ps of each other.
 The ``aclk`` registers start from the divider register, which is itself a late ``core_clk`` sink, so ``aclk`` inherits the whole ``core_clk`` excess.
 This tree was built on an unrepaired placement and is not the flow's, so the figures only show that the script reads a built tree and fails it where it should.
+
+The same scratch build on the rebuilt global placement (6,848 ``core_clk`` flops and 20 SRAMs) gave 1014.6 ps and 213.3 ps of skew for ``core_clk`` in mode A (993.5 ps in mode B), 1299.9 ps for ``aclk`` and 675.6 ps with 142.4 ps of skew for ``fb_clk``, again with 91 delay buffers balanced into ``core_clk``.
+
+Not run yet: the flow's own trial tree (``build/flow/6_cts_trial.odb``), because its placement stage stopped at detailed placement, and any routed database with extracted SPEF.
