@@ -302,10 +302,10 @@ The sum runs over n from n0 = max(TAPS - 1, -d) to N - 1, with N from ``CORR_N``
 A start is refused, with ``CORR_ERR`` set and no result written, when N < TAPS, N > 2048, n0 > N - 1 or N - 1 + d > 2047, so the engine never reads outside either record.
 Each product is a complex 16 x 16 product, and the real and imaginary sums are kept in 48-bit accumulators.
 Result pi is written to the results macro at address pi, real part sign-extended in [63:0] and imaginary part in [127:64].
-At TAPS = 2 there are 36 + 8 = 44 passes of up to 2,048 cycles, about 90,000 cycles in all.
-Each pass streams N - n0 + TAPS - 1 capture words (the first TAPS - 1 only fill the tap delay line) and then spends 18 cycles on setup, pipeline drain and the result write.
-``corr_busy`` is high for two cycles of start checks and then for every pass, 2 + 44 (N - n0 + 19) cycles in all at TAPS = 2.
-That is 90,906 cycles for N = 2,048 with d = 0, and 1,498 cycles for N = 16.
+At TAPS = 2 there are 36 + 8 = 44 passes of up to 2,048 cycles, about 91,000 cycles in all.
+Each pass streams N - n0 + TAPS - 1 capture words (the first TAPS - 1 only fill the tap delay line) and then spends 23 cycles on setup, pipeline drain and the result write.
+``corr_busy`` is high for two cycles of start checks and then for every pass, 2 + 44 (N - n0 + 24) cycles in all at TAPS = 2.
+That is 91,126 cycles for N = 2,048 with d = 0, and 1,718 cycles for N = 16.
 The ``CORR_DONE`` event comes in the first cycle with ``corr_busy`` low, and a refused start keeps ``corr_busy`` high for two cycles.
 ``CORR_CTRL[15:8]`` is cleared by an accepted start and holds the last pass (43 at TAPS = 2) after it ends.
 

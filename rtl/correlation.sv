@@ -25,7 +25,7 @@ module correlation #(
   localparam int TERMS = 4 * TAPS;
   localparam logic [3:0] LAST_TERM = 4'(TERMS - 1);
   localparam logic signed [13:0] TAPS_WIDE = 14'(TAPS);
-  localparam logic [4:0] DRAIN_START = 5'd15;
+  localparam logic [4:0] DRAIN_START = 5'd20;
 
   typedef enum logic [2:0] {
     S_IDLE,
@@ -83,8 +83,8 @@ module correlation #(
   logic [1:0]         fill_left;
   logic [10:0]        feedback_sample;
   logic [4:0]         drain_count;
-  logic [7:1]         stage_valid;
-  logic [16:1]        stage_use;
+  logic [9:1]         stage_valid;
+  logic [21:1]        stage_use;
 
   // PASS SEQUENCE
   assign group_i = term_group(term_i);
@@ -190,7 +190,7 @@ module correlation #(
       endcase
     end
 
-    if (stage_use[8]) begin
+    if (stage_use[11]) begin
       feedback_sample <= feedback_sample + 11'd1;
     end
   end
@@ -209,8 +209,8 @@ module correlation #(
       stage_valid <= '0;
       stage_use <= '0;
     end else begin
-      stage_valid <= {stage_valid[6:1], state == S_STREAM};
-      stage_use <= {stage_use[15:1], state == S_STREAM && fill_left == 2'd0};
+      stage_valid <= {stage_valid[8:1], state == S_STREAM};
+      stage_use <= {stage_use[20:1], state == S_STREAM && fill_left == 2'd0};
     end
   end
 
@@ -218,24 +218,28 @@ module correlation #(
   assign capture_read = (state == S_STREAM);
   assign capture_read_index = read_index[10:0];
 
-  // ENVELOPE OF X1 + X2 (STAGES 3 TO 6)
+  // ENVELOPE OF X1 + X2 (STAGES 3 TO 8)
   logic signed [16:0] sum_i;
   logic signed [16:0] sum_q;
   /* verilator lint_off UNUSEDSIGNAL */
   logic signed [33:0] square_i;
   logic signed [33:0] square_q;
-  logic [33:0]        power;
+  logic [15:0]        power_low;
   /* verilator lint_on UNUSEDSIGNAL */
+  logic               power_carry;
+  logic [16:0]        square_i_high;
+  logic [16:0]        square_q_high;
+  logic [17:0]        power_high;
   logic [15:0]        power16;
-  logic [63:0]        word_stage [4:7];
+  logic [63:0]        word_stage [4:9];
 
   always_ff @(posedge clk) begin
     sum_i <= 17'(signed'(capture_read_word[15:0])) + 17'(signed'(capture_read_word[47:32]));
     sum_q <= 17'(signed'(capture_read_word[31:16])) + 17'(signed'(capture_read_word[63:48]));
     word_stage[4] <= capture_read_word;
-    word_stage[5] <= word_stage[4];
-    word_stage[6] <= word_stage[5];
-    word_stage[7] <= word_stage[6];
+    for (int stage = 5; stage <= 9; stage++) begin
+      word_stage[stage] <= word_stage[stage-1];
+    end
   end
 
   corr_mult #(.A_WIDTH(17), .B_WIDTH(17)) u_square_i (
@@ -252,21 +256,28 @@ module correlation #(
     .product (square_q)
   );
 
-  assign power = {1'b0, square_i[32:0]} + {1'b0, square_q[32:0]};
-
+  // The 33-bit sum of the squares is split at bit 16 over two stages.
   always_ff @(posedge clk) begin
-    power16 <= (power[33:32] != 2'd0) ? 16'hffff : power[31:16];
+    {power_carry, power_low} <= {1'b0, square_i[15:0]} + {1'b0, square_q[15:0]};
+    square_i_high <= square_i[32:16];
+    square_q_high <= square_q[32:16];
   end
 
-  // SAMPLE DELAY LINE (STAGE 7)
+  assign power_high = {1'b0, square_i_high} + {1'b0, square_q_high} + 18'(power_carry);
+
+  always_ff @(posedge clk) begin
+    power16 <= (power_high[17:16] != 2'd0) ? 16'hffff : power_high[15:0];
+  end
+
+  // SAMPLE DELAY LINE (STAGE 9)
   logic [31:0] tap_x1 [TAPS];
   logic [31:0] tap_x2 [TAPS];
   logic [15:0] tap_power [TAPS];
 
   always_ff @(posedge clk) begin
-    if (stage_valid[7]) begin
-      tap_x1[0] <= word_stage[7][31:0];
-      tap_x2[0] <= word_stage[7][63:32];
+    if (stage_valid[9]) begin
+      tap_x1[0] <= word_stage[9][31:0];
+      tap_x2[0] <= word_stage[9][63:32];
       tap_power[0] <= power16;
       for (int tap = 1; tap < TAPS; tap++) begin
         tap_x1[tap] <= tap_x1[tap-1];
@@ -276,7 +287,7 @@ module correlation #(
     end
   end
 
-  // OPERAND SELECT (STAGE 8)
+  // OPERAND SELECT (STAGE 10)
   logic [31:0] selected_i;
   logic [31:0] selected_j;
   logic [15:0] selected_power_i;
@@ -310,27 +321,27 @@ module correlation #(
     operand_power_j <= selected_power_j;
   end
 
-  // FEEDBACK READ (STAGE 8)
-  logic [11:9] feedback_half;
+  // FEEDBACK READ (STAGE 11)
+  logic [14:12] feedback_half;
 
-  assign feedback_read = stage_use[8] & cross_pass;
+  assign feedback_read = stage_use[11] & cross_pass;
   assign feedback_read_index = feedback_sample[10:1];
 
   always_ff @(posedge clk) begin
-    feedback_half[9] <= feedback_sample[0];
-    feedback_half[10] <= feedback_half[9];
-    feedback_half[11] <= feedback_half[10];
+    feedback_half[12] <= feedback_sample[0];
+    feedback_half[13] <= feedback_half[12];
+    feedback_half[14] <= feedback_half[13];
   end
 
-  // ORDER 3 PRODUCTS (STAGES 9 TO 11)
+  // ORDER 3 PRODUCTS (STAGES 11 TO 14)
   /* verilator lint_off UNUSEDSIGNAL */
   logic signed [32:0] cubic_i_re;
   logic signed [32:0] cubic_i_im;
   logic signed [32:0] cubic_j_re;
   logic signed [32:0] cubic_j_im;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [31:0]        operand_i_stage [10:11];
-  logic [31:0]        operand_j_stage [10:11];
+  logic [31:0]        operand_i_stage [12:14];
+  logic [31:0]        operand_j_stage [12:14];
 
   corr_mult #(.A_WIDTH(16), .B_WIDTH(17)) u_cubic_i_re (
     .clk     (clk),
@@ -361,24 +372,26 @@ module correlation #(
   );
 
   always_ff @(posedge clk) begin
-    operand_i_stage[10] <= operand_i;
-    operand_i_stage[11] <= operand_i_stage[10];
-    operand_j_stage[10] <= operand_j;
-    operand_j_stage[11] <= operand_j_stage[10];
+    operand_i_stage[12] <= operand_i;
+    operand_j_stage[12] <= operand_j;
+    for (int stage = 13; stage <= 14; stage++) begin
+      operand_i_stage[stage] <= operand_i_stage[stage-1];
+      operand_j_stage[stage] <= operand_j_stage[stage-1];
+    end
   end
 
-  // BASIS TERMS (STAGE 11)
+  // BASIS TERMS (STAGE 14)
   logic [31:0] feedback_sample_word;
   logic [31:0] phi_i;
   logic [31:0] phi_j;
 
-  assign feedback_sample_word = feedback_half[11] ? feedback_read_word[63:32] : feedback_read_word[31:0];
+  assign feedback_sample_word = feedback_half[14] ? feedback_read_word[63:32] : feedback_read_word[31:0];
 
   always_ff @(posedge clk) begin
     if (order_i) begin
       phi_i <= {saturate(cubic_i_im[32:15]), saturate(cubic_i_re[32:15])};
     end else begin
-      phi_i <= operand_i_stage[11];
+      phi_i <= operand_i_stage[14];
     end
 
     if (cross_pass) begin
@@ -386,17 +399,15 @@ module correlation #(
     end else if (order_j) begin
       phi_j <= {saturate(cubic_j_im[32:15]), saturate(cubic_j_re[32:15])};
     end else begin
-      phi_j <= operand_j_stage[11];
+      phi_j <= operand_j_stage[14];
     end
   end
 
-  // CONJ(PHI_I) TIMES PHI_J (STAGES 12 TO 14)
+  // CONJ(PHI_I) TIMES PHI_J (STAGES 15 TO 20)
   logic signed [31:0] product_rr;
   logic signed [31:0] product_ii;
   logic signed [31:0] product_ri;
   logic signed [31:0] product_ir;
-  logic signed [32:0] term_re;
-  logic signed [32:0] term_im;
 
   corr_mult #(.A_WIDTH(16), .B_WIDTH(16)) u_product_rr (
     .clk     (clk),
@@ -426,37 +437,68 @@ module correlation #(
     .product (product_ir)
   );
 
+  // Each 33-bit term is formed in two 16-bit halves, the high half one stage
+  // after the low one, and the accumulators below keep the same skew.
+  logic [15:0]        term_re_low;
+  logic [15:0]        term_im_low;
+  logic               term_re_carry;
+  logic               term_im_carry;
+  logic signed [15:0] rr_high;
+  logic signed [15:0] ii_high;
+  logic signed [15:0] ri_high;
+  logic signed [15:0] ir_high;
+  logic [16:0]        term_re_high;
+  logic [16:0]        term_im_high;
+
   always_ff @(posedge clk) begin
-    term_re <= 33'(product_rr) + 33'(product_ii);
-    term_im <= 33'(product_ri) - 33'(product_ir);
+    {term_re_carry, term_re_low} <= {1'b0, product_rr[15:0]} + {1'b0, product_ii[15:0]};
+    {term_im_carry, term_im_low} <= {1'b0, product_ri[15:0]} + {1'b0, ~product_ir[15:0]} + 17'd1;
+    rr_high <= product_rr[31:16];
+    ii_high <= product_ii[31:16];
+    ri_high <= product_ri[31:16];
+    ir_high <= product_ir[31:16];
   end
 
-  // ACCUMULATORS (STAGES 15 AND 16)
-  // Each 48-bit sum is split at bit 24 and the low carry is added one cycle
-  // later, so neither adder is wider than 25 bits.
-  logic [47:0] term_re_wide;
-  logic [47:0] term_im_wide;
-  logic [23:0] sum_re_low;
-  logic [23:0] sum_re_high;
-  logic [23:0] sum_im_low;
-  logic [23:0] sum_im_high;
-  logic [23:0] addend_re_high;
-  logic [23:0] addend_im_high;
-  logic        carry_re;
-  logic        carry_im;
+  always_ff @(posedge clk) begin
+    term_re_high <= 17'(rr_high) + 17'(ii_high) + 17'(term_re_carry);
+    term_im_high <= 17'(ri_high) + 17'(~ir_high) + 17'(term_im_carry);
+  end
 
-  assign term_re_wide = 48'(term_re);
-  assign term_im_wide = 48'(term_im);
+  // ACCUMULATORS (STAGES 19 TO 21)
+  // Each 48-bit sum is kept in three 16-bit parts, and every part adds the
+  // carry of the part below one stage later.
+  logic [15:0] sum_re_low;
+  logic [15:0] sum_re_mid;
+  logic [15:0] sum_re_high;
+  logic [15:0] sum_im_low;
+  logic [15:0] sum_im_mid;
+  logic [15:0] sum_im_high;
+  logic        carry_re_low;
+  logic        carry_re_mid;
+  logic        carry_im_low;
+  logic        carry_im_mid;
+  logic        sign_re;
+  logic        sign_im;
 
   always_ff @(posedge clk) begin
     if (state == S_SETUP) begin
       sum_re_low <= '0;
       sum_im_low <= '0;
-    end else if (stage_use[15]) begin
-      {carry_re, sum_re_low} <= {1'b0, sum_re_low} + {1'b0, term_re_wide[23:0]};
-      {carry_im, sum_im_low} <= {1'b0, sum_im_low} + {1'b0, term_im_wide[23:0]};
-      addend_re_high <= term_re_wide[47:24];
-      addend_im_high <= term_im_wide[47:24];
+    end else if (stage_use[19]) begin
+      {carry_re_low, sum_re_low} <= {1'b0, sum_re_low} + {1'b0, term_re_low};
+      {carry_im_low, sum_im_low} <= {1'b0, sum_im_low} + {1'b0, term_im_low};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == S_SETUP) begin
+      sum_re_mid <= '0;
+      sum_im_mid <= '0;
+    end else if (stage_use[20]) begin
+      {carry_re_mid, sum_re_mid} <= {1'b0, sum_re_mid} + {1'b0, term_re_high[15:0]} + 17'(carry_re_low);
+      {carry_im_mid, sum_im_mid} <= {1'b0, sum_im_mid} + {1'b0, term_im_high[15:0]} + 17'(carry_im_low);
+      sign_re <= term_re_high[16];
+      sign_im <= term_im_high[16];
     end
   end
 
@@ -464,16 +506,16 @@ module correlation #(
     if (state == S_SETUP) begin
       sum_re_high <= '0;
       sum_im_high <= '0;
-    end else if (stage_use[16]) begin
-      sum_re_high <= sum_re_high + addend_re_high + 24'(carry_re);
-      sum_im_high <= sum_im_high + addend_im_high + 24'(carry_im);
+    end else if (stage_use[21]) begin
+      sum_re_high <= sum_re_high + {16{sign_re}} + 16'(carry_re_mid);
+      sum_im_high <= sum_im_high + {16{sign_im}} + 16'(carry_im_mid);
     end
   end
 
   // RESULT WRITE
   assign result_write = (state == S_WRITE);
   assign result_index = corr_pass;
-  assign result_word = {{16{sum_im_high[23]}}, sum_im_high, sum_im_low,
-                        {16{sum_re_high[23]}}, sum_re_high, sum_re_low};
+  assign result_word = {{16{sum_im_high[15]}}, sum_im_high, sum_im_mid, sum_im_low,
+                        {16{sum_re_high[15]}}, sum_re_high, sum_re_mid, sum_re_low};
 
 endmodule
