@@ -34,14 +34,27 @@ GLOBAL_DB := $(FLOW_DIR)/4_global_place.odb
 PLACE_DB := $(FLOW_DIR)/5_place.odb
 CTS_TRIAL_DB := $(FLOW_DIR)/6_cts_trial.odb
 
-.PHONY: synth floorplan place cts-trial ci-place ci check-floorplan clean-flow FORCE
+.PHONY: synth floorplan place cts-trial ci-place ci ci-function ci-model ci-early check-floorplan clean-flow FORCE
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(PDN_DB)
 place: $(PLACE_DB)
 cts-trial: $(CTS_TRIAL_DB)
 ci-place: check-floorplan
-ci: ci-place
+ci: ci-model ci-function ci-place ci-early
+
+# CI
+# The bench, its mutants and the early constraint check are judged by the
+# sign-off tool; each run writes its own folder because a run empties it.
+ci-model:
+	python3 -m pytest -q model
+	python3 tests/cases/gen_cases.py --check
+
+ci-function:
+	signoff run signoff/$(BLOCK).toml --only lock,design,bench,mutants --out build/signoff/ci-function
+
+ci-early: ci-place
+	signoff run signoff/$(BLOCK).toml --early $(GLOBAL_DB)
 
 # CONTENT HASHES
 # A stage runs again only when the hash of its inputs changes, so touching a
