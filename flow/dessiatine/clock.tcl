@@ -79,5 +79,5 @@ proc build_trial_tree {} {
   set_clock_wire_rc
   clock_tree_synthesis -buf_list $tree_buffers -root_buf $tree_root_buffer \
     -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 40 \
-    -balance_levels -repair_clock_nets
+    -repair_clock_nets -no_insertion_delay
 }

@@ -12,8 +12,8 @@ check_placement
 # INSERTION AND SKEW
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-report_clock_latency -clocks {core_clk aclk fb_clk} -digits 1 > $report_dir/cts_trial_latency.rpt
-report_clock_skew -setup -clocks {core_clk aclk fb_clk} -digits 1 > $report_dir/cts_trial_skew.rpt
+report_clock_latency -clocks [get_clocks {core_clk aclk fb_clk}] -digits 1 > $report_dir/cts_trial_latency.rpt
+report_clock_skew -setup -digits 1 > $report_dir/cts_trial_skew.rpt
 report_worst_slack -max
 report_worst_slack -min
 write_db $::env(OUTPUT)

@@ -11,13 +11,21 @@ repair_tie_fanout -separation 1.0 TIEHIx1_ASAP7_75t_L/H
 repair_design -slew_margin 10 -cap_margin 10
 
 # DETAILED PLACEMENT
-detailed_placement -max_displacement {1000 200}
+# The legaliser treats a density-capped blockage as a hard one and would
+# empty the capture channel, so such blockages only steer global placement.
+set block [ord::get_db_block]
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft] && [$blockage getMaxDensity] > 0} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+detailed_placement -max_displacement {60 60}
 optimize_mirroring
 
 # TIMING REPAIR
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100 -max_utilization 80
-detailed_placement -max_displacement {1000 200}
+detailed_placement -max_displacement {60 60}
 check_placement -verbose
 
 estimate_parasitics -placement

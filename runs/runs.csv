@@ -1,0 +1,9 @@
+run,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,area um2,cells,notes
+synth-booth-d780,synth,-121.7,-28449,,,,9792,78136,TAPS 2; zero-wire STA at SS mode_a; 612 failing endpoints
+synth-plain-d780,synth,,,,,,10430,84963,TAPS 2 without synth -booth; rejected
+synth-booth-d780-taps3,synth,,,,,,,97867,TAPS 3 for the depth decision
+synth-booth-d600,synth,-118.7,-20453,,,,,78115,TAPS 2; zero-wire STA at SS mode_a; 515 failing endpoints
+place-e39af47,place,-31.0,-3527,19.7,,,11676,88641,RTL working tree at e39af47; mode_a; mode_b +166.4 ps; SLVT 6.7%; utilisation 55.2%
+place-0b2f221,place,-3.3,-35.2,21.8,,,11719,88213,make place, RTL working tree at 0b2f221; mode_a; mode_b +194.0 ps; SLVT 0.4%; utilisation 55.3%
+cts-trial-default,cts trial,,,,,,,,on place-e39af47; core_clk 1016 ps skew 211; aclk 1331; fb_clk 675 skew 141; CTS delay-buffer chains
+cts-trial-no-insertion-delay,cts trial,,,,,,,,on place-e39af47; core_clk 850 ps (registers 351 to 372) skew 499; aclk 670; fb_clk 717 skew 525
