@@ -56,3 +56,26 @@ Power grid
 ``check_power_grid`` finds every shape of ``VDD`` and ``VSS`` connected, and each of the twenty macros has vias from its own M4 bars.
 On the results macro 109 vias from M4 to M5 were dropped (``PDN-0110``) where a strap lands on the edge of a bar, and the other vias on each bar still connect it.
 IR drop has not been analysed yet, and M8 and M9 still need the ``set_layer_rc`` values from the extraction rules before the flow's own analysis runs.
+
+Floorplan and scan check
+------------------------
+
+``make check-floorplan`` (part of ``make ci-place``) runs ``flow/check_floorplan.tcl`` on the global placement.
+On the ``0b2f221`` run it reports:
+
+.. code-block:: text
+
+   CHECK utilisation 54.2% (cells 11284 um2, macros 10702 um2, core 246.7 x 164.4 um)
+   CHECK 27 cells on macros before legalisation
+   CHECK chain 0: 900 flops
+   CHECK floorplan and scan targets met
+
+To see it fail, we turned capture macro 2 from R90 to R270 in a scratch copy of that database (not kept):
+
+.. code-block:: text
+
+   FAIL capture macro u_capture.u_capture_memory.g_macro\[2\].u_sram.u_macro is R270 with pins north, must be turned with pins south towards the channel
+   FAIL no placement blockage in front of the pins of u_capture.u_capture_memory.g_macro\[2\].u_sram.u_macro
+   Error: check_floorplan.tcl, 474 floorplan check: 2 failures
+
+Cells left on a macro by global placement are counted as a failure only on a legalised database.

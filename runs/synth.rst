@@ -120,3 +120,10 @@ ABC's delay target excludes wires, derates and uncertainty, and a tighter target
 Even without wires about 600 endpoints miss, all behind 16 x 16 products: both predistorters (about 170 endpoints each, worst -100 ps), ``u_branch_gen`` (111, -119 ps), ``u_env_power`` (28, -104 ps) and the correlation engine's squares and cubic products (-122 ps).
 The worst path runs from ``u_capture.u_correlation.sum_i[1]`` through a 17-bit square into ``u_square_i.low_product[24]``: 30 LVT stages, 895 ps against 789 ps.
 Placement repair can swap critical cells to SLVT, within the 28% cap, but about 100 ps is a sixth of such a stage, so these products may need a third pipeline stage or a split of the partial product sum.
+
+Later RTL
+---------
+
+The datapath and correlation engine were repipelined after this run (carry-save multiplier rows).
+At ``0b2f221`` the block maps to 87,527 cells at TAPS = 2: 22,518 in each predistorter, 23,286 in the correlation engine, 5,320 in ``u_branch_gen`` and 2,964 in ``u_env_power``, with about 7,900 flops.
+The outline grew with it to 246.7 x 164.4 um.
