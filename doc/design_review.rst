@@ -91,12 +91,12 @@ A serious finding breaks the function or a locked limit in normal operation, and
      - The in-phase part of each branch is fixed at s/2. A table that follows the Chireix-compensated angle gives a branch envelope of \|s\| / (2 cos theta_c), which is r0 only for the ideal function, so compensated tables lose the constant envelope.
      - serious
      - Open. Branches formed as s (a +/- j g) would keep both, but need a second interpolated function a(p) read every cycle and a correlation engine that rebuilds p through it (plan, "Compensated tables").
-     - none yet. The envelope check runs with the ideal table only.
+     - the model test ``test_compensated_angle_keeps_constant_envelope``, a strict expected failure (a 60 degree compensated angle gives 0.707 r0); listed as open in the sign-off list
    * - SR-2
      - A register holding the enable of the scan leg of the core switch can wake at 1. The interlock then keeps both ``dclk`` legs closed and ``core_clk`` never starts, and a 0 shifted into that register stops ``core_clk`` in mid-shift.
      - serious
      - Fixed. The scan leg's gate enable is ``test_mode`` itself, with no register, and the scan leg is outside the interlock of the ``dclk`` legs.
-     - four-state reset simulation, scan shift simulation
+     - ``test_mode`` (``aclk_out`` follows ``scan_clk`` alone with both converter clocks running, entered from mode A, mode B and an interrupted rate change); the four-state reset and scan shift simulations are not built yet
    * - SR-3
      - ``fb_rst_n`` asserted during a feedback record cleared the record state but left the macros with the feedback side.
      - moderate
