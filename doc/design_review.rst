@@ -51,7 +51,7 @@ A serious finding breaks the function or a locked limit in normal operation, and
      - ICGx1 opens on ENA or SE. With ``test_mode`` on SE every leg of the core switch is open, so ``core_clk`` is ``dclk_a | dclk_b | scan_clk`` and shifts several bits per ``scan_clk`` cycle while the converter clocks run.
      - moderate
      - SE is tied low on the switch's own gates, the ``dclk`` leg enables are forced off by ``test_mode`` ahead of their gates, and ``rst_n`` is asserted while ``test_mode`` changes.
-     - scan shift simulation with ``dclk_a`` and ``dclk_b`` running
+     - ``test_mode`` run with ``dclk_a`` and ``dclk_b`` running; the netlist scan shift simulation is not built yet
    * - DR-08
      - The 407 ps pulse limit is 0.1 ps above half the ``dclk_a`` period (406.9 ps), and the rise and fall of the combining OR differ by 20 ps at SS, so a timed run fails in steady mode A before any switch.
      - moderate
