@@ -14,7 +14,7 @@ Placed layout: capture macros in two facing rows in the north-east, results and 
 
 ## Targets and measured figures
 
-Every figure below was made from commit `56c9b79` or from RTL of identical content, as noted.
+Every figure below was made on the RTL of commit `d0b1e8f`, which later commits leave unchanged.
 "Placed" figures come from `make place` with ideal clocks at SS, with 5% OCV and 3% setup uncertainty in.
 
 | Target (specification) | Measured | Run | State |
