@@ -356,6 +356,16 @@ We round to whole sites and rows and take a core of 235.008 x 157.41 um (4,352 s
 The core is placed 2.16 um inside the die on every side, so the die is 239.328 x 161.73 um.
 Outside the macros the cells fill about 34% of the free core area, which leaves room for the clock trunk, hold buffers and the bus registers in the macro channels.
 
+Depth and measured size
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The first synthesis (Yosys with Booth multipliers, LVT cells at SS) gave 78,136 cells and 9,792 um^2 of cells at TAPS = 2, and 97,867 cells at TAPS = 3.
+The predistorters hold half of it, because each 16 x 16 product maps to about 1,600 cells rather than the 900 assumed above, while the cell area is close to the estimate.
+We keep TAPS = 2, which comes nearest the planned 50,000 cells, and record that the block is 56% over that count with no function padded or cut.
+The stage timing work that followed (carry-save multiplier rows and a third correlation multiplier stage) brought the placed block to 88,213 cells.
+The flow sizes the outline from the measured cell area at 53%, which gives a core of 246.7 x 164.4 um, so the coordinates in the region table are scaled to that core by the floorplan script.
+The per-unit counts are kept with the run records.
+
 Regions
 ~~~~~~~
 
