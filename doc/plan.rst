@@ -363,7 +363,7 @@ The first synthesis (Yosys with Booth multipliers, LVT cells at SS) gave 78,136 
 The predistorters hold half of it, because each 16 x 16 product maps to about 1,600 cells rather than the 900 assumed above, while the cell area is close to the estimate.
 We keep TAPS = 2, which comes nearest the planned 50,000 cells, and record that the block is 56% over that count with no function padded or cut.
 The stage timing work that followed (carry-save multiplier rows and a third correlation multiplier stage) brought the placed block to 88,213 cells.
-The flow sizes the outline from the measured cell area at 53%, which gives a core of 246.7 x 164.4 um, so the coordinates in the region table are scaled to that core by the floorplan script.
+The flow sizes the outline from the measured cell area at 53%, which gives a core of 246.7 x 164.4 um.
 The per-unit counts are kept with the run records.
 
 Regions
@@ -429,8 +429,9 @@ Every macro has its signal pins on M4 along its west face in R0. It blocks M1 to
    * - Feedback 0 to 7
      - R270
      - north
-     - x = 23.544 + 23.76 i, y = 8.1
+     - flush with the south edge, 0 to 3 from the west corner and 4 to 7 ending at the east corner
 
+The table gives the first plan on a 235 x 157 um core. The floorplan script places every macro relative to the core edges, so on the measured core of 246.7 x 164.4 um the same arrangement holds with the capture rows in the north-east corner.
 The following points set these positions:
 
 * Eight turned capture macros in one row would need 8 x 42.0 = 336 um against a 235 um core.
@@ -438,9 +439,9 @@ The following points set these positions:
   The channel between the rows is 45.0 - 2 x 16.72 = 11.56 um wide and holds the bus register and the eight-way read multiplexer, so only 64 read bits leave it toward the correlation engine and the bridge.
 * The coefficient libraries stand 10 um east of the results macro, so the channel between them carries the results macro's 267 signal pins out at its south end and over the libraries on M6.
 * The outphasing table is flush with the west edge below the input pins, and its pins face the interpolation.
-* The feedback row is 8 x 21.6 + 7 x 2.16 = 187.9 um long and centred on the core.
-  It stands 8.1 um (30 rows) above the south edge so that the feedback port registers sit between the row and their pins.
-  The write bus climbs to the north faces on M5 over the macros.
+* The feedback macros abut in two groups of four, 4 x 21.6 = 86.4 um each, flush with the south edge at the two corners.
+  The ``fb_*`` pins and the feedback front end sit in the gap between the groups, so the write bus reaches both groups from the middle.
+  A row lifted off the edge, with the port registers below it, was the first plan, but it leaves short rows under the macros without taps.
 * Feedback read data travels about 150 um from the row to the correlation engine, so it must be registered in the channel above the row before it leaves.
 * Macros have a 2 um placement halo.
   The capture macros of one row abut, because their side faces have no pins.
