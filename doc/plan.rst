@@ -441,7 +441,6 @@ The following points set these positions:
 * The outphasing table is flush with the west edge below the input pins, and its pins face the interpolation.
 * The feedback macros abut in two groups of four, 4 x 21.6 = 86.4 um each, flush with the south edge at the two corners.
   The ``fb_*`` pins and the feedback front end sit in the gap between the groups, so the write bus reaches both groups from the middle.
-  A row lifted off the edge, with the port registers below it, was the first plan, but it leaves short rows under the macros without taps.
 * Feedback read data travels about 150 um from the row to the correlation engine, so it must be registered in the channel above the row before it leaves.
 * Macros have a 2 um placement halo.
   The capture macros of one row abut, because their side faces have no pins.
