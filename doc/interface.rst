@@ -511,8 +511,9 @@ Minimum reset length
 * ``rst_n`` must first bring the switch up at power-up: two ``dclk_a`` cycles through the leg's reset synchroniser, 8 cycles with the ``dclk_b`` leg seen closed, one to set the leg's enable and one to open its gate, 12 x 0.814 = 9.8 ns.
 * It then passes the two-stage synchroniser on ``core_clk`` and must be held for at least two ``aclk`` cycles, so that the AXI register slices see it: 2 + 4 = 6 core cycles, 6.1 ns in mode B.
   The rate target takes the running rate within these cycles.
-* The datapath's valid and frame bits clear in one core cycle, and the longest handshake it must clear, the macro handover, spans three synchronised stages on each side, 3 ``fb_clk`` cycles and 3 core cycles, 6.1 + 3.1 = 9.2 ns in mode B.
-* The sum is 25.1 ns, and we double it for the asynchronous assertion and round up to 55 ns.
+* The datapath's valid and frame bits clear in one core cycle, 1.0 ns in mode B.
+  The longest handshake it must clear, the macro handback, takes at most 2 ``fb_clk`` and 6 core cycles, 4.1 + 6.1 = 10.2 ns in mode B.
+* The sum is 27.1 ns, and we double it for the asynchronous assertion and round up to 55 ns.
 * ``fb_rst_n`` passes its two-stage synchroniser and clears the record state in one more cycle, 3 ``fb_clk`` cycles or 6.1 ns in mode B, doubled and rounded up to 16 ns.
 
 The bridge takes its reset from the ``core_clk`` synchroniser through one ``aclk`` register, because ``aclk`` is synchronous with ``core_clk``.

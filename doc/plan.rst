@@ -789,7 +789,7 @@ Testbench runs
    * - ``coef``
      - loads and commits of both branches on the same ``in_frame``, a library access stalling one loader with ``in_frame`` between the two completions, a load restarted by a second ``COEF.load``
    * - ``resets``
-     - each reset alone in mid-traffic and both together, at the minimum lengths of 40 ns and 16 ns, from a random start state and in each cycle of the macro handover and the capture start crossing, an access in the first ``aclk`` cycle after each reset, ``rst_n`` alone in mode B keeping the rate
+     - each reset alone in mid-traffic and both together, at the minimum lengths of 55 ns and 16 ns, from a random start state and in each cycle of the macro handover and the capture start crossing, an access in the first ``aclk`` cycle after each reset, ``rst_n`` alone in mode B keeping the rate
    * - ``zero_and_edges``
      - \|s\| swept through every segment with the branch envelope held to the error budget, x1 + x2 = s on every sample with identity coefficients, valid zero samples at two ``R0`` values, full-scale corners, saturation, ``in_valid`` gaps and ``run`` cleared
 
