@@ -52,6 +52,9 @@ They are now set only when ``scan_in`` has loads.
    * - ``4_global_place.odb`` rebuilt, 87,186 cells
      -
      - the same five PASS (42 exceptions, 3,196 excepted endpoints)
+   * - ``5_place.odb`` from ``make place`` on the RTL of ``d0b1e8f``, 88,213 cells
+     -
+     - the same five PASS (42 exceptions, 3,532 excepted endpoints, 60,222 timed endpoints)
 
 Known differences from plain OpenSTA
 ------------------------------------
