@@ -64,7 +64,7 @@ make ci
 ```
 
 It runs the model tests and checks the generated cases, then `signoff run signoff/dessiatine.toml --only lock,design,bench,mutants`, the flow through global placement with the floorplan and scan target check, and `signoff run --early` on the placed database.
-It takes about 35 minutes on 15 cores, most of it in timing-driven global placement.
+A clean clone took 31 minutes on this 15-core machine, most of it in timing-driven global placement.
 `.ci/run` installs what CI needs and calls it.
 
 ## Layout of the repository
