@@ -86,6 +86,8 @@ proc edges_touched {inst} {
 
 set site [expr {round(0.054 * $dbu)}]
 set row [expr {round(0.270 * $dbu)}]
+set m4_pitch [expr {round(0.048 * $dbu)}]
+set m4_offset [expr {round(0.012 * $dbu)}]
 set counts {}
 foreach inst $macros {
   set name [$inst getName]
@@ -100,8 +102,18 @@ foreach inst $macros {
   if {![$inst isFixed]} {
     fail "$name is not fixed"
   }
-  if {[$box xMin] % $site != 0 || [$box yMin] % $row != 0} {
-    fail "$name at ([microns [$box xMin]], [microns [$box yMin]]) is off the placement grid"
+  if {[$box xMin] % $site != 0} {
+    fail "$name at ([microns [$box xMin]], [microns [$box yMin]]) is off the site grid"
+  }
+  # Every signal pin's centre must lie on an M4 track (pitch 0.048 um,
+  # offset 0.012 um); the detailed router found no path into off-track pins.
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} { continue }
+    set pin_box [$iterm getBBox]
+    set centre [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    if {($centre - $m4_offset) % $m4_pitch != 0} {
+      fail "$name pin [[$iterm getMTerm] getName] at y [microns $centre] is off the M4 tracks"
+    }
   }
   if {![inside [$box xMin] [$box yMin] $core] || ![inside [$box xMax] [$box yMax] $core]} {
     fail "$name lies outside the core"

@@ -5,8 +5,11 @@ set core_right [expr {$core_x + $core_width}]
 
 # Macro sizes are not multiples of the site or the row, so positions are
 # rounded down onto the grid and macros in a line step by a rounded-up pitch.
-# A macro flush with the north or east edge may then stand up to one row or
-# site inside it.
+# A macro flush with the north or east edge may then stand up to one track or
+# site inside it. The kit macros' M4 pins have their centres on the M4 track
+# pitch (0.048 um) from the macro's origin, so a macro's y is a multiple of
+# that pitch and every pin lies on a track. Off the track, the detailed
+# router found no path into the pins of the mirrored macros (DRT-0255).
 proc snap {value grid} {
   expr {$grid * floor($value / $grid + 1e-6)}
 }
@@ -26,12 +29,14 @@ proc macros_of {master} {
   lsort -dictionary $names
 }
 
+set m4_pitch 0.048
+
 proc place_fixed {name x y orientation} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set inst [$block findInst $name]
   $inst setOrient $orientation
-  $inst setLocation [expr {round([snap $x 0.054] * $dbu)}] [expr {round([snap $y 0.270] * $dbu)}]
+  $inst setLocation [expr {round([snap $x 0.054] * $dbu)}] [expr {round([snap $y $::m4_pitch] * $dbu)}]
   $inst setPlacementStatus FIRM
 }
 
@@ -43,7 +48,7 @@ proc place_fixed {name x y orientation} {
 set capture_width 16.720
 set capture_height 42.000
 set capture_channel 10.800
-set capture_y [snap [expr {$core_top - $capture_height}] 0.270]
+set capture_y [snap [expr {$core_top - $capture_height}] $m4_pitch]
 set capture_pair [pitch [expr {2 * $capture_width + $capture_channel}] 0.054]
 set capture_x [snap [expr {$core_right - 4 * $capture_pair}] 0.054]
 foreach name [macros_of fakeram_256x64] index {0 1 2 3 4 5 6 7} {
@@ -63,10 +68,10 @@ set results_height 84.000
 set library_width 8.360
 set library_height 42.000
 set results_channel 6.480
-place_fixed [macros_of fakeram_256x128] $core_x [snap [expr {$core_top - $results_height}] 0.270] MY
+place_fixed [macros_of fakeram_256x128] $core_x [snap [expr {$core_top - $results_height}] $m4_pitch] MY
 set library_x [snap [expr {$core_x + $results_width + $results_channel}] 0.054]
-set library_pitch [pitch $library_height 0.270]
-set library_top [snap [expr {$core_top - $library_height}] 0.270]
+set library_pitch [pitch $library_height $m4_pitch]
+set library_top [snap [expr {$core_top - $library_height}] $m4_pitch]
 foreach name [macros_of fakeram7_256x32] index {0 1} {
   place_fixed $name $library_x [expr {$library_top - $index * $library_pitch}] MY
 }
@@ -75,7 +80,7 @@ set north_west_right [expr {$library_x + $library_width}]
 # OUTPHASING TABLE
 # West edge below the results macro, pins east towards the separator.
 set table_height 6.000
-set table_y [snap [expr {$core_top - $results_height - 12.0 - $table_height}] 0.270]
+set table_y [snap [expr {$core_top - $results_height - 12.0 - $table_height}] $m4_pitch]
 place_fixed [macros_of fakeram7_64x28] $core_x $table_y MY
 
 # FEEDBACK MACROS
