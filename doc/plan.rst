@@ -733,10 +733,19 @@ Note these consequences of the budget:
 Trees as built
 ~~~~~~~~~~~~~~
 
-The designed trunk is not built yet.
-The flow builds each tree with the stock builder (SLVT buffers, clock wires estimated on M5, no insertion delay balancing), joins the divider register and the feedback macro switch's gates to the switch and feedback multiplexer outputs after the build, and gives each feedback macro its own buffer.
-On the unturned floorplan this reaches 408 ps for ``aclk``, within its cap, while ``core_clk`` reaches 442 ps with 93 ps of skew and ``fb_clk`` 310 ps with 81 ps of skew.
-About 132 ps of the ``core_clk`` figure lies ahead of the first tree buffer (the pin, two buffers on the run to the core centre, the leg gate and the combining pair), so the trunk must also start closer to the ``dclk`` pins.
+The ``core_clk`` tree is built by the flow's own script rather than the stock builder, and differs from the spine above in shape but not in intent:
+
+* A SLVT ``BUFx24`` stands beside each clock pin (``dclk_a``, ``dclk_b``, ``fb_clk``, ``scan_clk``) and drives the run to the core centre.
+  The switch output is reached at 117 ps.
+* Below the switch, the sinks are halved at their weighted median along the longer side of their bounding box, eight times over, and buffers stand at the group centres at depths 0, 2, 5 and 8.
+  This gives a ``BUFx24`` root beside the switch, 4 and 32 ``BUFx24`` and 256 ``BUFx16f`` leaves of about 30 flops each, so four buffer levels lie below the switch.
+  An SRAM clock pin counts as 30 flops.
+* The divider register and the feedback macro switch's read gate hang on the switch output, and the write gate on the feedback multiplexer output, as in the budget.
+* The feedback macro clock runs from the macro switch to a trunk buffer between the two south groups, a ``BUFx24`` at the centre of each group and a ``BUFx12f`` beside each macro.
+* The stock builder builds ``aclk``, the ``fb_clk`` register tree, ``scan_clk`` and the switch legs, and the ``aclk`` and ``fb_clk`` roots get their own buffers after it has run.
+
+On the placement of ``924da5d`` with placement parasitics (``make cts``, ``mode_a``), ``core_clk`` arrives at 277 to 321 ps, ``aclk`` at 349 to 352 ps and ``fb_clk`` at 239 to 285 ps, so every cap and skew limit is met.
+The routed figures are in the sign-off run record.
 
 Switching pulses
 ~~~~~~~~~~~~~~~~
