@@ -5,6 +5,7 @@
 source flow/lib/asap7.tcl
 source flow/$::env(BLOCK)/setup.tcl
 set report_dir $::env(FLOW_DIR)/reports
+file mkdir $report_dir
 set_thread_count $::env(THREADS)
 source $platform_dir/liberty_suppressions.tcl
 read_lef $tech_lef
@@ -49,9 +50,12 @@ report_tns -min
 # The SS setup slack is not visible here, so the margin is small and buffers
 # stay off paths that have little hold slack to give.
 repair_timing -hold -hold_margin 5 -max_buffer_percent 10 -max_utilization 80
-global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/congestion_hold_fast.rpt
+
+# The incremental route after this repair stopped with congestion (GRT-0116)
+# that a full route cleared in three extra iterations, so every net is routed
+# again here.
+global_route -congestion_iterations 50 -congestion_report_file $report_dir/congestion_hold_fast.rpt
 
 estimate_parasitics -global_routing
 report_worst_slack -min
