@@ -37,12 +37,14 @@ CTS_DB := $(FLOW_DIR)/6_cts.odb
 GLOBAL_ROUTE_DB := $(FLOW_DIR)/7_global_route.odb
 HOLD_FAST_DB := $(FLOW_DIR)/7_1_hold_fast.odb
 DETAIL_ROUTE_DB := $(FLOW_DIR)/8_detail_route.odb
+ECO_SETUP_DB := $(FLOW_DIR)/8_1_eco_setup.odb
+ECO_HOLD_DB := $(FLOW_DIR)/8_2_eco_hold.odb
 FINAL_DIR := $(FLOW_DIR)/final
 FINAL_DB := $(FINAL_DIR)/$(BLOCK).odb
 FINAL_GDS := $(FINAL_DIR)/$(BLOCK).gds
 
 
-.PHONY: synth floorplan place cts-trial cts global-route detail-route final gds clock-report cell-report signoff ci-place ci ci-function ci-model ci-early check-floorplan clean-flow FORCE
+.PHONY: synth floorplan place cts-trial cts global-route detail-route eco final gds clock-report cell-report signoff ci-place ci ci-function ci-model ci-early check-floorplan clean-flow FORCE
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(PDN_DB)
@@ -51,6 +53,7 @@ cts-trial: $(CTS_TRIAL_DB)
 cts: $(CTS_DB)
 global-route: $(GLOBAL_ROUTE_DB)
 detail-route: $(DETAIL_ROUTE_DB)
+eco: $(ECO_HOLD_DB)
 final: $(FINAL_DB)
 gds: $(FINAL_GDS)
 ci-place: check-floorplan
@@ -110,7 +113,13 @@ $(HASH_DIR)/hold_fast: $(GLOBAL_ROUTE_DB) FORCE
 $(HASH_DIR)/detail_route: $(HOLD_FAST_DB) FORCE
 	$(call hash_inputs,$< flow/lib/detail_route.tcl $(OPEN_TCL))
 
-$(HASH_DIR)/final: $(DETAIL_ROUTE_DB) FORCE
+$(HASH_DIR)/eco_setup: $(DETAIL_ROUTE_DB) FORCE
+	$(call hash_inputs,$< $(SDC_FILES) flow/lib/eco.tcl $(COMMON_TCL),SS setup)
+
+$(HASH_DIR)/eco_hold: $(ECO_SETUP_DB) FORCE
+	$(call hash_inputs,$< $(SDC_FILES) flow/lib/eco.tcl $(COMMON_TCL),FF hold)
+
+$(HASH_DIR)/final: $(ECO_HOLD_DB) FORCE
 	$(call hash_inputs,$< flow/lib/final.tcl $(OPEN_TCL))
 
 $(HASH_DIR)/gds: $(FINAL_DB) FORCE
@@ -168,9 +177,18 @@ $(DETAIL_ROUTE_DB): $(HASH_DIR)/detail_route
 	INPUT=$(HOLD_FAST_DB) OUTPUT=$@ \
 	  $(call OPENROAD,detail_route,flow/lib/detail_route.tcl)
 
+# Setup is repaired at SS and hold at FF on the routed wires, one corner a session.
+$(ECO_SETUP_DB): $(HASH_DIR)/eco_setup
+	INPUT=$(DETAIL_ROUTE_DB) OUTPUT=$@ ECO_CORNER=SS ECO_REPAIR=setup \
+	  $(call OPENROAD,eco_setup,flow/lib/eco.tcl)
+
+$(ECO_HOLD_DB): $(HASH_DIR)/eco_hold
+	INPUT=$(ECO_SETUP_DB) OUTPUT=$@ ECO_CORNER=FF ECO_REPAIR=hold \
+	  $(call OPENROAD,eco_hold,flow/lib/eco.tcl)
+
 $(FINAL_DB): $(HASH_DIR)/final
 	mkdir -p $(FINAL_DIR)
-	INPUT=$(DETAIL_ROUTE_DB) OUTPUT=$@ \
+	INPUT=$(ECO_HOLD_DB) OUTPUT=$@ \
 	  $(call OPENROAD,final,flow/lib/final.tcl)
 	$(call IMAGE,$@,final)
 

@@ -2,9 +2,15 @@ source flow/lib/open.tcl
 load_design $::env(INPUT)
 
 # FILL
-# Decap cells go in first, then plain fillers close every gap.
-filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
-  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Decap cells go in first, then plain fillers close every gap. Each threshold
+# flavour has its own implant, so each needs its own fill cells.
+set fill_cells {}
+foreach vt {L SL R} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fill_cells
 check_placement -verbose
 global_connect
 

@@ -1,0 +1,138 @@
+# ECO ON THE ROUTED DATABASE
+# One corner is loaded per session (SS for setup, FF for hold), because with
+# both loaded the generated clocks take the slow corner's latency at the fast
+# one. Parasitics come from the routed wires.
+source flow/lib/asap7.tcl
+source flow/$::env(BLOCK)/setup.tcl
+set report_dir $::env(FLOW_DIR)/reports
+set corner $::env(ECO_CORNER)
+set repair $::env(ECO_REPAIR)
+set_thread_count $::env(THREADS)
+source $platform_dir/liberty_suppressions.tcl
+read_lef $tech_lef
+foreach lef [concat [cell_lefs [lsort -unique [concat $place_vts R]]] [macro_lefs $macro_masters]] {
+  read_lef $lef
+}
+foreach lib [concat [cell_libs $corner [lsort -unique [concat $place_vts R]]] [macro_libs $macro_masters]] {
+  read_liberty $lib
+}
+read_db $::env(INPUT)
+set ::clock_tree_built 1
+read_sdc $sdc_main
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set_dont_use *_ASAP7_75t_R
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+file mkdir $report_dir
+set block [ord::get_db_block]
+
+define_process_corner -ext_model_index 0 X
+proc extract {} {
+  global platform_dir report_dir repair
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $report_dir/eco_$repair.spef
+  read_spef $report_dir/eco_$repair.spef
+}
+
+extract
+puts "ECO $repair at $corner, before"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# CONNECTIVITY BEFORE
+# A net is rerouted when its pins change or when one of its cells moves or
+# changes master, so each net's pins and each cell's master and place are
+# kept for the comparison.
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  lsort $pins
+}
+
+set net_before [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} { continue }
+  dict set net_before [$net getName] [net_pins $net]
+}
+set inst_before [dict create]
+foreach inst [$block getInsts] {
+  dict set inst_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+# REPAIR
+# Unchanged cells are locked through legalisation, so only new and resized
+# cells move and the other wires stay valid.
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+global_route -start_incremental
+if {$repair eq "setup"} {
+  repair_timing -setup -repair_tns 100 -max_utilization 80 -skip_last_gasp
+} else {
+  repair_timing -hold -hold_margin 5 -max_buffer_percent 5 -max_utilization 80
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "LOCKED" && [lindex [dict get $inst_before $name] 0] ne [[$inst getMaster] getName]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+
+# CHANGED NETS
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  if {![dict exists $inst_before $name] || [dict get $inst_before $name] ne $now} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] 1
+      }
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} { continue }
+  set name [$net getName]
+  if {![dict exists $net_before $name] || [dict get $net_before $name] ne [net_pins $net]} {
+    dict set touched $name 1
+  }
+}
+set rerouted 0
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr rerouted
+}
+puts "ECO [expr {[llength [$block getInsts]] - [dict size $inst_before]}] cells added, $rerouted nets to route again"
+global_route -end_incremental -congestion_report_file $report_dir/congestion_eco_$repair.rpt
+
+# DETAILED ROUTE
+detailed_route -output_drc $report_dir/eco_${repair}_drc.rpt -droute_end_iter 64 -or_seed 1 -verbose 1
+
+extract
+puts "ECO $repair at $corner, after"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area
+write_db $::env(OUTPUT)
