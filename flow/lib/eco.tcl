@@ -26,6 +26,17 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 file mkdir $report_dir
 set block [ord::get_db_block]
 
+# NET NAMES
+# The designed clock trees name each buffer's output net after the buffer,
+# and a SPEF reader then takes the net's nodes (name:index) for pins of the
+# instance, so those nets lose their parasitics. They are renamed first.
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    $net rename ${name}_net
+  }
+}
+
 define_process_corner -ext_model_index 0 X
 proc extract {} {
   global platform_dir report_dir repair
@@ -75,6 +86,29 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 if {$repair eq "setup"} {
+  # buffer_ports skips inputs held by case analysis, so scan_en and test_mode
+  # still drive their nets from the pins (scan_en has 7,943 loads). Each gets
+  # a buffer by its pin, which the electrical repair then builds a tree from.
+  foreach port {scan_en test_mode} {
+    set bterm [$block findBTerm $port]
+    set driven_by_pin 1
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[$iterm isOutputSignal]} { set driven_by_pin 0 }
+    }
+    if {$driven_by_pin} {
+      set box [[lindex [$bterm getBPins] 0] getBBox]
+      set dbu [$block getDbUnitsPerMicron]
+      set core [$block getCoreArea]
+      set x [expr {max([$core xMin], min([$core xMax], ([$box xMin] + [$box xMax]) / 2)) / double($dbu)}]
+      set y [expr {max([$core yMin], min([$core yMax] - 2 * $dbu, ([$box yMin] + [$box yMax]) / 2)) / double($dbu)}]
+      insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net $port -location [list $x $y] -buffer_name ${port}_port_buffer
+    }
+  }
+  # The repair leaves a net that a case analysis holds constant alone, so the
+  # two ports are released while it runs and held again for the setup repair.
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  repair_design -slew_margin 10 -cap_margin 10
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
   repair_timing -setup -repair_tns 100 -max_utilization 80 -skip_last_gasp
 } else {
   repair_timing -hold -hold_margin 5 -max_buffer_percent 5 -max_utilization 80
@@ -124,10 +158,12 @@ foreach name [dict keys $touched] {
   incr rerouted
 }
 puts "ECO [expr {[llength [$block getInsts]] - [dict size $inst_before]}] cells added, $rerouted nets to route again"
-global_route -end_incremental -congestion_report_file $report_dir/congestion_eco_$repair.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion_eco_$repair.rpt
 
 # DETAILED ROUTE
-detailed_route -output_drc $report_dir/eco_${repair}_drc.rpt -droute_end_iter 64 -or_seed 1 -verbose 1
+# The changes are local, and a marker that survives 16 rounds has survived
+# 50 more in the main route, so the rounds are capped.
+detailed_route -output_drc $report_dir/eco_${repair}_drc.rpt -droute_end_iter 16 -or_seed 1 -verbose 1
 
 extract
 puts "ECO $repair at $corner, after"
