@@ -1573,6 +1573,8 @@
       check(scan_clk == 1'b0, $sformatf("%s: scan_clk high before test_mode rises", what));
       test_mode = 1'b1;
       #2.0;
+      // aclk_out follows core_clk here, two steps a cycle, and the reset may not have passed the synchroniser yet.
+      quiet_from = step + 8;
       rises = aclk_rises;
       falls = aclk_falls;
       #40.0;

@@ -445,12 +445,13 @@ module dessiatine_tb;
       held_bvalid = 0;
       held_rvalid = 0;
       pair_taken = 0;
-      if (reset_low_edges >= 6) begin
+      // The slices clear on the sixth core edge of reset, so the value sampled on that edge is still the old one.
+      if (reset_low_edges >= 7) begin
         if (s_axi_awready || s_axi_wready || s_axi_bvalid || s_axi_arready || s_axi_rvalid)
           bench.fail($sformatf("AXI READY or VALID high while rst_n is low (awready %b wready %b bvalid %b arready %b rvalid %b)",
                          s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid));
       end
-      if (reset_low_edges >= 6 && (aw_fired || w_fired || ar_fired))
+      if (reset_low_edges >= 7 && (aw_fired || w_fired || ar_fired))
         handshakes_in_reset++;
     end else if (protocol_armed) begin
       if (held_bvalid && !(s_axi_bvalid && s_axi_bresp == held_bresp))
@@ -510,7 +511,7 @@ module dessiatine_tb;
     now = $realtime;
     if (rst_n)
       reset_low_edges = 0;
-    else
+    else if ($realtime > 0)
       reset_low_edges++;
     if (edges_armed) begin
       if (now - last_edge < min_edge_interval)
