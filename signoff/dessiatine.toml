@@ -121,6 +121,11 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lock-up latches join the scan chains where they pass from one clock tree to another"
 
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awprot", "s_axi_arprot"]
+reason = "addresses are word aligned, so bits 1 and 0 are ignored, and the protection attributes are ignored, as the interface document states"
+
 [power]
 # Written by signoff/power_sources.py.
 mode = "mode_a"
