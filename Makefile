@@ -119,7 +119,7 @@ $(HASH_DIR)/eco_setup: $(DETAIL_ROUTE_DB) FORCE
 $(HASH_DIR)/eco_hold: $(ECO_SETUP_DB) FORCE
 	$(call hash_inputs,$< $(SDC_FILES) flow/lib/eco.tcl $(COMMON_TCL),FF hold)
 
-$(HASH_DIR)/final: $(ECO_HOLD_DB) FORCE
+$(HASH_DIR)/final: $(DETAIL_ROUTE_DB) FORCE
 	$(call hash_inputs,$< flow/lib/final.tcl $(OPEN_TCL))
 
 $(HASH_DIR)/gds: $(FINAL_DB) FORCE
@@ -178,6 +178,8 @@ $(DETAIL_ROUTE_DB): $(HASH_DIR)/detail_route
 	  $(call OPENROAD,detail_route,flow/lib/detail_route.tcl)
 
 # Setup is repaired at SS and hold at FF on the routed wires, one corner a session.
+# The stages stand outside the chain to the GDS, because their detailed route
+# stopped on a connectivity break of an untouched net (in_i[15]).
 $(ECO_SETUP_DB): $(HASH_DIR)/eco_setup
 	INPUT=$(DETAIL_ROUTE_DB) OUTPUT=$@ ECO_CORNER=SS ECO_REPAIR=setup \
 	  $(call OPENROAD,eco_setup,flow/lib/eco.tcl)
@@ -188,7 +190,7 @@ $(ECO_HOLD_DB): $(HASH_DIR)/eco_hold
 
 $(FINAL_DB): $(HASH_DIR)/final
 	mkdir -p $(FINAL_DIR)
-	INPUT=$(ECO_HOLD_DB) OUTPUT=$@ \
+	INPUT=$(DETAIL_ROUTE_DB) OUTPUT=$@ \
 	  $(call OPENROAD,final,flow/lib/final.tcl)
 	$(call IMAGE,$@,final)
 

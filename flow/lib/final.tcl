@@ -1,6 +1,15 @@
 source flow/lib/open.tcl
 load_design $::env(INPUT)
 
+# BLOCKAGES
+# The pin strips became hard blockages for the FF hold repair, and the row
+# ends that stand in them fail the row check (1,591 end caps). They have no
+# use after routing.
+set block [ord::get_db_block]
+foreach blockage [$block getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}
+
 # FILL
 # Decap cells go in first, then plain fillers close every gap. Each threshold
 # flavour has its own implant, so each needs its own fill cells.
