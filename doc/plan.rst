@@ -428,6 +428,8 @@ Macro placement
 Every macro has its signal pins on M4 along its west face in R0, and MY puts them on the east face.
 It blocks M1 to M4 only, so M5 to M7 route over it.
 No macro is turned, because the router finds no access point for the corner pin (``rd_out[0]``) of a turned kit macro.
+The pins are 24 nm squares whose centres lie on the M4 track pitch (0.048 um) from the macro's origin, so every macro's y is a multiple of that pitch.
+With origins on the 0.27 um row grid instead, the pins of the north macros stood up to 42 nm off their tracks, and the detailed router found no path into those of the mirrored ones.
 
 .. list-table::
    :header-rows: 1
