@@ -10,6 +10,17 @@ foreach blockage [$block getBlockages] {
   odb::dbBlockage_destroy $blockage
 }
 
+# NET NAMES
+# The designed clock trees name each buffer's output net after the buffer.
+# Verilog readers refuse a net and a cell of one name, and SPEF readers take
+# the net's nodes for the cell's pins, so those nets are renamed.
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    $net rename ${name}_net
+  }
+}
+
 # FILL
 # Decap cells go in first, then plain fillers close every gap. Each threshold
 # flavour has its own implant, so each needs its own fill cells.
