@@ -234,8 +234,7 @@ SIGNOFF_DIR := build/signoff/$(BLOCK)
 signoff: $(FINAL_GDS)
 	status=0; \
 	signoff run signoff/$(BLOCK).toml --record || status=1; \
-	spef=$$(ls $(SIGNOFF_DIR)/parasitics/*slow*.spef $(SIGNOFF_DIR)/parasitics/*ss*.spef 2>/dev/null | head -n 1); \
-	$(MAKE) --no-print-directory clock-report CLOCK_DB=$(FINAL_DB) SPEF=$$spef || status=1; \
+	$(MAKE) --no-print-directory clock-report CLOCK_DB=$(FINAL_DB) SPEF=$(SIGNOFF_DIR)/parasitics/SS.spef || status=1; \
 	$(MAKE) --no-print-directory cell-report || status=1; \
 	$(MAKE) --no-print-directory netlist-sims || status=1; \
 	exit $$status

@@ -74,11 +74,74 @@ These changes left the same failures:
 
 A global route that held back half the capacity of M2 to M5 over a 3 um strip in front of every pin face (``set_global_routing_region_adjustment``) reported 10 to 27 times the M2 to M4 capacity of the run above (M2 10.5 million against 0.84 million), so it was stopped before detailed routing and the change was dropped.
 
-Not tried yet:
+Cause and fix
+~~~~~~~~~~~~~
 
-* a wider channel east of the results macro (6.48 um today) and in capture pair 2 (10.8 um), which needs a new floorplan and global placement;
-* another orientation for the two macros, so that their pins face west.
+The kit macros' M4 pins are 24 nm squares whose centres lie on the M4 track pitch (0.048 um, offset 0.012 um) counted from the macro's origin.
+The floorplan put macro origins on the 0.270 um row grid, so the pins of every macro above the south row were off their tracks by 6 to 42 nm.
+The failing entry point shows it: ``rd_out[1]`` of the results macro spans y = 82.686 to 82.710 um, and the router's entry track is at 82.716 um, just above the pin.
+OpenROAD's ``place_macro`` snaps a macro onto the track grid in the same way, and moved the results macro from 82.350 to 82.368 um and the capture row from 124.470 to 124.512 um.
+
+The floorplan now puts every macro origin on the M4 track pitch (``924da5d``), and the floorplan check fails a macro signal pin whose centre is off an M4 track.
+On the old placement the check reported 1,594 such pins.
+A scratch detailed route of the old global-route database with the macros moved onto the grid (8 nm or less) passed iteration 0 without ``DRT-0255`` (18,932 markers after the first iteration, 21 minutes on 6 threads), so the new floorplan went through the whole flow.
 
 A global route with its grid origin moved by 2 um (``-grid_origin {2000 2000}``, scratch run on the ``make cts`` database) gave the same slack, and the detailed router stopped in the same three worker boxes at capture macro 4, so the worker grid does not follow the global-route origin.
 
 SLVT is 1.8% of the cells after global routing (limit 28%), from ``flow/reports/cells.tcl``, which was seen to fail once with its limit set to 0.1% in a scratch copy.
+
+Routed run
+----------
+
+The floorplan of ``924da5d`` went through global placement, placement, the designed trees of ``244e8f5``, global route, the FF hold stage of ``a5bdfb6``, detailed route and fill to the GDS.
+Global placement, placement and the first detailed route ran with 8 threads; the tree, global route and FF hold stages with 6; the final detailed route with 9.
+Figures are at SS in ``mode_a`` unless a corner is named, with the flow's own estimates before detailed routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS / TNS (ps)
+     - Hold WNS (ps)
+     - Cell area (um^2)
+     - Time
+   * - Placement (``make place``, ideal clocks)
+     - -3.65 / -28.2
+     - not read
+     - 22,480
+     - 25 min global, 3 min detailed
+   * - Trees and repair
+     - -0.58 / -1.4
+     - +6.72
+     - 22,665
+     - 11 min
+   * - Global route and repair at SS
+     - +0.01 / 0.0
+     - +15.32
+     - 22,679
+     - 45 min
+   * - FF hold stage
+     - not read at SS
+     - FF -35.2 before, -12.8 after (TNS -307 ps)
+     - 22,736
+     - 8 min
+   * - Detailed route
+     - extracted at SS: -9.6 / -31.0
+     - SS +13.7
+     - 22,736
+     - 54 min
+
+Global routing used 20% of the M2 to M7 resources with no overflow.
+Detailed routing passed its first iteration with 18,609 markers, had 1,177 after the third, and kept a single M4 spacing marker from the tenth iteration to the last (64th).
+The setup and hold figures after detailed routing come from the ECO stage's own extraction (OpenRCX with the platform's rules) before it changed anything.
+
+Two stages had to change on the way:
+
+* The FF hold stage routed the repaired design incrementally and stopped with ``GRT-0116``; a full global route of the same database cleared the overflow in three extra iterations, so the stage now routes every net again after its repair.
+* The first detailed route on this floorplan (the stock trees, 8 threads) finished its 64 iterations with one marker and then spent over 15 minutes in ``check_antennas`` on one thread without a result, and was stopped before it wrote the database.
+  The kit has no antenna rules, so the stage no longer runs it.
+
+The ECO stages (``flow/lib/eco.tcl``: SS setup repair, the ``scan_en`` and ``test_mode`` buffer trees, then FF hold repair) ran their repair on the routed database: setup went from -9.6 to +0.6 ps with 45 cells resized, and 125 buffers were added, mostly on ``scan_en``.
+Their detailed route then stopped with a connectivity break on ``in_i[15]``, a net that the ECO had not touched, after reporting 13,496 nets whose guides no longer reached their pins.
+The guides come from the incremental global route that the stage wraps around the repair, and its cause has not been found.
+The ECO stages therefore stand outside the chain to the GDS (``make eco`` runs them), and the GDS is the detailed route's.

@@ -1,0 +1,116 @@
+Sign-off run on the first routed layout
+=======================================
+
+``make signoff`` ran on the GDS of the routed run in ``runs/route.rst`` (flow of ``2e93d9b``), with all three modes at SS, TT and FF.
+The sign-off command took 28 minutes and wrote ``runs/signoff.csv`` with ``--record``.
+Its verdict was SIGNOFF FAIL, because the pending list still held rows for eight checks that now pass (gatesim, structure, crossings, placement, drc, lvs, goals, record).
+Those rows are gone, so the same results now read as open items only.
+The make target then stopped before its own reports, because it looked for the slow-corner SPEF under a lower-case name; the clock report, the cell report and the netlist simulations were run by hand with the same inputs, and the target now names ``SS.spef``.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Figure or first miss
+   * - lock, design, bench, coverage, mutants, size
+     - pass
+     - lines 98.8%, branches 97.6%, mutants 100% and 95%, 87,092 synthesised cells
+   * - gatesim
+     - pass
+     - 23 of 23 items, after the bench fix of ``ef8e0ba``
+   * - equiv, structure, crossings
+     - pass
+     - the final netlist equals the synthesised one; 1,257 crossings
+   * - rtl
+     - open
+     - 1,531 of 7,973 registers and ``s_axi_awready`` differ in the random-cycle comparison
+   * - placement, macros, grid
+     - pass
+     - 90,295 placed cells, utilisation 56.1%
+   * - routing
+     - open
+     - one M4 spacing marker at coefficient library 1
+   * - antenna
+     - not applicable
+     - the kit has no antenna rules
+   * - drc, lvs
+     - pass
+     - no DRC violation (45,140 stock markers, none counted), no open or short in the GDS
+   * - power
+     - pass
+     - 126.4 mW on the mode A workload, of which 99.6 mW are the stated macro powers
+   * - ir
+     - open
+     - 5.85% on VDD and 7.54% on VSS against 3%
+   * - corners, parasitics, sdc, constrained, exceptions
+     - pass
+     - 42 exceptions over 3,296 endpoints
+   * - slack
+     - open
+     - mode A SS setup -9.6 ps; hold -11.2 ps (mode A FF), -45.8 ps (mode B FF); shift setup -110.9 ns and hold -195 ps
+   * - clocks
+     - open
+     - clock-pin slew 80.1 ps against 60 ps at TT on 4 pins
+   * - electrical
+     - open
+     - ``scan_en`` unbuffered, slew up to 295 ns on 7,943 scan enables
+   * - goals, record
+     - pass
+     - frozen outline held; first record written
+
+Timing by mode and corner (worst slack in ps, extracted layout):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - SS setup / hold
+     - TT setup / hold
+     - FF setup / hold
+   * - ``mode_a``
+     - -9.6 / +13.7
+     - +193.2 / +1.3
+     - +219.7 / -11.2
+   * - ``mode_b``
+     - +187.7 / -25.5
+     - +285.9 / -34.0
+     - +313.4 / -45.8
+   * - ``shift``
+     - -110,900 / -195.0
+     - -112,683 / -162.0
+     - -120,921 / -144.0
+
+The SRAM views are typical-only, so every figure on a path through a macro is an estimate.
+
+The project's own reports on the same database:
+
+* ``make clock-report`` with the sign-off SS SPEF, ``mode_a``: ``core_clk`` 266.7 to 305.2 ps (skew 38.6 ps), ``aclk`` 329.7 to 333.4 ps, ``fb_clk`` 224.3 to 263.0 ps (skew 38.7 ps), so every insertion cap and skew limit is met.
+* ``make cell-report``: 90,295 cells, SLVT 1.7% (limit 28%), utilisation 56.1% (limit 62%).
+* ``make netlist-sims``: scan shift passes on all eight chains of the final netlist (992 to 993 registers each, 1,185 bits compared per chain, none wrong or unknown).
+
+Misses and their causes
+-----------------------
+
+* ``scan_en`` and ``test_mode`` drive their loads straight from their pins.
+  ``buffer_ports`` skips inputs held by case analysis, and the electrical repair leaves a net held constant alone.
+  This gives the electrical misses, and the shift setup misses of over 100 ns, which are the ``scan_en`` slew.
+  The ECO stage builds the trees (120 buffers in a scratch run), but its detailed route stops (``runs/route.rst``).
+* Shift hold misses by up to 195 ps at ``scan_in`` and at the AXI inputs, which are timed against ``scan_clk`` at the pin while the registers are clocked 320 ps later through the tree; no flow stage repairs hold in ``shift``.
+* Mode A setup misses by 9.6 ps on six predistorter tap registers after extraction, where the global route estimate had met it; the ECO stage reached +0.6 ps.
+* FF hold misses by 11.2 ps at the results and capture macro inputs in mode A, and by 45.8 ps in mode B, where 92 endpoints miss, the worst at the first stage of ``u_clock_switch.u_sync_running``.
+  The flow repairs FF hold in ``mode_a`` only.
+* The clock-pin slew at TT is over 60 ps on four flops of the feedback macro switch's write-leg synchroniser, on a net that the stock builder left as one branch.
+* The IR drop is worst at the feedback macros in the south-west and in the south rows.
+  Its cause within the grid has not been analysed.
+* The rtl check compares by register name.
+  Synthesis widens small arrays into wide words, merges the equal ``s_axi_awready`` and ``s_axi_arready`` flops and drops constant flops, so 445 RTL registers have no partner and start free in the comparison.
+  The final netlist is proved equal to the synthesised one, and the bench passes on both, but the names must be kept in synthesis before this check can pass.
+
+Not run
+-------
+
+* The clock-switch netlist simulations and the four-state runs on the final netlist: their results are in the open items and the README as far as they had run when this record was written.

@@ -6,39 +6,43 @@ A capture unit, a two-clock feedback buffer and a correlation engine give the co
 The block is built on ASAP7 at 1,228.8 MHz (mode A) and 983.04 MHz (mode B) with 20 SRAM macros, at TAPS = 2.
 
 The design is **not signed off**.
-It has been synthesised, floorplanned, placed, given its clock trees and globally routed; detailed routing stops in its first iteration at two macro pin faces (`DRT-0255`), so there is no GDS and no full sign-off run yet.
+It has been taken through synthesis, placement, designed clock trees, routing and fill to a GDS, and `make signoff` has run on it in all three modes (`mode_a`, `mode_b`, `shift`) at SS, TT and FF.
+DRC, LVS, equivalence, gate-level simulation, crossings, power and 15 other checks pass; timing, IR drop, the RTL comparison, one router marker, the clock-pin slew at TT and the electrical limits on `scan_en` are open (`runs/signoff.rst`).
 
 The RTL is frozen at commit `657a022` with TAPS = 2, and the outline with it: core 246.672 x 164.430 um (40,560 um^2), die 250.992 x 168.750 um (42,355 um^2), from 53% starting utilisation at 3:2 (`doc/plan.rst`, "RTL freeze").
 From the freeze on, an RTL change needs a reason from a report, a review or a failing test, given in its commit.
 
-<img src="runs/placed.png" width="640" alt="layout after clock tree synthesis">
+<img src="runs/routed.png" width="640" alt="routed layout with fill">
 
-Layout after clock tree synthesis (`make cts` on the floorplan of `f4d202f`): the capture macros in one north row of four facing pairs, the results and coefficient macros at the north-west end, the feedback macros in facing pairs at the two south corners, and the datapath filling the centre band.
+Routed layout with fill (`make gds`, flow of `2e93d9b`): the capture macros in one north row of four facing pairs, the results and coefficient macros at the north-west end, the feedback macros in facing pairs at the two south corners, and the datapath filling the centre band.
 
 ## Targets and measured figures
 
-Figures are on the frozen RTL and the flow of the commits named in their run records, at SS with 5% OCV and 3% setup uncertainty, in `mode_a` unless stated.
+Figures are on the frozen RTL, from the sign-off run recorded in `runs/signoff.rst` and `runs/signoff.csv` unless another run is named, with extracted parasitics, 5% OCV and 3% setup uncertainty.
 
 | Target (specification) | Measured | Run | State |
 | --- | --- | --- | --- |
-| One sample per core cycle in both modes | 1.000 samples per cycle, modes A and B | `signoff run --only bench` (runs `workload_a`, `workload_b`) | met |
+| One sample per core cycle in both modes | 1.000 samples per cycle, modes A and B | sign-off bench (runs `workload_a`, `workload_b`) | met |
 | Latency at most 20 core cycles, both branches in the same cycle | 17 cycles | same | met |
-| Setup at SS in mode A, 813.8 ps | -0.96 ps on global routes (placed -2.5 ps) | `runs/route.rst` | open (not routed) |
-| Setup at SS in mode B, 1,017.25 ps | placed +194.9 ps | `runs/route.rst` | open (not routed) |
-| Hold at SS and FF | SS +15.05 ps, FF -11.3 ps (TNS -189 ps) on global routes | `runs/route.rst` | open |
-| Insertion delay: core 350 ps, aclk 420 ps, fb_clk 350 ps | 442, 408 and 310 ps | `runs/clock_trees.rst`, `make clock-report` | aclk met, others open |
-| Skew within 80 ps per domain | core 93 ps, aclk 2 ps, fb_clk 81 ps | same | open |
-| SLVT at most 28% of cells | 1.8% on global routes | `make cell-report`, `runs/route.rst` | met before routing |
-| Static IR drop within 3% per rail | not analysed; feed points at the chip straps' crossings and the stated macro powers are configured | `signoff/power_sources.py` | open |
-| Clock-switch netlist simulation: no core_clk pulse under 407 ps from reset release, output correct from the 64th new-clock cycle | zero-delay netlist runs pass, 16 of 16 offsets, shortest pulse 407 ps (placed and tree netlists); SDF runs at SS, TT and FF pass on the FF-repaired global-route database with placement wires | `make switch-sim switch-sdf-sim`, `tests/netlist/README.rst` | open (final netlist) |
-| Scan shift through every chain | 8 chains of 992 to 993 registers pass on the placed and tree netlists | `make scan-sim` | open (final netlist) |
+| Setup at SS in mode A, 813.8 ps | -9.6 ps on 6 endpoints (TNS -31 ps) | sign-off slack | open |
+| Setup at SS in mode B, 1,017.25 ps | +187.7 ps | same | met |
+| Hold at every corner | mode A: SS +13.7, TT +1.3, FF -11.2 ps; mode B: SS -25.5, TT -34.0, FF -45.8 ps; shift -195 ps at SS | same | open |
+| Shift mode at 10 ns | setup -110.9 ns from the unbuffered `scan_en` | same | open |
+| Insertion delay: core 350 ps, aclk 420 ps, fb_clk 350 ps | 305, 333 and 263 ps (SS, extracted) | `make clock-report` on the final database | met |
+| Skew within 80 ps per domain | core 39 ps, aclk 4 ps, fb_clk 39 ps | same | met |
+| SLVT at most 28% of cells | 1.7% | `make cell-report` | met |
+| Static IR drop within 3% per rail | VDD 5.85%, VSS 7.54%, worst at the feedback macros | sign-off ir | open |
+| Power on the sustained mode A workload | 126.4 mW, 99.6 mW of it the stated macro powers (estimate) | sign-off power | reported |
+| DRC and LVS clean | no DRC violation, no open or short | sign-off drc, lvs | met |
+| Clock-switch netlist simulation: no core_clk pulse under 407 ps from reset release, output correct from the 64th new-clock cycle | see the open items; passed on the tree and global-route netlists | `make switch-sim switch-sdf-sim`, `tests/netlist/README.rst` | open (final netlist) |
+| Scan shift through every chain | 8 chains of 992 to 993 registers pass on the final netlist | `make scan-sim` | met |
 | No control output unknown after reset (four-state) | passes on the RTL and on the placed and tree netlists | `make four-state-sim four-state-sim-netlist` | open (final netlist) |
-| Line and branch coverage at least 90% | lines 98.8%, branches 97.6% | `signoff run --only coverage` | met |
-| About 50,000 cells, 20 macros | 89,940 cells on global routes (78,136 at first synthesis), 20 macros | `runs/synth.rst`, `runs/route.rst` | over, listed |
-| Outline 3:2, 53% starting utilisation | core 246.7 x 164.4 um, 56.0% on global routes | `runs/floorplan.rst` | met, frozen |
-| Signals on M1 to M7 | flow and floorplan check hold M7 as the top layer | `flow/check_floorplan.tcl` | met before routing |
+| Line and branch coverage at least 90% | lines 98.8%, branches 97.6% | sign-off coverage | met |
+| About 50,000 cells, 20 macros | 90,295 placed cells (87,092 synthesised), 20 macros | sign-off placement, size | over, listed |
+| Outline 3:2, 53% starting utilisation | core 246.7 x 164.4 um, 56.1% at the end | sign-off goals | met, frozen |
+| Signals on M1 to M7 | no signal wire above M7 | sign-off routing | met |
 
-The SRAM views are typical-only, so every timing figure that includes an SRAM path is an estimate.
+The SRAM views are typical-only, so every timing and power figure that includes an SRAM is an estimate.
 The cell count is 80% over the planned 50,000 because each 16 x 16 product maps to about 1,600 cells against the 900 the plan assumed; TAPS = 3 would give 97,867 at synthesis, so TAPS stays at 2 and nothing was padded or cut.
 
 ## What is closed and what is open
@@ -48,13 +52,15 @@ Closed:
 * The specification (`doc/plan.rst`, `doc/interface.rst`) and the review table (`doc/design_review.rst`).
 * The bit-exact reference model (`model/`) and the generated vector cases (`tests/cases/`).
 * The full RTL at TAPS = 2 (`rtl/`), frozen, with behavioural models of the five macro types (`models/`).
-* The self-checking testbench (`tb/`), eleven runs, all passing, coverage above 90%, and the mutation check (30 of 30 and 19 of 20 caught).
-* Three SDCs (`constraints/`), with the feedback macro clocks defined on named cells and every clock crossing given a scheme in the sign-off configuration.
-* Synthesis, floorplan, power grid, scan swap and stitch with lock-up latches, placement, clock trees, global routing and hold repair at SS and FF (`flow/`), with the floorplan and scan target check.
-* The project's own checks (`tests/netlist/`): scan shift, zero-delay clock-switch and four-state reset simulations, each seen to fail on a faulty input.
+* The self-checking testbench (`tb/`), eleven runs, passing on the RTL and on the synthesised and final netlists from random starts, coverage above 90%, and the mutation check (30 of 30 and 19 of 20 caught).
+* Three SDCs (`constraints/`), with every clock crossing given a scheme in the sign-off configuration.
+* The flow (`flow/`, driven by the `Makefile`): synthesis, floorplan with macro pins on their tracks, power grid, scan stitch with lock-up latches, placement, designed clock trees, global route, FF hold repair, detailed route, fill and GDS, with the floorplan and scan target check.
+* The project's own checks (`tests/netlist/`): scan shift, zero-delay and SDF clock-switch runs and four-state reset runs, each seen to fail on a faulty input.
 
-Open items stand in `signoff/pending` with their figures.
-The main ones are the detailed-route stop at the pin faces of the results macro and capture macro 4 (`runs/route.rst`), and with it the GDS and the full sign-off run in all three modes; the clock trees, which miss the `core_clk` insertion cap by 92 ps and the skew caps by 13 and 1 ps (`runs/clock_trees.rst`); the FF hold misses left after the FF repair; and the compensated-table finding SR-1 of the review table, which is kept as a strict expected failure in the model tests.
+Open items stand in `signoff/pending` with their figures, and `runs/signoff.rst` gives their causes.
+The main ones are the timing misses (mode A setup by 9.6 ps, FF hold in both modes, shift mode from the unbuffered `scan_en` and the unrepaired shift hold), the IR drop of 5.85% and 7.54% against 3%, and the RTL comparison, which cannot match registers that synthesis renamed.
+The ECO stage that repairs setup, hold and the `scan_en` tree on the routed database (`make eco`) stops in its detailed route, so it is outside the chain to the GDS (`runs/route.rst`).
+The compensated-table finding SR-1 of the review table is kept as a strict expected failure in the model tests.
 One surviving mutant (a case match in the correlation engine's setup state) changes a register that is rewritten before its first use, which no port can show.
 From a random power-up state the core clock can carry pulses down to 152 ps while `rst_n` is still asserted; the switch settles in reset, and the 407 ps rule is checked from the release of `rst_n`.
 
@@ -73,7 +79,7 @@ It runs the model tests and checks the generated cases, then `signoff run signof
 A clean clone of `f435665` took 41 minutes on this 15-core machine, over the 20-minute aim, most of it in timing-driven global placement.
 
 `make signoff` builds the GDS and then runs `signoff run signoff/dessiatine.toml --record`, the insertion and skew report, the SLVT and utilisation report and the netlist simulations, and fails if any of them fails.
-It has not yet run to the end, because detailed routing stops.
+In this session's runs its stages took about three hours on this machine: 25 minutes of global placement, 11 for the trees, 45 for global route, 54 for detailed route, 28 for the sign-off command and about 20 for the netlist simulations.
 `.ci/run` installs what CI needs and calls it.
 
 ## Layout of the repository
