@@ -178,8 +178,8 @@ $(DETAIL_ROUTE_DB): $(HASH_DIR)/detail_route
 	  $(call OPENROAD,detail_route,flow/lib/detail_route.tcl)
 
 # Setup is repaired at SS and hold at FF on the routed wires, one corner a session.
-# The stages stand outside the chain to the GDS, because their detailed route
-# stopped on a connectivity break of an untouched net (in_i[15]).
+# The stages stand outside the chain to the GDS until a whole ECO round has
+# been seen to route clean.
 $(ECO_SETUP_DB): $(HASH_DIR)/eco_setup
 	INPUT=$(DETAIL_ROUTE_DB) OUTPUT=$@ ECO_CORNER=SS ECO_REPAIR=setup \
 	  $(call OPENROAD,eco_setup,flow/lib/eco.tcl)

@@ -38,10 +38,35 @@ foreach net [$block getNets] {
 }
 
 define_process_corner -ext_model_index 0 X
+
+# OpenRCX orders every wire of the block again before it extracts, which
+# rewrote all 91,698 routed nets here. The detailed router then read the
+# rewritten wires as broken (2.7 million markers in its first pass and
+# checkConnectivity breaks on untouched nets), so each wire is copied first
+# and put back once the parasitics are written.
 proc extract {} {
   global platform_dir report_dir repair
+  set block [ord::get_db_block]
+  set copies {}
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL"} { continue }
+    set copy [odb::dbWire_create $block]
+    $copy append $wire
+    lappend copies $net $copy [list [$wire length] [$wire count]]
+  }
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $report_dir/eco_$repair.spef
+  set differ 0
+  foreach {net copy size} $copies {
+    odb::dbWire_destroy [$net getWire]
+    $copy attach $net
+    set wire [$net getWire]
+    if {[list [$wire length] [$wire count]] ne $size} { incr differ }
+  }
+  if {$differ > 0} {
+    error "$differ wires differ from their copies after extraction"
+  }
   read_spef $report_dir/eco_$repair.spef
 }
 
