@@ -143,5 +143,8 @@ Two stages had to change on the way:
 
 The ECO stages (``flow/lib/eco.tcl``: SS setup repair, the ``scan_en`` and ``test_mode`` buffer trees, then FF hold repair) ran their repair on the routed database: setup went from -9.6 to +0.6 ps with 45 cells resized, and 125 buffers were added, mostly on ``scan_en``.
 Their detailed route then stopped with a connectivity break on ``in_i[15]``, a net that the ECO had not touched, after reporting 13,496 nets whose guides no longer reached their pins.
-The guides come from the incremental global route that the stage wraps around the repair, and its cause has not been found.
-The ECO stages therefore stand outside the chain to the GDS (``make eco`` runs them), and the GDS is the detailed route's.
+The cause is the extraction at the start of the stage: OpenRCX orders every wire of the block again before it extracts, which rewrote all 91,698 routed nets, and the detailed router then read the rewritten wires as broken (2.7 million markers in its first pass).
+The guides of untouched nets were unchanged.
+The stage now copies each wire before the extraction and puts it back after the SPEF is written, and fails if a restored wire differs from its copy (``bc88df0``).
+A scratch run of the setup ECO with this change ended its first routing pass with 3,902 markers and no connectivity error, and had 1,812 at 70% of its second pass when this record was written; its end, and the FF hold round, have not been seen.
+The ECO stages therefore still stand outside the chain to the GDS (``make eco`` runs them), and the GDS is the detailed route's.
