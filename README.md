@@ -34,9 +34,9 @@ Figures are on the frozen RTL, from the sign-off run recorded in `runs/signoff.r
 | Static IR drop within 3% per rail | VDD 5.85%, VSS 7.54%, worst at the feedback macros | sign-off ir | open |
 | Power on the sustained mode A workload | 126.4 mW, 99.6 mW of it the stated macro powers (estimate) | sign-off power | reported |
 | DRC and LVS clean | no DRC violation, no open or short | sign-off drc, lvs | met |
-| Clock-switch netlist simulation: no core_clk pulse under 407 ps from reset release, output correct from the 64th new-clock cycle | see the open items; passed on the tree and global-route netlists | `make switch-sim switch-sdf-sim`, `tests/netlist/README.rst` | open (final netlist) |
+| Clock-switch netlist simulation: no core_clk pulse under 407 ps from reset release, output correct from the 64th new-clock cycle | final netlist: zero-delay 16 of 16 offsets, shortest pulse 407 ps; SDF at SS, TT and FF with the extracted SPEF, 16 of 16 offsets each, switching pulses no shorter than the steady ones, no width violation | `make switch-sim switch-sdf-sim`, `runs/signoff.rst` | met |
 | Scan shift through every chain | 8 chains of 992 to 993 registers pass on the final netlist | `make scan-sim` | met |
-| No control output unknown after reset (four-state) | passes on the RTL and on the placed and tree netlists | `make four-state-sim four-state-sim-netlist` | open (final netlist) |
+| No control output unknown after reset (four-state) | passes on the RTL and on the final netlist | `make four-state-sim four-state-sim-netlist` | met |
 | Line and branch coverage at least 90% | lines 98.8%, branches 97.6% | sign-off coverage | met |
 | About 50,000 cells, 20 macros | 90,295 placed cells (87,092 synthesised), 20 macros | sign-off placement, size | over, listed |
 | Outline 3:2, 53% starting utilisation | core 246.7 x 164.4 um, 56.1% at the end | sign-off goals | met, frozen |
@@ -55,11 +55,11 @@ Closed:
 * The self-checking testbench (`tb/`), eleven runs, passing on the RTL and on the synthesised and final netlists from random starts, coverage above 90%, and the mutation check (30 of 30 and 19 of 20 caught).
 * Three SDCs (`constraints/`), with every clock crossing given a scheme in the sign-off configuration.
 * The flow (`flow/`, driven by the `Makefile`): synthesis, floorplan with macro pins on their tracks, power grid, scan stitch with lock-up latches, placement, designed clock trees, global route, FF hold repair, detailed route, fill and GDS, with the floorplan and scan target check.
-* The project's own checks (`tests/netlist/`): scan shift, zero-delay and SDF clock-switch runs and four-state reset runs, each seen to fail on a faulty input.
+* The project's own checks (`tests/netlist/`): scan shift, zero-delay and SDF clock-switch runs and four-state reset runs, each seen to fail on a faulty input, all passing on the final netlist.
 
 Open items stand in `signoff/pending` with their figures, and `runs/signoff.rst` gives their causes.
 The main ones are the timing misses (mode A setup by 9.6 ps, FF hold in both modes, shift mode from the unbuffered `scan_en` and the unrepaired shift hold), the IR drop of 5.85% and 7.54% against 3%, and the RTL comparison, which cannot match registers that synthesis renamed.
-The ECO stage that repairs setup, hold and the `scan_en` tree on the routed database (`make eco`) stops in its detailed route, so it is outside the chain to the GDS (`runs/route.rst`).
+The ECO stage that repairs setup, hold and the `scan_en` tree on the routed database (`make eco`) has not yet been seen to route clean, so it is outside the chain to the GDS (`runs/route.rst`).
 The compensated-table finding SR-1 of the review table is kept as a strict expected failure in the model tests.
 One surviving mutant (a case match in the correlation engine's setup state) changes a register that is rewritten before its first use, which no port can show.
 From a random power-up state the core clock can carry pulses down to 152 ps while `rst_n` is still asserted; the switch settles in reset, and the 407 ps rule is checked from the release of `rst_n`.
