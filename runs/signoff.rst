@@ -4,7 +4,7 @@ Sign-off run on the first routed layout
 ``make signoff`` ran on the GDS of the routed run in ``runs/route.rst`` (flow of ``2e93d9b``), with all three modes at SS, TT and FF.
 The sign-off command took 28 minutes and wrote ``runs/signoff.csv`` with ``--record``.
 Its verdict was SIGNOFF FAIL, because the pending list still held rows for eight checks that now pass (gatesim, structure, crossings, placement, drc, lvs, goals, record).
-Those rows are gone, so the same results now read as open items only.
+Those rows are gone, and a second run of the sign-off command on the same files (``--out build/signoff/verify``, 32 minutes) gave SIGNOFF OPEN with 23 checks passed, the same six open and the record check within 2% of ``runs/signoff.csv`` on all 17 figures.
 The make target then stopped before its own reports, because it looked for the slow-corner SPEF under a lower-case name; the clock report, the cell report and the netlist simulations were run by hand with the same inputs, and the target now names ``SS.spef``.
 
 Results
