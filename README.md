@@ -76,7 +76,7 @@ make ci
 ```
 
 It runs the model tests and checks the generated cases, then `signoff run signoff/dessiatine.toml --only lock,design,bench,mutants,coverage`, the flow through placement with the floorplan and scan target check, and `signoff run --early` on the global placement.
-A clean clone of `f435665` took 41 minutes on this 15-core machine, over the 20-minute aim, most of it in timing-driven global placement.
+A clean clone of `e182aa7` with an empty HOME passed in 48 minutes on this 15-core machine while two sign-off runs shared it (41 minutes for `f435665` on a quieter machine), over the 20-minute aim, most of it in timing-driven global placement.
 
 `make signoff` builds the GDS and then runs `signoff run signoff/dessiatine.toml --record`, the insertion and skew report, the SLVT and utilisation report and the netlist simulations, and fails if any of them fails.
 In this session's runs its stages took about three hours on this machine: 25 minutes of global placement, 11 for the trees, 45 for global route, 54 for detailed route, 28 for the sign-off command and about 20 for the netlist simulations.
