@@ -109,8 +109,9 @@ Misses and their causes
 * FF hold misses by 11.2 ps at the results and capture macro inputs in mode A, and by 45.8 ps in mode B, where 92 endpoints miss, the worst at the first stage of ``u_clock_switch.u_sync_running``.
   The flow repairs FF hold in ``mode_a`` only.
 * The clock-pin slew at TT is over 60 ps on four flops of the feedback macro switch's write-leg synchroniser, on a net that the stock builder left as one branch.
-* The IR drop is worst at the feedback macros in the south-west and in the south rows.
-  Its cause within the grid has not been analysed.
+* The IR drop is worst at the feedback macros in the south-west, which the analysis loads at one point each.
+  The cells' M1 rails average 0.678 to 0.686 V in every 10 um band of the core (2.0 to 3.1% below 0.70 V, from ``ir/VDD.voltage.csv`` of the second run), so the grid as a whole sits near the 3% limit rather than one corner.
+  Which level of the grid (rails, the M2 to M5 via stacks or the straps) takes most of the drop has not been analysed.
 * The rtl check compares by register name.
   Synthesis widens small arrays into wide words, merges the equal ``s_axi_awready`` and ``s_axi_arready`` flops and drops constant flops, so 445 RTL registers have no partner and start free in the comparison.
   The final netlist is proved equal to the synthesised one, and the bench passes on both, but the names must be kept in synthesis before this check can pass.
