@@ -4,7 +4,9 @@ Sign-off run on the first routed layout
 ``make signoff`` ran on the GDS of the routed run in ``runs/route.rst`` (flow of ``2e93d9b``), with all three modes at SS, TT and FF.
 The sign-off command took 28 minutes and wrote ``runs/signoff.csv`` with ``--record``.
 Its verdict was SIGNOFF FAIL, because the pending list still held rows for eight checks that now pass (gatesim, structure, crossings, placement, drc, lvs, goals, record).
-Those rows are gone, and a second run of the sign-off command on the same files (``--out build/signoff/verify``, 32 minutes) gave SIGNOFF OPEN with 23 checks passed, the same six open and the record check within 2% of ``runs/signoff.csv`` on all 17 figures.
+Those rows are gone.
+A confirming ``make signoff`` on the same GDS then ran end to end in 33 minutes and exited with 0: SIGNOFF OPEN with 22 checks passed and the same six open, followed by the clock report, the cell report and all netlist simulations, each passing.
+Before it, a second run of the sign-off command on the same files (``--out build/signoff/verify``, 32 minutes) gave SIGNOFF OPEN with 23 checks passed, the same six open and the record check within 2% of ``runs/signoff.csv`` on all 17 figures.
 The make target then stopped before its own reports, because it looked for the slow-corner SPEF under a lower-case name; the clock report, the cell report and the netlist simulations were run by hand with the same inputs, and the target now names ``SS.spef``.
 
 Results
@@ -120,4 +122,4 @@ Notes
 -----
 
 * The ECO stage's detailed route stopped because its extraction had reordered every wire; ``bc88df0`` keeps the wires, and a scratch ECO round was still routing when this record was written (``runs/route.rst``).
-* The make target's own reports were run by hand after the sign-off command, with the same database and SPEF, because the target's SPEF lookup failed; they are not part of the recorded run's figures.
+* In the first run the make target's own reports were run by hand after the sign-off command, because the target's SPEF lookup failed; the confirming run above ran them from the target.

@@ -6,7 +6,7 @@ A capture unit, a two-clock feedback buffer and a correlation engine give the co
 The block is built on ASAP7 at 1,228.8 MHz (mode A) and 983.04 MHz (mode B) with 20 SRAM macros, at TAPS = 2.
 
 The design is **not signed off**.
-It has been taken through synthesis, placement, designed clock trees, routing and fill to a GDS, and `make signoff` has run on it in all three modes (`mode_a`, `mode_b`, `shift`) at SS, TT and FF.
+It has been taken through synthesis, placement, designed clock trees, routing and fill to a GDS, and `make signoff` has run end to end on it in all three modes (`mode_a`, `mode_b`, `shift`) at SS, TT and FF, ending in SIGNOFF OPEN.
 DRC, LVS, equivalence, gate-level simulation, crossings, power and 15 other checks pass; timing, IR drop, the RTL comparison, one router marker, the clock-pin slew at TT and the electrical limits on `scan_en` are open (`runs/signoff.rst`).
 
 The RTL is frozen at commit `657a022` with TAPS = 2, and the outline with it: core 246.672 x 164.430 um (40,560 um^2), die 250.992 x 168.750 um (42,355 um^2), from 53% starting utilisation at 3:2 (`doc/plan.rst`, "RTL freeze").
