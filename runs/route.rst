@@ -146,5 +146,13 @@ Their detailed route then stopped with a connectivity break on ``in_i[15]``, a n
 The cause is the extraction at the start of the stage: OpenRCX orders every wire of the block again before it extracts, which rewrote all 91,698 routed nets, and the detailed router then read the rewritten wires as broken (2.7 million markers in its first pass).
 The guides of untouched nets were unchanged.
 The stage now copies each wire before the extraction and puts it back after the SPEF is written, and fails if a restored wire differs from its copy (``bc88df0``).
-A scratch run of the setup ECO with this change ended its first routing pass with 3,902 markers and no connectivity error, and had 1,812 at 70% of its second pass when this record was written; its end, and the FF hold round, have not been seen.
+A scratch run of the setup ECO with this change (4 threads) ended its first routing pass with 3,902 markers and no connectivity error, and its process ended at 70% of the second pass (1,812 markers) without a message in its log.
+A second scratch run from the same database with 12 threads (``bc88df0``) ended its first pass with 3,902 markers and its second with 417, and then stopped in the third with ``DRT-1231``:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_datapath.u_predistorter_1.g_tap\[0\].gain_carry\[0\]\[50\]$_DFF_P_/D does not have access point
+
+That register was not touched by the ECO.
+The next step is to destroy the wires of such a pin's net and route again, and to see a whole setup round and the FF hold round end.
 The ECO stages therefore still stand outside the chain to the GDS (``make eco`` runs them), and the GDS is the detailed route's.
