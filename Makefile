@@ -4,6 +4,7 @@ SHELL := /bin/bash
 BLOCK ?= dessiatine
 TAPS ?= 2
 THREADS ?= 6
+PLACE_TIMING_DRIVEN ?= 1
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 SDC_DIR ?= constraints
 
@@ -11,7 +12,7 @@ FLOW_DIR := build/flow
 HASH_DIR := $(FLOW_DIR)/hash
 LOG_DIR := $(FLOW_DIR)/logs
 
-export BLOCK TAPS THREADS RTL_FILES SDC_DIR FLOW_DIR
+export BLOCK TAPS THREADS RTL_FILES SDC_DIR FLOW_DIR PLACE_TIMING_DRIVEN
 
 TIMED = /usr/bin/time -f "%e s, %M KB" -o $(LOG_DIR)/$(1).time
 
@@ -35,7 +36,7 @@ PLACE_DB := $(FLOW_DIR)/5_place.odb
 CTS_TRIAL_DB := $(FLOW_DIR)/6_cts_trial.odb
 CTS_DB := $(FLOW_DIR)/6_cts.odb
 GLOBAL_ROUTE_DB := $(FLOW_DIR)/7_global_route.odb
-HOLD_FAST_DB := $(FLOW_DIR)/7_1_hold_fast.odb
+HOLD_DB := $(FLOW_DIR)/7_1_hold.odb
 DETAIL_ROUTE_DB := $(FLOW_DIR)/8_detail_route.odb
 ECO_SETUP_DB := $(FLOW_DIR)/8_1_eco_setup.odb
 ECO_HOLD_DB := $(FLOW_DIR)/8_2_eco_hold.odb
@@ -44,7 +45,7 @@ FINAL_DB := $(FINAL_DIR)/$(BLOCK).odb
 FINAL_GDS := $(FINAL_DIR)/$(BLOCK).gds
 
 
-.PHONY: synth floorplan place cts-trial cts global-route detail-route eco final gds clock-report cell-report signoff ci-place ci ci-function ci-model ci-early check-floorplan clean-flow FORCE
+.PHONY: synth floorplan place cts-trial cts global-route hold detail-route eco final gds clock-report cell-report signoff ci-place ci ci-function ci-model ci-early check-floorplan clean-flow FORCE
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(PDN_DB)
@@ -52,6 +53,7 @@ place: $(PLACE_DB)
 cts-trial: $(CTS_TRIAL_DB)
 cts: $(CTS_DB)
 global-route: $(GLOBAL_ROUTE_DB)
+hold: $(HOLD_DB)
 detail-route: $(DETAIL_ROUTE_DB)
 eco: $(ECO_HOLD_DB)
 final: $(FINAL_DB)
@@ -92,7 +94,7 @@ $(HASH_DIR)/pdn: $(FLOORPLAN_DB) FORCE
 	$(call hash_inputs,$< flow/lib/pdn.tcl flow/$(BLOCK)/pdn.tcl $(OPEN_TCL))
 
 $(HASH_DIR)/global_place: $(PDN_DB) FORCE
-	$(call hash_inputs,$< $(SDC_FILES) flow/lib/global_place.tcl flow/scan/swap.tcl $(OPEN_TCL))
+	$(call hash_inputs,$< $(SDC_FILES) flow/lib/global_place.tcl flow/scan/swap.tcl $(OPEN_TCL),PLACE_TIMING_DRIVEN=$(PLACE_TIMING_DRIVEN))
 
 $(HASH_DIR)/place: $(GLOBAL_DB) FORCE
 	$(call hash_inputs,$< $(FLOW_DIR)/synth/sync_instances.txt $(SDC_FILES) flow/lib/place.tcl \
@@ -107,10 +109,10 @@ $(HASH_DIR)/cts: $(PLACE_DB) FORCE
 $(HASH_DIR)/global_route: $(CTS_DB) FORCE
 	$(call hash_inputs,$< $(SDC_FILES) flow/lib/global_route.tcl $(OPEN_TCL))
 
-$(HASH_DIR)/hold_fast: $(GLOBAL_ROUTE_DB) FORCE
-	$(call hash_inputs,$< $(SDC_FILES) flow/lib/hold_fast.tcl flow/lib/asap7.tcl flow/$(BLOCK)/setup.tcl)
+$(HASH_DIR)/hold: $(GLOBAL_ROUTE_DB) FORCE
+	$(call hash_inputs,$< $(SDC_FILES) $(SDC_DIR)/shift.sdc flow/lib/hold.tcl flow/lib/asap7.tcl flow/$(BLOCK)/setup.tcl,$(HOLD_SESSIONS))
 
-$(HASH_DIR)/detail_route: $(HOLD_FAST_DB) FORCE
+$(HASH_DIR)/detail_route: $(HOLD_DB) FORCE
 	$(call hash_inputs,$< flow/lib/detail_route.tcl $(OPEN_TCL))
 
 $(HASH_DIR)/eco_setup: $(DETAIL_ROUTE_DB) FORCE
@@ -119,7 +121,7 @@ $(HASH_DIR)/eco_setup: $(DETAIL_ROUTE_DB) FORCE
 $(HASH_DIR)/eco_hold: $(ECO_SETUP_DB) FORCE
 	$(call hash_inputs,$< $(SDC_FILES) flow/lib/eco.tcl $(COMMON_TCL),FF hold)
 
-$(HASH_DIR)/final: $(DETAIL_ROUTE_DB) FORCE
+$(HASH_DIR)/final: $(ECO_HOLD_DB) FORCE
 	$(call hash_inputs,$< flow/lib/final.tcl $(OPEN_TCL))
 
 $(HASH_DIR)/gds: $(FINAL_DB) FORCE
@@ -169,28 +171,37 @@ $(GLOBAL_ROUTE_DB): $(HASH_DIR)/global_route
 	INPUT=$(CTS_DB) OUTPUT=$@ \
 	  $(call OPENROAD,global_route,flow/lib/global_route.tcl)
 
-$(HOLD_FAST_DB): $(HASH_DIR)/hold_fast
-	INPUT=$(GLOBAL_ROUTE_DB) OUTPUT=$@ \
-	  $(call OPENROAD,hold_fast,flow/lib/hold_fast.tcl)
+# Hold is repaired one mode and one corner a session, each session starting
+# from the last one's database. A session is mode:corner:margin in ps.
+HOLD_SESSIONS := mode_a:FF:5 mode_b:FF:5 mode_b:SS:5 shift:SS:10 shift:FF:10
+
+$(HOLD_DB): $(HASH_DIR)/hold
+	input=$(GLOBAL_ROUTE_DB); first=1; \
+	for session in $(HOLD_SESSIONS); do \
+	  IFS=: read mode corner margin <<< "$$session"; \
+	  output=$(FLOW_DIR)/7_1_hold_$${mode}_$$corner.odb; \
+	  INPUT=$$input OUTPUT=$$output HOLD_MODE=$$mode HOLD_CORNER=$$corner HOLD_MARGIN=$$margin HOLD_FIRST=$$first \
+	    $(call OPENROAD,hold_$${mode}_$$corner,flow/lib/hold.tcl); \
+	  input=$$output; first=0; \
+	done; \
+	cp $$input $@
 
 $(DETAIL_ROUTE_DB): $(HASH_DIR)/detail_route
-	INPUT=$(HOLD_FAST_DB) OUTPUT=$@ \
+	INPUT=$(HOLD_DB) OUTPUT=$@ \
 	  $(call OPENROAD,detail_route,flow/lib/detail_route.tcl)
 
 # Setup is repaired at SS and hold at FF on the routed wires, one corner a session.
-# The stages stand outside the chain to the GDS until a whole ECO round has
-# been seen to route clean.
 $(ECO_SETUP_DB): $(HASH_DIR)/eco_setup
-	INPUT=$(DETAIL_ROUTE_DB) OUTPUT=$@ ECO_CORNER=SS ECO_REPAIR=setup \
+	INPUT=$(DETAIL_ROUTE_DB) OUTPUT=$@ ECO_CORNER=SS ECO_REPAIR=setup ECO_LOG=$(LOG_DIR)/eco_setup.log \
 	  $(call OPENROAD,eco_setup,flow/lib/eco.tcl)
 
 $(ECO_HOLD_DB): $(HASH_DIR)/eco_hold
-	INPUT=$(ECO_SETUP_DB) OUTPUT=$@ ECO_CORNER=FF ECO_REPAIR=hold \
+	INPUT=$(ECO_SETUP_DB) OUTPUT=$@ ECO_CORNER=FF ECO_REPAIR=hold ECO_LOG=$(LOG_DIR)/eco_hold.log \
 	  $(call OPENROAD,eco_hold,flow/lib/eco.tcl)
 
 $(FINAL_DB): $(HASH_DIR)/final
 	mkdir -p $(FINAL_DIR)
-	INPUT=$(DETAIL_ROUTE_DB) OUTPUT=$@ \
+	INPUT=$(ECO_HOLD_DB) OUTPUT=$@ \
 	  $(call OPENROAD,final,flow/lib/final.tcl)
 	$(call IMAGE,$@,final)
 
@@ -240,6 +251,7 @@ signoff: $(FINAL_GDS)
 	exit $$status
 
 include tests/netlist/netlist.mk
+-include flow/handoff.mk
 
 # CHECKS
 check-floorplan: $(PLACE_DB)

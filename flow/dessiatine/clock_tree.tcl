@@ -18,14 +18,30 @@ proc build_trial_tree {} {
 
 # PLACEMENT HELPERS
 
-proc find_iterm {name} {
+# A register's instance name carries the cell type that synthesis gave it,
+# so a name may end in a wildcard. It must still match exactly one pin.
+proc find_iterms {pattern} {
   set block [ord::get_db_block]
-  regexp {^(.*)/([^/]+)$} $name -> inst_name pin_name
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL"} {
-    error "clock pin $name not found"
+  regexp {^(.*)/([^/]+)$} $pattern -> inst_pattern pin_name
+  set inst [$block findInst $inst_pattern]
+  if {$inst ne "NULL"} {
+    return [list [$inst findITerm $pin_name]]
   }
-  return [$inst findITerm $pin_name]
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[string match $inst_pattern [$inst getName]]} {
+      lappend found [$inst findITerm $pin_name]
+    }
+  }
+  return $found
+}
+
+proc find_iterm {name} {
+  set found [find_iterms $name]
+  if {[llength $found] != 1} {
+    error "clock pin $name matches [llength $found] pins"
+  }
+  return [lindex $found 0]
 }
 
 # A buffer that would land on a macro or its halo is moved to the nearest
@@ -73,7 +89,7 @@ proc add_clock_buffer {master_name name input_net loads x y} {
   set inst [odb::dbInst_create $block $master $name]
   $inst setLocation [expr {round($x - [$master getWidth] / 2.0)}] [expr {round($y - [$master getHeight] / 2.0)}]
   $inst setPlacementStatus PLACED
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   foreach load $loads {
     $load disconnect
@@ -109,7 +125,7 @@ proc buffer_clock_pins {} {
 # switch and feedback mux outputs after it, so that aclk and the macro clock
 # start on the first tree level.
 set root_taps {
-  u_clock_switch.u_combine_inv/Y {u_clock_divider.divided$_DFF_P_/CLK u_capture.u_fbmem_clock_switch.u_rclk_gate.u_icg/CLK}
+  u_clock_switch.u_combine_inv/Y {u_clock_divider.divided*/CLK u_capture.u_fbmem_clock_switch.u_rclk_gate.u_icg/CLK}
   u_fb_clock_mux.u_cell/Y {u_capture.u_fbmem_clock_switch.u_wclk_gate.u_icg/CLK}
 }
 
@@ -131,6 +147,40 @@ proc attach_clock_sinks {} {
       puts "CLOCK [$net getName]: $sink"
     }
   }
+}
+
+# WRITE-LEG SYNCHRONISER CLOCK
+# The stock builder put the write-leg synchroniser of the feedback macro
+# switch on a long leaf of the fb_clock tree, where its clock pins saw 80 ps
+# of slew at TT. Its two flops feed the write-leg gate, which is clocked at
+# the fb_clock mux, so they get one buffer of their own on that net instead.
+set write_sync_clock_pins {u_capture.u_fbmem_clock_switch.u_write_sync.*/CLK}
+
+proc detach_write_sync {} {
+  global write_sync_clock_pins
+  set pins [find_iterms $write_sync_clock_pins]
+  if {[llength $pins] != 2} {
+    error "write-leg synchroniser: [llength $pins] clock pins found"
+  }
+  foreach pin $pins {
+    $pin disconnect
+  }
+}
+
+proc build_write_sync_branch {} {
+  global write_sync_clock_pins
+  set pins [find_iterms $write_sync_clock_pins]
+  set x 0
+  set y 0
+  foreach pin $pins {
+    lassign [[$pin getInst] getLocation] pin_x pin_y
+    incr x $pin_x
+    incr y $pin_y
+  }
+  set count [llength $pins]
+  set net [[find_iterm u_fb_clock_mux.u_cell/Y] getNet]
+  add_clock_buffer BUFx12f_ASAP7_75t_SL fb_write_sync_clock_buffer $net $pins \
+    [expr {$x / $count}] [expr {$y / $count}]
 }
 
 # CORE CLOCK TREE
@@ -165,7 +215,7 @@ proc split_sinks {sinks} {
 
 # Returns the loads that the nearest buffered ancestor must drive.
 proc grow_core_tree {sinks depth path} {
-  global core_tree_depths core_tree_cells core_tree_net
+  global core_tree_depths core_tree_cells core_tree_net macro_sink_weight
   set loads $sinks
   if {$depth < [lindex $core_tree_depths end] && [llength $sinks] > 1} {
     set loads {}
@@ -178,6 +228,18 @@ proc grow_core_tree {sinks depth path} {
   set level [lsearch $core_tree_depths $depth]
   if {$level < 0} {
     return $loads
+  }
+
+  # SRAM clock pins skip the leaf level. On a leaf buffer of their own the
+  # results macro was clocked 43 ps after the registers that write it, and
+  # with its 50 ps hold time its inputs missed hold at FF.
+  set passed {}
+  if {$depth == [lindex $core_tree_depths end]} {
+    set passed [lsearch -all -inline -exact -index 3 $loads $macro_sink_weight]
+    set loads [lsearch -all -inline -not -exact -index 3 $loads $macro_sink_weight]
+    if {[llength $loads] == 0} {
+      return $passed
+    }
   }
 
   set x 0.0
@@ -199,7 +261,7 @@ proc grow_core_tree {sinks depth path} {
   set inst [add_clock_buffer [lindex $core_tree_cells $level] $name $core_tree_net \
     [lmap load $loads {lindex $load 0}] $x $y]
   lassign [[$inst findITerm A] getAvgXY] found x y
-  return [list [list [$inst findITerm A] $x $y 1]]
+  return [concat [list [list [$inst findITerm A] $x $y 1]] $passed]
 }
 
 proc build_core_tree {} {
@@ -300,6 +362,7 @@ proc build_clock_trees {} {
   global tree_buffers tree_root_buffer
   set_clock_wire_rc
   detach_clock_sinks
+  detach_write_sync
   clock_tree_synthesis -buf_list $tree_buffers -root_buf $tree_root_buffer \
     -clk_nets {aclk fb_clock scan_clk u_clock_switch.leg_clock_a u_clock_switch.leg_clock_b} \
     -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 40 \
@@ -310,5 +373,6 @@ proc build_clock_trees {} {
   buffer_tree_root fb_clock_root_buffer/Y BUFx4f_ASAP7_75t_SL fb_clock_register_delay
   build_core_tree
   attach_clock_sinks
+  build_write_sync_branch
   build_feedback_macro_tree
 }

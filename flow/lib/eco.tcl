@@ -134,7 +134,7 @@ if {$repair eq "setup"} {
   unset_case_analysis [get_ports {scan_en test_mode}]
   repair_design -slew_margin 10 -cap_margin 10
   set_case_analysis 0 [get_ports {scan_en test_mode}]
-  repair_timing -setup -repair_tns 100 -max_utilization 80 -skip_last_gasp
+  repair_timing -setup -setup_margin 3 -repair_tns 100 -max_utilization 80 -skip_last_gasp
 } else {
   repair_timing -hold -hold_margin 5 -max_buffer_percent 5 -max_utilization 80
 }
@@ -195,7 +195,28 @@ global_route -end_incremental -allow_congestion -congestion_report_file $report_
 # DETAILED ROUTE
 # The changes are local, and a marker that survives 16 rounds has survived
 # 50 more in the main route, so the rounds are capped.
-detailed_route -output_drc $report_dir/eco_${repair}_drc.rpt -droute_end_iter 16 -or_seed 1 -verbose 1
+# The router can stop with DRT-1231 on a pin of an untouched net whose old
+# wire blocks its only access point once new cells stand beside it. The pin
+# is read from this session's log, its net's wire is destroyed, and the
+# route runs again.
+set attempts 0
+while {[catch {detailed_route -output_drc $report_dir/eco_${repair}_drc.rpt -droute_end_iter 16 -or_seed 1 -verbose 1} message]} {
+  incr attempts
+  set channel [open $::env(ECO_LOG) r]
+  set log [read $channel]
+  close $channel
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log]
+  if {$attempts > 4 || [llength $pins] == 0} {
+    error "ECO detailed route failed: $message"
+  }
+  set pin [string map {\\ {}} [lindex $pins end]]
+  regexp {^(.*)/([^/]+)$} $pin -> inst_name pin_name
+  set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
+  puts "ECO route attempt $attempts stopped at $pin, destroying the wire of [$net getName]"
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 
 extract
 puts "ECO $repair at $corner, after"

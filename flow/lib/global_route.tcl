@@ -22,8 +22,11 @@ global_route -end_incremental -congestion_report_file $report_dir/congestion_rep
 # generated clocks take the slow corner's latency at the fast one, and the
 # repair chased about 5,000 hold misses (230 ps at irq) that no single-corner
 # analysis shows.
+# The global route estimate met setup at +0.01 ps on the last layout and the
+# extracted SS wires missed it by 9.6 ps on the same tap registers, so setup
+# is repaired here with 12 ps to spare.
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100 -max_utilization 80 -skip_last_gasp
+repair_timing -setup -setup_margin 12 -repair_tns 100 -max_utilization 80 -skip_last_gasp
 repair_timing -hold -hold_margin 15 -max_buffer_percent 20 -max_utilization 80
 global_route -start_incremental
 detailed_placement
