@@ -58,21 +58,33 @@ detail-route: $(DETAIL_ROUTE_DB)
 eco: $(ECO_HOLD_DB)
 final: $(FINAL_DB)
 gds: $(FINAL_GDS)
-ci-place: check-floorplan
-ci: ci-model ci-function ci-place ci-early
 
 # CI
-# The bench, its mutants and the early constraint check are judged by the
-# sign-off tool; each run writes its own folder because a run empties it.
+# CI runs the function checks beside the flow, each with half of an 8-core
+# runner, and places in its own folder without the timing-driven weighting.
+# The weighting took most of the 25 minutes of global placement, and no CI
+# check judges slack. A 16-core runner can take CI_THREADS=8.
+CI_FLOW_DIR := build/ci
+CI_THREADS ?= 4
+
+ci:
+	$(MAKE) --no-print-directory --keep-going --jobs 3 --output-sync=target \
+	  ci-model ci-function ci-place ci-early \
+	  FLOW_DIR=$(CI_FLOW_DIR) THREADS=$(CI_THREADS) PLACE_TIMING_DRIVEN=0
+
 ci-model:
 	python3 -m pytest -q model
 	python3 tests/cases/gen_cases.py --check
 
 ci-function:
-	signoff run signoff/$(BLOCK).toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-function
+	signoff run signoff/$(BLOCK).toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/signoff/ci-function
 
-ci-early: ci-place
-	signoff run signoff/$(BLOCK).toml --early $(GLOBAL_DB)
+ci-place: check-floorplan
+
+# The early check reads the global placement and runs beside the placement
+# stage. It waits for the function checks so that the cores stay split in two.
+ci-early: $(GLOBAL_DB) | ci-function
+	signoff run signoff/$(BLOCK).toml --early $(GLOBAL_DB) -j $(THREADS) --out build/signoff/ci-early
 
 # CONTENT HASHES
 # A stage runs again only when the hash of its inputs changes, so touching a
