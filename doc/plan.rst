@@ -151,7 +151,339 @@ In this plan the in-phase part of each branch is fixed at s/2, so the outphasing
 A table that sets g = tan(theta_c) / 2 for a compensated angle theta_c gives the compensated angle, but the branch envelope is then abs(s) / (2 cos theta_c), which equals r0 only where theta_c is the ideal angle.
 The constant-envelope property therefore holds only for the ideal function.
 Forming the branches as s (a +/- j g), with a second interpolated function a(p), would give both, at the price of a second table read every cycle and a correlation engine that rebuilds p through that mapping.
-This is listed as open in the design review table.
+This is listed as open in the design review table, and its design for the next release is under "Compensated outphasing table (proposed change)".
+
+Compensated outphasing table (proposed change)
+----------------------------------------------
+
+For the next release we form both branches from two interpolated functions of p, x1,2 = s (a +/- j g), so that a table can follow a Chireix-compensated angle and still hold the branch envelope at r0.
+Release 1.0 keeps the separator above, and finding SR-1 stays open in it.
+The change adds a second 64 x 28 table for a(p), two products and one pipeline stage in branch generation, and a power record beside the capture, and it takes the two squares out of the correlation engine.
+Because it changes the separator, the capture and the correlation engine after RTL freeze, it is reviewed like the plan before its RTL is written.
+
+Functions and tables
+~~~~~~~~~~~~~~~~~~~~
+
+The processor chooses the angle theta_c(p) between x1 and s, and loads
+
+    a(p) = r0 cos(theta_c) / abs(s),   g(p) = r0 sin(theta_c) / abs(s),   so that p (a^2 + g^2) = r0^2.
+
+The ideal law has a = 1/2 and the g(p) of the present table.
+g is held as today in floating form, hg = g / 2^k, with segment 7 as the asymptote r0 / sqrt(m).
+a stays bounded as long as cos(theta_c) falls in proportion to abs(s) near p = 0, as it does for the ideal law, so it is stored directly, without the factor 2^k.
+The word holds a in [0, 2), which allows cos(theta_c) up to four times its ideal value.
+Segment 7 of the in-phase table holds a fitted at k = 7 and serves every k >= 7, where abs(s) is below 1/64 and scales the in-phase error down accordingly.
+
+Both tables take the same address ``{segment[2:0], entry[2:0]}`` and the same fraction f, and both are read in the same cycle.
+The in-phase value is interpolated by a second ``outphase_interp``, ha = clamp(v + ((d * f) >>> 4), 0, 65535), exactly as hg is.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Contents
+     - Bits [27:12]
+     - Bits [11:0]
+     - AXI window
+   * - ``fakeram7_64x28`` (present)
+     - quadrature table
+     - value of hg, unsigned Q1.15
+     - slope of hg, signed Q0.11
+     - 0x0100 - 0x01FF
+   * - ``fakeram7_64x28`` (new)
+     - in-phase table
+     - value of a, unsigned Q1.15
+     - slope of a, signed Q0.11
+     - 0x0200 - 0x02FF
+
+The present macro keeps its contents and layout, so a release 1.0 table loads unchanged.
+With 0x0400_0000 in every in-phase word (a = 1/2, slope 0) the branches equal those of release 1.0 to within one LSB.
+Both tables follow the present access rules, including the table-free flag and SLVERR while the datapath runs.
+
+We also tried to keep one macro by packing both functions into its 28 bits, 14 bits each as an unsigned Q0.n value and a slope.
+The best split (9 value bits and 5 slope bits) leaves up to 1.37% of r0 at the branch for the example law below, against 0.5%, because the value LSB alone costs up to 0.28%.
+Reading the one macro twice would need two reads per sample, so the second function gets its own macro.
+
+Branch formation
+~~~~~~~~~~~~~~~~
+
+With ha and hg from the tables and k from the normalisation:
+
+    u_i = s_i * ha,   u_q = s_q * ha                          (signed products, not shifted)
+    w_i = (s_i * hg) << k,   w_q = (s_q * hg) << k            (the present products)
+    x1_i = sat16((u_i - w_q + 2^14) >>> 15),   x1_q = sat16((u_q + w_i + 2^14) >>> 15)
+    x2_i = sat16((u_i + w_q + 2^14) >>> 15),   x2_q = sat16((u_q - w_i + 2^14) >>> 15)
+
+Each component is rounded once, from the exact sum of two products.
+x2 is now the mirror image of x1 about s rather than s - x1, and x1 + x2 = 2 s a to within that rounding.
+A valid sample with p = 0 still gives x1 = (0, r0) and x2 = (0, sat16(-r0)), and a cycle without a valid sample gives zeros.
+
+Error budget for two functions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Errors da in a and dg in g move x1 by s (da + j dg).
+The part along x1 changes the envelope and the part across it changes the angle:
+
+    d abs(x1) = abs(s) (cos(theta_c) da + sin(theta_c) dg)
+    r0 d theta = abs(s) (cos(theta_c) dg - sin(theta_c) da)
+
+We call ea = abs(s) abs(da) and eg = abs(s) abs(dg) = sqrt(m) abs(dhg) the shares of the two functions at the branch.
+Whatever the angle, both parts are at most sqrt(ea^2 + eg^2).
+We give each function 0.35% of r0, which holds the branch to the present 0.5% (-46 dB) in envelope and to 0.29 degrees in angle.
+
+For the ideal law the figures under "Error budget" apply to hg unchanged, and for another law they follow its curvature.
+The in-phase function is smooth and bounded, and its error reaches the branch scaled by abs(s).
+The asymptote in segment 7 now raises the envelope by about a^2 p / (2 r0^2), which is 0.016% at p = 2^-12 for the example law.
+Value rounding, slope quantisation and the single rounding of each component add less than 0.01%.
+
+The figures below come from ``python3 -m model.compensated``.
+The script fits minimax lines for both tables and runs the bit-exact separator of this section over every fraction step of every entry (66,860 samples at r0 = 0x5A82).
+Its example law is a test function, not a measured amplifier:
+
+    cos(theta_c) = u (1 + b (1 - u)),   u = min(1, abs(s) / (2 r0)),   b = 0.641
+
+This puts abs(s) = 0.5 at 60 degrees, where the ideal angle is 69.3 degrees, and a runs from 0.82 at p = 0 to 0.5 at abs(s) = 2 r0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tables
+     - Envelope
+     - Angle
+     - ea
+     - eg
+     - Address 3 envelope
+     - Address 3 angle
+   * - present quadrature table, a = 1/2
+     - 0.263%
+     - 0.108 deg
+     - 0
+     - 0.263%
+     - 0.532%
+     - 4.51 deg
+   * - example law
+     - 0.275%
+     - 0.140 deg
+     - 0.242%
+     - 0.292%
+     - 0.515%
+     - 1.43 deg
+
+The first four columns are the worst over every address but address 3, and every percentage is of r0.
+Address 3 holds the point where hg falls to zero with an infinite slope.
+Its envelope stays within the 0.6% that the bench already allows there, but its angle can be off by degrees (the present line is fitted to the envelope and spends its error on the angle).
+The bench therefore holds every address to 0.5% in envelope and 0.29 degrees in angle, and address 3 to 0.6% in envelope with no angle check.
+
+At abs(s) = 0.5 with a 60 degree table, the case of SR-1, release 1.0 gives 0.707 r0.
+The proposal gives x1 = (11583, 20006) and x2 = (11583, -20006), that is 0.998 r0 at 59.93 degrees.
+
+Capture and correlation
+~~~~~~~~~~~~~~~~~~~~~~~
+
+With a != 1/2 the branches sum to 2 s a, so abs(x1 + x2)^2 = 4 a^2 p and the engine can no longer rebuild P16 from the capture.
+In the worked case it would read 8,188 where the predistorter used p16 = 4,096.
+Inverting 4 a^2 p would need a copy of the in-phase table in the engine, would not match the predistorter's p16 bit for bit, and has no single answer for a law in which a^2 p is not monotonic.
+The capture therefore records the predistorter's own p16 next to each sample.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Macros
+     - Word n holds
+     - AXI window
+   * - capture (unchanged)
+     - eight ``fakeram_256x64``
+     - x1_i in [15:0], x1_q in [31:16], x2_i in [47:32], x2_q in [63:48] of sample n
+     - 0x4000 - 0x7FFF
+   * - power (new)
+     - one ``fakeram_256x128``
+     - p16 of samples 8n to 8n + 7, sample 8n + j in [16j + 15:16j]
+     - 0x8000 - 0x8FFF, four AXI words each, least significant first
+
+A captured sample grows from 64 to 80 bits, which is 32 Kbit more over 2,048 samples.
+Recording s instead would take 96 bits a sample (64 Kbit more), and the engine would still need its squares.
+p16 runs on through the datapath's delay line until it meets x1 and x2 at the separator output.
+A gather register holds seven values and the eighth is written with them, so the power macro is written once in eight cycles.
+A cycle without a valid sample records p16 = 0, as its branches are recorded as zeros.
+The power window is read only and refuses reads with SLVERR while a capture or a correlation runs, as the capture window does.
+
+The engine reads power word n / 8 together with capture word n and takes lane n mod 8, so
+
+    P16(n) = p16 recorded with sample n
+
+which equals the predistorter's p16 for every captured sample and any pair of tables.
+The two 17 x 17 squares and the adds after them are removed.
+P16 waits six stages to meet its sample where the squares used to deliver it, so the pass length and the ``corr_busy`` count in the interface specification stay as they are.
+Shortening the engine by those six stages would save about 480 flops, but it would change that count.
+
+The power macro (16.72 x 84.0 um, 1.0 mW) belongs between the separator and the engine, and the frozen floorplan has no free site of that size.
+Our candidate is the north-west, mirrored with its pins east, 6.48 um east of the coefficient libraries, with the register bridge moved south of it and the AXI pins routed over it on M5 to M7.
+A trial placement settles the position before the change's RTL freezes.
+
+Latency
+~~~~~~~
+
+The in-phase products take s without the shift, and ha arrives with hg, so the new work is the combination of two products in each output.
+Today's rounding stage reduces three rows (s/2 and one product in carry-save form) with one 3:2 level.
+Each output now has five rows (two products in carry-save form and the rounding constant), which need three levels.
+We budget one more stage for them, which gives 18 cycles against the limit of 20.
+If a trial synthesis closes the combination and the rounding in one stage, the latency stays 17.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Unit
+     - Release 1.0
+     - Proposed
+   * - Port register
+     - ``sample_in``
+     - 1
+     - 1
+   * - p = I^2 + Q^2
+     - ``env_power``
+     - 3
+     - 3
+   * - Count of leading zero pairs k, mantissa m
+     - ``outphase_table``
+     - 1
+     - 1
+   * - Table address, read of both 64 x 28 macros, output registers
+     - ``outphase_table``
+     - 2
+     - 2
+   * - Interpolation of hg and ha side by side
+     - ``outphase_interp``
+     - 2
+     - 2
+   * - Products in carry-save form (two today, four proposed)
+     - ``branch_gen``
+     - 1
+     - 1
+   * - Five rows of each output to two (new stage)
+     - ``branch_gen``
+     -
+     - 1
+   * - Rounding terms (carry out of the low 15 bits)
+     - ``branch_gen``
+     - 1
+     - 1
+   * - x1 and x2, add and saturate
+     - ``branch_gen``
+     - 1
+     - 1
+   * - Tap products
+     - ``predistorter``
+     - 2
+     - 2
+   * - Tap sum, round and saturate
+     - ``predistorter``
+     - 2
+     - 2
+   * - Output register
+     - ``out_stage``
+     - 1
+     - 1
+   * - Total
+     -
+     - 17
+     - 18
+
+The extra stage moves these timings, which the interface specification then states:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item, for a sample presented at the ports in cycle n
+     - Release 1.0
+     - Proposed
+   * - Branch outputs presented
+     - n + 17
+     - n + 18
+   * - ``R0`` value used by branch generation
+     - cycle n + 10
+     - cycle n + 11
+   * - Coefficient ready flag tested for a frame sample
+     - cycle n + 9
+     - cycle n + 10
+
+The table-free flag still looks at the first six stages, and a table access is still answered two cycles after ``mem_req``.
+
+Cost
+~~~~
+
+Nothing of this change has been synthesised.
+The cell figures are estimates scaled from the synthesis record, in which the two product trees make up about 3,800 of the 5,320 cells of ``u_branch_gen``, ``u_outphase_interp`` has 643 cells and the ten ``corr_mult`` instances have 1,566 cells each on average.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Unit
+     - Cells
+     - Flops within them
+   * - Two product trees for s ha
+     - ``branch_gen``
+     - +3,800
+     - +136
+   * - Combination stage (three 3:2 levels on four outputs), less the x2 saturation terms
+     - ``branch_gen``
+     - +1,000
+     - +164
+   * - Second interpolator
+     - ``outphase_interp``
+     - +640
+     - +64
+   * - Second table port (output register and read-back)
+     - ``outphase_table``
+     - +70
+     - +28
+   * - p16 one stage longer to the predistorters and on to the separator output
+     - datapath
+     - +100
+     - +80
+   * - Power record (gather register, write and read control, AXI word select)
+     - capture unit
+     - +300
+     - +180
+   * - Squares and power adds removed, lane select and six-stage P16 delay added
+     - ``correlation``
+     - -3,200
+     - +0
+   * - Total
+     -
+     - about +2,700
+     - about +650
+
+The datapath gains two real 16 x 16 multipliers and the engine loses two, so the count of multipliers is unchanged.
+The block grows by about 3% over the 88,213 placed cells of release 1.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro added
+     - Use
+     - Size (um)
+     - Area (um^2)
+     - Power
+   * - ``fakeram7_64x28``
+     - in-phase table
+     - 14.63 x 6.0
+     - 88
+     - 1.2 mW
+   * - ``fakeram_256x128``
+     - power record
+     - 16.72 x 84.0
+     - 1,404
+     - 1.0 mW
+
+The block then holds 22 macros with 33.4 mW of macro power.
+At the first synthesis's 0.125 um^2 a cell, cells and macros add about 1,830 um^2, 4.5% of the frozen core, so the frozen outline would start at about 57.5% utilisation.
+Held to 53%, the core grows to about 44,000 um^2, or 257 x 171 um at 3:2.
+
+The model sketch's tests (``model/test_compensated.py``) hold the worked case, the budget per address on a sweep, the release 1.0 table with a = 1/2, the power record lanes and a basis built from the record.
+When the change is built, this separator replaces the one in the bit-exact model, and the strict expected failure for a compensated angle becomes an ordinary test.
 
 Predistorter
 ------------
