@@ -36,12 +36,26 @@ read_slang -D SYNTHESIS --keep-hierarchy --ignore-assertions --top $design -G TA
 hierarchy -check -top $design
 setattr -unset init
 
+# REGISTER ARRAYS
+# Arrays are mapped to flops word by word here, because synth would share and
+# widen them, and the rtl check pairs registers by name.
+yosys proc
+memory_collect
+memory_map
+opt_clean
+
+# Flops are kept through synth so that opt_merge cannot fold registers with
+# equal next states (s_axi_awready and s_axi_arready) into one. Later passes
+# run with -keepdc, which leaves flops without an initial value unmerged.
+setattr -set keep 1 t:\$*dff*
+
 # COARSE AND FINE
 synth -top $design -booth -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 chformal -remove
 delete t:\$print
-renames -wire
-opt -purge
+setattr -unset keep t:\$_*DFF*
+yosys rename -wire
+opt -purge -keepdc
 
 # FLOPS
 dfflibmap -liberty $seq_lib {*}$dont_use_args
