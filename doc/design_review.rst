@@ -117,3 +117,69 @@ A serious finding breaks the function or a locked limit in normal operation, and
      - moderate
      - Settled. The 407 ps limit applies to the zero-delay netlist run. The SDF runs reject any switching pulse shorter than the steady pulse of the selected clock and check the cells' minimum pulse widths.
      - netlist clock-switch simulation, which is not built yet
+
+Review of the proposed compensated table
+----------------------------------------
+
+We reviewed the proposed change in the plan ("Compensated outphasing table (proposed change)") against the specification, by working concrete cases through its formulas before reading the model sketch.
+The fixes are for the next release, and a minor finding leaves the function and the limits intact but makes a stated figure, claim or check wrong.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - CR-1
+     - The specification lists one 64 x 28 outphasing table and one 256 x 128 results macro among 20 macros.
+       The change adds a second 64 x 28 (in-phase table) and a second 256 x 128 (power record), so the block holds 22 macros and its memory list no longer matches the specification.
+     - serious
+     - The memory list of the specification must change before the RTL of the change is written, because the plan cannot add macros on its own.
+       Neither macro can be folded into an existing one. The 64-bit capture word is full, and the packed 28-bit table word leaves 1.37% of r0 against 0.5%.
+     - a 22-row macro table in the CI floorplan check, not written yet
+   * - CR-2
+     - Cells and macros add about 1,830 um^2 (2,700 cells at 0.125 um^2, plus 88 and 1,404 um^2 of macros).
+       On the frozen 246.672 x 164.430 um core (40,560 um^2) the starting utilisation becomes 57.5% against the specification's 53%.
+       Held at 53%, the core grows to about 44,000 um^2 (257 x 171 um) although the outline is fixed at RTL freeze.
+       The proposal states both outcomes and chooses neither, and each breaks a locked figure.
+     - serious
+     - Resize at the next release's own RTL freeze. The outline is sized at 53% from that release's first synthesis and the outline goals of the sign-off limits are set again with it.
+       The trial placement must position both new macros, because the proposal places the power record but gives the second 64 x 28 no position.
+     - outline and utilisation goals in the sign-off run and the CI floorplan check on the trial placement, neither run yet
+   * - CR-3
+     - The in-phase macro has no reset contents, and release 1.0 software loads only the quadrature window (0x0100 - 0x01FF).
+       With the in-phase words at zero and the release 1.0 table, s = (32767, 0) gives x1 = (0, 16364) and x2 = (0, -16364), which is 0.706 r0 with x1 + x2 = 0.
+       Release 1.0 gives (16383, 16364) and (16384, -16364). With power-up contents the branches are arbitrary.
+     - moderate
+     - Add a control bit, set by reset, that forces ha to 0x4000 (a = 1/2). Software clears it after loading the in-phase window.
+       The interface specification states the bit, and the compatibility claim then holds after reset without a write to the new window.
+     - testbench run ``inphase_default`` (not written yet): the release 1.0 load sequence after reset, branches against release 1.0 within one LSB, then the bit cleared with a compensated table
+   * - CR-4
+     - The claim that a = 1/2 gives the release 1.0 branches to within one LSB fails when x1 saturates, because release 1.0 forms x2 as s - sat16(x1) and the proposal forms x2 independently.
+       With ``R0`` = 0x7FFF and the ideal table generated for it, s = (8587, 1195) gives x2 = (8782, -31654) where release 1.0 gives (8782, -31572), 82 LSB apart.
+       Over the model's sweep samples the claim holds up to ``R0`` = 0x7FC0 and fails from 0x7FE0 (32 LSB).
+     - minor
+     - Limit the claim to tables that keep \|x1\| below full scale, which for the generated ideal table means ``R0`` up to 0x7FC0.
+       No design change is needed, since the proposal's x2 is the correct mirror image.
+     - model test ``test_release_table_near_full_scale`` (not written yet) at ``R0`` = 0x7FC0 and 0x7FFF
+   * - CR-5
+     - With a = 1/2 the proposal no longer gives x1 + x2 = s, which the present bench checks on every captured word (``capture_corr``) and in ``zero_and_edges``.
+       s = (3, 0) gives x1 = (2, 23220) and x2 = (2, -23220), a sum of (4, 0), and s = (1, 1) gives a sum of (2, 2).
+       A release 1.0 table therefore fails both runs although its branches stay within one LSB of release 1.0.
+     - minor
+     - Check the captured branches against the bit-exact model of the change and the captured p16 against the power record, and keep the x1 + x2 = s check for release 1.0 only.
+       The proposal's list of changed tests names both runs.
+     - ``capture_corr`` and ``zero_and_edges`` for the change (not written yet)
+   * - CR-6
+     - The budget says that value rounding, slope quantisation and the single rounding of each component add less than 0.01% of r0.
+       One slope code is 2^-11 of full scale over an entry, so half a code leaves up to 2^-13 after the value is re-centred, or sqrt(m) 2^-13 / r0 = 0.035% of r0 where m is near 4.
+       With the model's own fitter the quadrature line at address 39 holds 0.121% of r0, against 0.100% with 64 times finer value and slope, so quantisation adds 0.021% there.
+     - minor
+     - State about 0.05% as the bound (0.035% from the slope, the rest from the value LSB, the truncating shift of d f and the output rounding).
+       The totals (0.275% and 0.140 degrees) come from the bit-exact separator and already include it, so the bench limits stay.
+     - model test ``test_quantisation_share`` (not written yet), each generated line against a 64 times finer fit
+
+Cases worked without a finding: the worked case s = (16384, 0) (x1 = (11583, 20006), rebuilt P16 of 8,188 against p16 = 4,096), s = (23170, 23170), s = (1, 0), s = 0, the largest sample (-32768, -32768) at address 4 (x1 = (-16344, -16344), the source of the quoted 0.242% in-phase share), the in-phase word format for the example law (values 0.50 to 0.82, slopes up to 108 of 2,048 codes), the one-LSB compatibility below saturation on 4 million random samples, the power record and its 4 KB window, the 18 cycles of latency with the ``R0`` and ready-flag moves, ``FB_DELAY`` (unchanged, because capture word 0 and the outputs move together), the macro power of 33.4 mW and the 57.5% arithmetic.
