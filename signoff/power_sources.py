@@ -4,8 +4,8 @@
 The chip grid joins the block from above with straps that run east-west,
 one pair of VDD and VSS straps every 43.2 um. Each chip strap lands on every
 M9 strap of its own net that it crosses. The block's M9 straps follow
-flow/dessiatine/pdn.tcl: 1.6 um wide on a 21.6 um pitch, with VSS centred 4.0 um
-and VDD 6.4 um from the core's west edge.
+flow/dessiatine/pdn.tcl: 2.0 um wide on a 10.8 um pitch, with VSS centred 4.0 um
+and VDD 7.0 um from the core's west edge.
 """
 
 import pathlib
@@ -16,9 +16,9 @@ CORE_X = 2.16
 CORE_Y = 2.16
 CORE_WIDTH = 246.672
 CORE_HEIGHT = 164.43
-STRAP_PITCH = 21.6
-STRAP_WIDTH = 1.6
-STRAP_OFFSET = {"VSS": 4.0, "VDD": 6.4}
+STRAP_PITCH = 10.8
+STRAP_WIDTH = 2.0
+STRAP_OFFSET = {"VSS": 4.0, "VDD": 7.0}
 CHIP_PITCH = 43.2
 CHIP_OFFSET = {"VDD": 10.8, "VSS": 32.4}
 
