@@ -75,8 +75,29 @@ It also uses Yosys with its built-in `read_slang`, OpenROAD, OpenSTA, Verilator,
 make ci
 ```
 
-It runs the model tests and checks the generated cases, then `signoff run signoff/dessiatine.toml --only lock,design,bench,mutants,coverage`, the flow through placement with the floorplan and scan target check, and `signoff run --early` on the global placement.
-A clean clone of `e182aa7` with an empty HOME passed in 48 minutes on this 15-core machine while two sign-off runs shared it (41 minutes for `f435665` on a quieter machine), over the 20-minute aim, most of it in timing-driven global placement.
+It runs the model tests and checks the generated cases, then `signoff run signoff/dessiatine.toml --only lock,design,bench,mutants,coverage`, the flow through placement in `build/ci` with the floorplan and scan target check, and `signoff run --early` on the global placement.
+The function checks run beside the flow, and the early check runs beside the placement stage once they are done.
+Each side has 4 threads (`CI_THREADS`, 8 on a 16-core runner), and `make ci` lets both sides finish and fails if either failed.
+
+CI places without the timing-driven weighting (`PLACE_TIMING_DRIVEN=0`), which took most of a timed global placement.
+A timed run on 8 threads took 1,481 s, in 410 Nesterov iterations with no routability pass and two timing-driven iterations (`Timing-driven iteration 1/2, virtual: true`).
+Each of these repairs all 88,530 nets virtually and then rebuffers 83,253 pins, and both end at `Timing-driven: worst slack -2e-09`.
+Untimed, the same placement took 168 s on 4 threads over 411 iterations, so about 22 of the 25 minutes went to the two timing-driven iterations.
+The weighting keeps no cell that it adds (`Total timing-driven delta area: 0.00`), and the CI checks judge the outline, macros, pins, taps, scan chains and constraints, the early ones with ideal clocks and no parasitics, so they see the same kind of database with or without it.
+The separate folder keeps these untimed databases out of `build/flow`.
+
+| Clean clone | Checks | Global placement | Wall time | Result |
+| --- | --- | --- | --- | --- |
+| `e182aa7` | in series | timed | 48 min | passed |
+| `79739af` | side by side | untimed | 18.0 min (1,079 s) | floorplan check failed, the rest passed |
+
+Both clones ran `.ci/run` with an empty HOME on this 15-core machine while other runs shared it, for `79739af` several OpenROAD and sign-off runs (load average 12 to 16).
+In that run the function checks ended at 8.0 minutes and the early check (408 s) at 15.4 minutes, and the flow side set the wall time with synthesis 161 s, floorplan 22 s, power grid 140 s, global placement 168 s, placement 277 s, placement reports 75 s and the floorplan check 203 s.
+The floorplan check took 23 s in the earlier timed run, so it is now the next step to look at.
+
+The floorplan check failed on the gap that `ef15585` opened between the two coefficient libraries (`FAIL u_datapath.u_coef_loader.g_library\[1\].u_library.u_macro is neither flush with the core edge nor abutted to a macro that is`).
+The macros are fixed at the floorplan, so a timed placement fails the same way, and the floorplan or the check's abutment rule must change before CI passes again.
+The lock check had nothing to compare in the clone, which had no `../shared/lock` beside it, and reported N/A rather than a pass.
 
 `make signoff` builds the GDS and then runs `signoff run signoff/dessiatine.toml --record`, the insertion and skew report, the SLVT and utilisation report and the netlist simulations, and fails if any of them fails.
 In this session's runs its stages took about three hours on this machine: 25 minutes of global placement, 11 for the trees, 45 for global route, 54 for detailed route, 28 for the sign-off command and about 20 for the netlist simulations.
