@@ -185,7 +185,7 @@ $(GLOBAL_ROUTE_DB): $(HASH_DIR)/global_route
 
 # Hold is repaired one mode and one corner a session, each session starting
 # from the last one's database. A session is mode:corner:margin in ps.
-HOLD_SESSIONS := mode_a:FF:5 mode_b:FF:5 mode_b:SS:5 shift:SS:10 shift:FF:10
+HOLD_SESSIONS := mode_a:FF:10 mode_b:FF:5 mode_b:SS:5 shift:SS:10 shift:FF:10
 
 $(HOLD_DB): $(HASH_DIR)/hold
 	input=$(GLOBAL_ROUTE_DB); first=1; \

@@ -150,26 +150,18 @@ proc attach_clock_sinks {} {
 }
 
 # WRITE-LEG SYNCHRONISER CLOCK
-# The stock builder put the write-leg synchroniser of the feedback macro
-# switch on a long leaf of the fb_clock tree, where its clock pins saw 80 ps
-# of slew at TT. Its two flops feed the write-leg gate, which is clocked at
-# the fb_clock mux, so they get one buffer of their own on that net instead.
+# The stock builder left the write-leg synchroniser of the feedback macro
+# switch at the far end of a long fb_clock leaf, where its clock pins saw
+# 80 ps of slew at TT. A buffer beside the two flops now drives them from
+# that leaf, which keeps them within the domain's skew.
 set write_sync_clock_pins {u_capture.u_fbmem_clock_switch.u_write_sync.*/CLK}
 
-proc detach_write_sync {} {
+proc build_write_sync_branch {} {
   global write_sync_clock_pins
   set pins [find_iterms $write_sync_clock_pins]
   if {[llength $pins] != 2} {
     error "write-leg synchroniser: [llength $pins] clock pins found"
   }
-  foreach pin $pins {
-    $pin disconnect
-  }
-}
-
-proc build_write_sync_branch {} {
-  global write_sync_clock_pins
-  set pins [find_iterms $write_sync_clock_pins]
   set x 0
   set y 0
   foreach pin $pins {
@@ -177,10 +169,9 @@ proc build_write_sync_branch {} {
     incr x $pin_x
     incr y $pin_y
   }
-  set count [llength $pins]
-  set net [[find_iterm u_fb_clock_mux.u_cell/Y] getNet]
-  add_clock_buffer BUFx12f_ASAP7_75t_SL fb_write_sync_clock_buffer $net $pins \
-    [expr {$x / $count}] [expr {$y / $count}]
+  set leaf_net [[lindex $pins 0] getNet]
+  add_clock_buffer BUFx6f_ASAP7_75t_SL fb_write_sync_clock_buffer $leaf_net $pins \
+    [expr {$x / 2}] [expr {$y / 2}]
 }
 
 # CORE CLOCK TREE
@@ -215,7 +206,7 @@ proc split_sinks {sinks} {
 
 # Returns the loads that the nearest buffered ancestor must drive.
 proc grow_core_tree {sinks depth path} {
-  global core_tree_depths core_tree_cells core_tree_net macro_sink_weight
+  global core_tree_depths core_tree_cells core_tree_net
   set loads $sinks
   if {$depth < [lindex $core_tree_depths end] && [llength $sinks] > 1} {
     set loads {}
@@ -228,18 +219,6 @@ proc grow_core_tree {sinks depth path} {
   set level [lsearch $core_tree_depths $depth]
   if {$level < 0} {
     return $loads
-  }
-
-  # SRAM clock pins skip the leaf level. On a leaf buffer of their own the
-  # results macro was clocked 43 ps after the registers that write it, and
-  # with its 50 ps hold time its inputs missed hold at FF.
-  set passed {}
-  if {$depth == [lindex $core_tree_depths end]} {
-    set passed [lsearch -all -inline -exact -index 3 $loads $macro_sink_weight]
-    set loads [lsearch -all -inline -not -exact -index 3 $loads $macro_sink_weight]
-    if {[llength $loads] == 0} {
-      return $passed
-    }
   }
 
   set x 0.0
@@ -261,7 +240,7 @@ proc grow_core_tree {sinks depth path} {
   set inst [add_clock_buffer [lindex $core_tree_cells $level] $name $core_tree_net \
     [lmap load $loads {lindex $load 0}] $x $y]
   lassign [[$inst findITerm A] getAvgXY] found x y
-  return [concat [list [list [$inst findITerm A] $x $y 1]] $passed]
+  return [list [list [$inst findITerm A] $x $y 1]]
 }
 
 proc build_core_tree {} {
@@ -362,7 +341,6 @@ proc build_clock_trees {} {
   global tree_buffers tree_root_buffer
   set_clock_wire_rc
   detach_clock_sinks
-  detach_write_sync
   clock_tree_synthesis -buf_list $tree_buffers -root_buf $tree_root_buffer \
     -clk_nets {aclk fb_clock scan_clk u_clock_switch.leg_clock_a u_clock_switch.leg_clock_b} \
     -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 40 \
@@ -373,6 +351,6 @@ proc build_clock_trees {} {
   buffer_tree_root fb_clock_root_buffer/Y BUFx4f_ASAP7_75t_SL fb_clock_register_delay
   build_core_tree
   attach_clock_sinks
-  build_write_sync_branch
   build_feedback_macro_tree
+  build_write_sync_branch
 }

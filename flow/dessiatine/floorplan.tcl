@@ -70,10 +70,11 @@ set library_height 42.000
 set results_channel 6.480
 place_fixed [macros_of fakeram_256x128] $core_x [snap [expr {$core_top - $results_height}] $m4_pitch] MY
 set library_x [snap [expr {$core_x + $results_width + $results_channel}] 0.054]
-# A gap between the two libraries, because abutted they put library 0's
-# lowest rdata pin against library 1's obstruction, and the router left an M4
-# spacing marker on its wire there.
-set library_gap 0.960
+# Three M4 tracks between the two libraries, because abutted they put
+# library 0's lowest rdata pin against library 1's obstruction, and the
+# router left an M4 spacing marker on its wire there. The gap is below a row,
+# so no cell can stand in it.
+set library_gap 0.144
 set library_pitch [pitch [expr {$library_height + $library_gap}] $m4_pitch]
 set library_top [snap [expr {$core_top - $library_height}] $m4_pitch]
 foreach name [macros_of fakeram7_256x32] index {0 1} {
