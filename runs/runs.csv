@@ -1,4 +1,4 @@
-run,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,area um2,cells,notes
+run,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,standard-cell area um2,cells,notes
 synth-booth-d780,synth,-121.7,-28449,,,,9792,78136,TAPS 2; zero-wire STA at SS mode_a; 612 failing endpoints
 synth-plain-d780,synth,,,,,,10430,84963,TAPS 2 without synth -booth; rejected
 synth-booth-d780-taps3,synth,,,,,,,97867,TAPS 3 for the depth decision
@@ -12,9 +12,9 @@ cts-f4d202f,cts,-0.13,-0.15,14.46,,,11839,89714,SS after repair; core_clk 442 ps
 global-route-f4d202f,global route,-0.96,-1.0,15.05,0,,11863,89940,SS setup and hold repair; 20% of M2 to M7 used
 hold-fast-f4d202f,hold at FF,,,-11.3,0,,11919,90709,FF alone; -43.1 ps before; TNS -189 ps after; 2.16 um pin strips hard
 detail-route-f4d202f,detail route,,,,,,,,stopped at 20% of the first iteration with DRT-0255 at MY macro pins (results macro and capture macro 4)
-place-924da5d,place,-3.65,-28.2,,,,22480,,macro origins on the M4 track pitch; mode_a; cell area from report_design_area
-cts-244e8f5,cts,-0.58,-1.4,6.72,,,22665,,designed trees; core_clk 321 ps skew 44; aclk 352; fb_clk 285 skew 46 (make clock-report on 6_cts.odb)
-global-route-244e8f5,global route,0.01,0.0,15.32,0,,22679,,SS setup and hold repair; 20% of M2 to M7 used
-hold-fast-a5bdfb6,hold at FF,,,-12.76,0,,22736,,FF alone; -35.2 ps before; TNS -307 ps after; full global route after the repair
-detail-route-c34bda3,detail route,-9.64,-31.0,13.65,,1,22736,,SS extracted by OpenRCX in the ECO session; one M4 spacing marker from iteration 10 to 64; 54 min on 9 threads
+place-924da5d,place,-3.65,-28.2,,,,11778,,macro origins on the M4 track pitch; mode_a; from here on report_design_area less the 10,701.6 um2 of the 20 macros
+cts-244e8f5,cts,-0.58,-1.4,6.72,,,11963,,designed trees; core_clk 321 ps skew 44; aclk 352; fb_clk 285 skew 46 (make clock-report on 6_cts.odb)
+global-route-244e8f5,global route,0.01,0.0,15.32,0,,11977,,SS setup and hold repair; 20% of M2 to M7 used
+hold-fast-a5bdfb6,hold at FF,,,-12.76,0,,12034,,FF alone; -35.2 ps before; TNS -307 ps after; full global route after the repair
+detail-route-c34bda3,detail route,-9.64,-31.0,13.65,,1,12034,,SS extracted by OpenRCX in the ECO session; one M4 spacing marker from iteration 10 to 64; 54 min on 9 threads
 eco-0fa70fa,eco,0.56,,,,,,,setup repair and scan_en tree on the routed database; detailed route stopped on a connectivity break (in_i[15]); not in the GDS
