@@ -785,7 +785,7 @@ With origins on the 0.27 um row grid instead, the pins of the north macros stood
    * - Coefficient library 1 and 2
      - MY
      - east
-     - a column 6.48 um east of the results macro
+     - a column 6.48 um east of the results macro, flush with the north edge, 0.144 um apart
    * - Outphasing table
      - MY
      - east
@@ -806,7 +806,10 @@ The following points set these positions:
   Each channel holds the bus registers of its two macros and their part of the read multiplexer, so only 64 read bits leave the row toward the correlation engine and the bridge.
   The pairs stand back to back, because the back faces have no pins.
 * The coefficient libraries stand 6.48 um east of the results macro, so the channel between them carries the results macro's 267 signal pins out at its south end and over the libraries on M6.
-* The outphasing table is flush with the west edge below the input pins, and its pins face the interpolation.
+* The two libraries stand three M4 tracks (0.144 um) apart.
+  Abutted, they put the upper library's lowest read-data pin against the lower library's obstruction, and the router left an M4 spacing marker on its wire there.
+  The gap is less than a row high, so no cell can stand in it.
+* The outphasing table is flush with the west edge just above the input pins, and its pins face the interpolation.
 * The feedback macros stand in two groups of two facing pairs, 79.9 um each, flush with the south edge at the two corners.
   The ``fb_*`` pins and the feedback front end sit in the 86.8 um gap between the groups, so the write bus reaches both groups from the middle.
 * Feedback read data travels about 150 um from the row to the correlation engine, so it must be registered near the macros before it leaves.
@@ -817,104 +820,161 @@ The following points set these positions:
 Pins
 ~~~~
 
-Pins on the north and south edges are on M5 and pins on the east and west edges on M4.
-North pins above a macro route over it on M5 to M7.
+Pins on the north and south edges are on M5 and pins on the east and west edges on M4, each centred on a routing track.
+The floorplan script spreads the 142 north pins other than ``dclk_a`` and ``dclk_b`` evenly over one row, from 1 um east of the coefficient libraries to 1 um short of the first capture macro, in the order of the table.
+Positions are in die coordinates (the core starts 2.16 um in), from the pin list that ``make handoff`` writes from the routed layout of the sign-off run.
 
 .. list-table::
    :header-rows: 1
 
    * - Side
-     - Pins
+     - Pins, in order
      - Count
-     - Position
+     - Position (um)
    * - North
      - ``s_axi_*``, ``irq``, ``aclk_out``
      - 122
-     - x 36 to 66, above the register bridge
+     - x 34.7 to 65.6, above the register bridge
    * - North
-     - ``dclk_a``, ``dclk_b``, ``scan_clk``, ``rst_n``, ``test_mode``, ``scan_en``
-     - 6
-     - x 112 to 123, above the core centre
+     - ``rst_n``, ``test_mode``, ``scan_clk``, ``scan_en``
+     - 4
+     - x 65.9 to 66.6
    * - North
-     - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - ``scan_in[k]`` and ``scan_out[k]`` side by side, k = 0 to 7
      - 16
-     - each pair at the top of its chain's strip
+     - x 66.9 to 70.7
+   * - North
+     - ``dclk_a``, ``dclk_b``
+     - 2
+     - x 125.0 and 126.0, above the capture macros
    * - West
-     - ``in_i``, ``in_q``, ``in_valid``, ``in_frame``
+     - ``in_valid``, ``in_frame``, ``in_i``, ``in_q``, north to south
      - 34
-     - y 44 to 70, between the table and the results macro
+     - y 35.1 to 63.6, below the outphasing table
    * - East
-     - ``out1_*``, ``out_valid``, ``out_frame``
+     - ``out_valid``, ``out_frame``, ``out1_i``, ``out1_q``, north to south
      - 34
-     - y 84 to 108, beside branch 1
+     - y 73.6 to 109.3, beside branch 1
    * - East
-     - ``out2_*``
+     - ``out2_i``, ``out2_q``, north to south
      - 32
-     - y 48 to 72, beside branch 2
+     - y 39.1 to 72.5, beside branch 2
    * - South
-     - ``fb_clk``, ``fb_rst_n``, ``fb_i0``, ``fb_q0``, ``fb_i1``, ``fb_q1``, ``fb_valid``
+     - ``fb_i0``, ``fb_q0``, ``fb_valid``, ``fb_clk``, ``fb_rst_n``, ``fb_i1``, ``fb_q1``, west to east
      - 67
-     - x 88 to 148, centred under the feedback row
+     - x 100.1 to 150.8, ``fb_clk`` at 125.5, centred in the gap between the feedback groups
 
-The ``dclk`` pins are above the capture macros, so the run to the switch crosses them on M7 without a buffer.
-It is 79 um long, which fits the 30 ps allowed from pin to switch.
+The ``dclk`` pins stand at the middle of the north edge, nearest the core clock switch.
+They are the only pins above a macro, because the port buffers of other inputs could not be legalised there.
+Their pin buffers cannot stand on the macro either, so each is moved to the nearest edge of the macro below it (see "Trees as built").
 
 Power grid
 ~~~~~~~~~~
 
+The SRAMs draw about 80% of the block's power through their M4 bars, so the straps from M5 up are sized for the macros and not for the cells alone.
 The grid uses these layers:
-
-* M1 and M2 follow-pin rails on every row.
-* M5 straps 0.12 um wide and M6 straps 0.288 um wide, a VDD and VSS pair every 5.4 um.
-* M7 straps 0.544 um wide, a pair every 10.8 um.
-* M8 (horizontal) and M9 (vertical) stripes 1.6 um wide, a pair every 21.6 um, which are the block's supply pins.
-
-The straps take about 7% of the M5 tracks, 14% of M6 and 9% of M7.
-Every macro joins the grid from M5 onto its horizontal M4 bars.
-
-Static IR drop must stay within 3% per rail, which is 18.9 mV at the SS supply of 0.63 V.
-The macro powers are 2.0 mW per 256x64, 1.5 mW per 128x64, 1.2 mW for the 64x28, 1.0 mW for the 256x128 and 0.5 mW per 256x32, 31.2 mW in all.
-The cell power comes from the activity of the ``workload_a`` run.
-The chip grid is expected to cross the block with east-west straps, a VDD and a VSS strap every 43.2 um, each landing on every M9 pin of its net that it crosses.
-The analysis therefore places the sources at those crossings (48 per rail, written into the sign-off configuration by ``signoff/power_sources.py``) instead of on every strap.
-
-The densest load is the capture block, with 16 mW on 7,560 um^2 (2.1 uW/um^2, or 1.6 mA per 21.6 um square at 0.63 V).
-We estimate its drop per rail layer by layer, taking 0.4 ohm per square for M5 to M9 and a uniform load fed from both ends of each segment:
 
 .. list-table::
    :header-rows: 1
 
    * - Layer
-     - Segment
-     - Current
-     - Drop (mV)
-   * - M9
-     - 21.6 um each side of a source
-     - 1.6 mA
-     - 3.4
-   * - M8
-     - 21.6 um between M9 stripes
-     - 1.6 mA
-     - 0.9
+     - Direction
+     - Width (um)
+     - VDD and VSS pair every (um)
+     - Spacing in the pair (um)
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - follow-pin rails on every row
+     -
+   * - M5
+     - vertical
+     - 0.216
+     - 2.7
+     - 0.072
+   * - M6
+     - horizontal
+     - 0.544
+     - 5.4
+     - 0.096
    * - M7
-     - 21.6 um between M8 stripes
-     - 0.8 mA
+     - vertical
+     - 0.544
+     - 5.4
+     - 0.224
+   * - M8
+     - horizontal
      - 2.0
-   * - M6 and M5
-     - 10.8 and 5.4 um between straps
-     - 0.2 and 0.1 mA
-     - 0.6
-   * - Vias
-     -
-     -
+     - 10.8
      - 1.0
-   * - Total
-     -
-     -
-     - 7.9
+   * - M9
+     - vertical
+     - 2.0
+     - 10.8
+     - 1.0
 
-This leaves about 11 mV per rail for the cells placed in and around the capture channel.
-The sign-off run gives the real figure.
+The M8 and M9 straps are the block's supply pins.
+The M9 straps run the full core height, VSS centred 4.0 um and VDD 7.0 um from the core's west edge and then every 10.8 um, 23 of each net.
+Every macro joins the grid from M5 onto its horizontal M4 bars.
+The V6 and V8 arrays take a wider cut pitch than the default (0.078 and 0.114 um), because default V6 arrays break the deck's cut spacing and default V8 arrays the GDS wire check.
+
+On the floorplan database the supply takes at most 22.7% of the M5 track length, 26.4% of M6, 28.8% of M7, 48.7% of M8 and 45.5% of M9 (``runs/power_grid.rst``).
+These are upper bounds, since a track counts as taken wherever a supply shape or its spacing covers it.
+With about 20% of M2 to M7 used by signals, each of those layers keeps more than half of its tracks, and M8 and M9 carry no signals.
+
+Static IR drop must stay within 3% per rail.
+The ir check takes it in percent of 0.70 V, with the mode A workload's power at TT and ideal supplies at the feed points.
+The stated macro powers are 2.0 mW per 256x64, 1.5 mW per 128x64, 1.2 mW for the 64x28, 1.0 mW for the 256x128 and 0.5 mW per 256x32, 31.2 mW in all, and the cell power comes from the activity of the ``workload_a`` run.
+The sign-off run's power check gives 126.4 mW, of which 99.6 mW are in the macros (stated powers and Liberty).
+
+The chip grid is expected to cross the block with east-west straps, a VDD and a VSS strap every 43.2 um (VDD at core y = 10.8 + 43.2 k, VSS at 32.4 + 43.2 k), each landing on every M9 strap of its own net that it crosses.
+The analysis therefore feeds each net at those crossings, 4 x 23 = 92 per net, which ``signoff/power_sources.py`` writes into the sign-off configuration.
+
+The earlier grid (M5 0.12 um and M6 0.288 um on 5.4 um, M7 0.544 um on 10.8 um, M8 and M9 1.6 um on 21.6 um) gave 5.85% on VDD and 7.54% on VSS in the sign-off run.
+Reading the check's segment currents against the sheet and cut resistances put the drop of the worst paths in the straps (``runs/power_grid.rst``, in mV):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Worst path
+     - Rails and M2 to M5 stacks
+     - M4 bars and V4
+     - M5 to M7
+     - M8 and M9
+     - Total
+   * - VDD, feedback macro 0, earlier grid
+     - none
+     - 2.1
+     - 18.7
+     - 21.9
+     - 42.9
+   * - VSS, feedback macro 1, earlier grid
+     - none
+     - 2.0
+     - 20.0
+     - 31.1
+     - 53.1
+   * - VDD, outphasing table, present grid
+     - none
+     - 5.6
+     - 1.4
+     - 4.1
+     - 11.1
+   * - VSS, feedback macro 1, present grid
+     - none
+     - 3.4
+     - 5.4
+     - 2.2
+     - 11.2
+
+The rails and via stacks took well under 1 mV anywhere, so the cells' own supply was never the limit.
+The eight feedback macros draw 39 mW in a band 22 um high along the south edge, and the nearest VSS chip strap runs at core y = 32.4 um, so their VSS current travels 20 to 30 um north on M5, M7 and M9.
+We therefore widened the straps from M5 up or set them closer, which brings the vertical sheet resistance of each net from 2.8 to 1.1 ohm per square.
+M6 and M7 are already at the widest entry of the kit's width table, so M7 gets the denser pitch, and M8 stops at its 2.0 um maximum width.
+
+The grid trial (the sign-off run's routed layout with the present grid inserted) gives 1.58% (11.0 mV) on VDD at the outphasing table and 1.64% (11.5 mV) on VSS at feedback macro 1, at the same 126.4 mW.
+On VDD the largest share is now in the M4 bars of the small outphasing table macro.
+No layout has yet been routed around the present grid, so its own ir check has not run.
 
 Clocking
 --------
@@ -1077,9 +1137,12 @@ The ``core_clk`` tree is built by the flow's own script rather than the stock bu
 * The divider register and the feedback macro switch's read gate hang on the switch output, and the write gate on the feedback multiplexer output, as in the budget.
 * The feedback macro clock runs from the macro switch to a trunk buffer between the two south groups, a ``BUFx24`` at the centre of each group and a ``BUFx12f`` beside each macro.
 * The stock builder builds ``aclk``, the ``fb_clk`` register tree, ``scan_clk`` and the switch legs, and the ``aclk`` and ``fb_clk`` roots get their own buffers after it has run.
+* The stock builder left the feedback macro switch's write-leg synchroniser at the far end of a long ``fb_clk`` leaf, and in the sign-off run its clock pins saw up to 80.1 ps of slew at TT against 60 ps.
+  A ``BUFx6f`` beside its two flops now drives them from that leaf.
 
-On the placement of ``924da5d`` with placement parasitics (``make cts``, ``mode_a``), ``core_clk`` arrives at 277 to 321 ps, ``aclk`` at 349 to 352 ps and ``fb_clk`` at 239 to 285 ps, so every cap and skew limit is met.
-The routed figures are in the sign-off run record.
+On the placement of ``924da5d`` with placement parasitics (``make cts``, ``mode_a``), before the write-leg buffer, ``core_clk`` arrived at 277 to 321 ps, ``aclk`` at 349 to 352 ps and ``fb_clk`` at 239 to 285 ps, so every cap and skew limit was met.
+On the routed layout of the sign-off run (``make clock-report`` with its SS parasitics, ``mode_a``), ``core_clk`` arrives at 266.7 to 305.2 ps, ``aclk`` at 329.7 to 333.4 ps and ``fb_clk`` at 224.3 to 263.0 ps.
+No routed figure exists yet with the write-leg buffer in place.
 
 Switching pulses
 ~~~~~~~~~~~~~~~~
@@ -1112,7 +1175,8 @@ Chains
 ~~~~~~
 
 The core is cut into eight vertical strips holding equal numbers of registers, numbered from west to east.
-Chain k runs south through the west half of strip k and back north through its east half, so it starts and ends at the north edge, where ``scan_in[k]`` and ``scan_out[k]`` stand beside each other in chain order.
+Chain k runs south through the west half of strip k and back north through its east half, so it starts and ends at the north edge.
+``scan_in[k]`` and ``scan_out[k]`` stand beside each other at the east end of the north pin row, in chain order, rather than above strip k.
 A synchroniser's two stages count as one unit when the strips are cut, so chain lengths differ by at most two registers.
 The rules for stitching are:
 
@@ -1124,6 +1188,15 @@ The rules for stitching are:
 
 Shift runs at 100 MHz on ``scan_clk``, with the scan ports timed at 0 to 20% of its period.
 Every register, the switch synchronisers included, takes ``scan_clk`` in test mode, the ``dclk`` leg synchronisers through a test multiplexer on their clocks.
+
+Scan enable and test mode nets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scan_en`` reaches every scan register and ``test_mode`` every clock gate and test multiplexer, and the functional constraints hold both at 0 by case analysis.
+The placement stage buffers the ports, but that step skips inputs held by case analysis, and the electrical repair leaves a net held constant alone.
+The stage therefore puts a ``BUFx4f`` by each of the two pins and releases the case analysis while the electrical repair builds their trees, then holds both ports at 0 again for the timing repair.
+The sign-off run's layout predates this step, and there ``scan_en`` drove its 7,943 scan enables from the pin, with 10.7 pF on the chip's driver at FF and shift setup missing by 110.9 ns.
+The ECO setup stage builds the same trees for a port that is still driven from its pin.
 
 Clock gates
 ~~~~~~~~~~~
@@ -1148,6 +1221,71 @@ Timing across levels
 
 The design is flat, so there is no flat-timing script across levels.
 Shift timing is signed off in the ``shift`` mode with ``scan_clk`` as the only clock.
+
+Flow and timing closure
+-----------------------
+
+Synthesis
+~~~~~~~~~
+
+Yosys maps the logic and the flops to LVT cells at SS, and SLVT is offered to the repair steps only.
+Register arrays are mapped to flops word by word before the generic synthesis, which would otherwise share and widen them.
+Every flop is kept through the generic synthesis, and the later passes leave flops without an initial value unmerged, so registers with equal next states (``s_axi_awready`` and ``s_axi_arready``) stay apart.
+Each RTL register therefore keeps flops of its own name, which the sign-off rtl check needs because it pairs registers by name.
+
+Repair by stage
+~~~~~~~~~~~~~~~
+
+Every repair session loads one corner.
+With SS and FF loaded together, the generated clocks take the slow corner's latency at the fast corner, and a repair then chases hold misses that no single-corner analysis shows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Mode
+     - Corner
+     - Repair
+   * - Placement
+     - ``mode_a``
+     - SS
+     - electrical, with the ``scan_en`` and ``test_mode`` trees, then setup
+   * - Clock tree
+     - ``mode_a``
+     - SS
+     - setup, then hold
+   * - Global route
+     - ``mode_a``
+     - SS
+     - electrical, setup with 12 ps margin, hold with 15 ps
+   * - Hold, five sessions in this order
+     - ``mode_a``, ``mode_b``, ``mode_b``, ``shift``, ``shift``
+     - FF, FF, SS, SS, FF
+     - hold with 10, 5, 5, 10 and 10 ps margin
+   * - ECO setup, on the routed layout
+     - ``mode_a``
+     - SS
+     - setup with 3 ps margin, and the ``scan_en`` and ``test_mode`` trees if missing
+   * - ECO hold, on the routed layout
+     - ``mode_a``
+     - FF
+     - hold with 5 ps margin
+
+On the sign-off run's layout the global route estimate met setup at +0.01 ps, and the extracted SS wires missed it by 9.6 ps on the same tap registers.
+Setup is therefore repaired at global route with 12 ps to spare.
+
+Hold is repaired in a session for each mode and corner, each starting from the database of the one before, because each mode has its own clocks and case analysis.
+In the sign-off run, where FF hold had been repaired in ``mode_a`` only, hold missed by 11.2 ps in ``mode_a`` at FF, by 45.8 ps in ``mode_b`` at FF, by 25.5 ps in ``mode_b`` at SS (at the switch synchroniser) and by 195 ps in ``shift``.
+A session sees the setup slack of its own mode only, so its margin is kept small.
+The first session turns the 2.16 um strips in front of the macro pins into hard blockages before it repairs.
+As soft blockages they had let the legaliser pack hold buffers against the capture macro pins, where the router found no path (DRT-0255).
+
+The ECO stages run after the detailed route on extracted wires, and the final stage and the GDS are built from the ECO hold database.
+Unchanged cells are locked through legalisation, so only new and resized cells move and only the nets they touch are routed again, in at most 16 rounds.
+Extraction reorders every wire of the block, which the detailed router then reads as broken, so each wire is copied before extraction and put back after it.
+The router can stop with DRT-1231 on a pin of an untouched net whose old wire blocks its only access point once new cells stand beside it.
+The stage then takes the pin from its log, removes that net's wire and routes again, at most four times.
+The sign-off run's layout predates the ECO stages in the chain, and its GDS came from the detailed route.
 
 Verification plan
 -----------------
