@@ -1,0 +1,8 @@
+source flow/handoff/corner.tcl
+
+read_verilog $::env(NETLIST)
+link_design $::env(BLOCK)
+read_parasitics
+read_sdc $::env(SDC)
+
+worst_slacks $::env(OUTPUT)
