@@ -126,6 +126,21 @@ what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awprot", "s_axi_arprot"]
 reason = "addresses are word aligned, so bits 1 and 0 are ignored, and the protection attributes are ignored, as the interface document states"
 
+# HAND-OFF VIEWS
+# make handoff writes them from the final layout, and make handoff-update copies them here.
+
+[[rebuilt]]
+committed = "handoff/dessiatine.lef"
+built = "build/handoff/dessiatine.lef"
+
+[[rebuilt]]
+committed = "handoff/dessiatine_pins.tsv"
+built = "build/handoff/dessiatine_pins.tsv"
+
+[[rebuilt]]
+committed = "handoff/lib/*.lib"
+built = "build/handoff/lib/*.lib"
+
 [power]
 # Written by signoff/power_sources.py.
 mode = "mode_a"
