@@ -209,9 +209,17 @@ while {[catch {detailed_route -output_drc $report_dir/eco_${repair}_drc.rpt -dro
   if {$attempts > 4 || [llength $pins] == 0} {
     error "ECO detailed route failed: $message"
   }
-  set pin [string map {\\ {}} [lindex $pins end]]
+  # The log escapes the brackets of a name, which the database may or may not keep.
+  set pin [lindex $pins end]
   regexp {^(.*)/([^/]+)$} $pin -> inst_name pin_name
-  set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ {}} $inst_name]]
+  }
+  if {$inst eq "NULL"} {
+    error "ECO detailed route failed at $pin, which is not in the database"
+  }
+  set net [[$inst findITerm $pin_name] getNet]
   puts "ECO route attempt $attempts stopped at $pin, destroying the wire of [$net getName]"
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
