@@ -40,6 +40,7 @@ HOLD_DB := $(FLOW_DIR)/7_1_hold.odb
 DETAIL_ROUTE_DB := $(FLOW_DIR)/8_detail_route.odb
 ECO_SETUP_DB := $(FLOW_DIR)/8_1_eco_setup.odb
 ECO_HOLD_DB := $(FLOW_DIR)/8_2_eco_hold.odb
+ECO_HOLD_B_DB := $(FLOW_DIR)/8_3_eco_hold_mode_b.odb
 FINAL_DIR := $(FLOW_DIR)/final
 FINAL_DB := $(FINAL_DIR)/$(BLOCK).odb
 FINAL_GDS := $(FINAL_DIR)/$(BLOCK).gds
@@ -55,7 +56,7 @@ cts: $(CTS_DB)
 global-route: $(GLOBAL_ROUTE_DB)
 hold: $(HOLD_DB)
 detail-route: $(DETAIL_ROUTE_DB)
-eco: $(ECO_HOLD_DB)
+eco: $(ECO_HOLD_B_DB)
 final: $(FINAL_DB)
 gds: $(FINAL_GDS)
 
@@ -133,7 +134,10 @@ $(HASH_DIR)/eco_setup: $(DETAIL_ROUTE_DB) FORCE
 $(HASH_DIR)/eco_hold: $(ECO_SETUP_DB) FORCE
 	$(call hash_inputs,$< $(SDC_FILES) flow/lib/eco.tcl $(COMMON_TCL),FF hold)
 
-$(HASH_DIR)/final: $(ECO_HOLD_DB) FORCE
+$(HASH_DIR)/eco_hold_b: $(ECO_HOLD_DB) FORCE
+	$(call hash_inputs,$< $(SDC_FILES) flow/lib/eco.tcl $(COMMON_TCL),FF hold mode_b)
+
+$(HASH_DIR)/final: $(ECO_HOLD_B_DB) FORCE
 	$(call hash_inputs,$< flow/lib/final.tcl $(OPEN_TCL))
 
 $(HASH_DIR)/gds: $(FINAL_DB) FORCE
@@ -202,18 +206,22 @@ $(DETAIL_ROUTE_DB): $(HASH_DIR)/detail_route
 	INPUT=$(HOLD_DB) OUTPUT=$@ \
 	  $(call OPENROAD,detail_route,flow/lib/detail_route.tcl)
 
-# Setup is repaired at SS and hold at FF on the routed wires, one corner a session.
+# Setup is repaired at SS and hold at FF on the routed wires, one corner and mode a session.
 $(ECO_SETUP_DB): $(HASH_DIR)/eco_setup
-	INPUT=$(DETAIL_ROUTE_DB) OUTPUT=$@ ECO_CORNER=SS ECO_REPAIR=setup ECO_LOG=$(LOG_DIR)/eco_setup.log \
+	INPUT=$(DETAIL_ROUTE_DB) OUTPUT=$@ ECO_CORNER=SS ECO_REPAIR=setup ECO_MODE=mode_a ECO_LOG=$(LOG_DIR)/eco_setup.log \
 	  $(call OPENROAD,eco_setup,flow/lib/eco.tcl)
 
 $(ECO_HOLD_DB): $(HASH_DIR)/eco_hold
-	INPUT=$(ECO_SETUP_DB) OUTPUT=$@ ECO_CORNER=FF ECO_REPAIR=hold ECO_LOG=$(LOG_DIR)/eco_hold.log \
+	INPUT=$(ECO_SETUP_DB) OUTPUT=$@ ECO_CORNER=FF ECO_REPAIR=hold ECO_MODE=mode_a ECO_LOG=$(LOG_DIR)/eco_hold.log \
 	  $(call OPENROAD,eco_hold,flow/lib/eco.tcl)
+
+$(ECO_HOLD_B_DB): $(HASH_DIR)/eco_hold_b
+	INPUT=$(ECO_HOLD_DB) OUTPUT=$@ ECO_CORNER=FF ECO_REPAIR=hold ECO_MODE=mode_b ECO_LOG=$(LOG_DIR)/eco_hold_mode_b.log \
+	  $(call OPENROAD,eco_hold_mode_b,flow/lib/eco.tcl)
 
 $(FINAL_DB): $(HASH_DIR)/final
 	mkdir -p $(FINAL_DIR)
-	INPUT=$(ECO_HOLD_DB) OUTPUT=$@ \
+	INPUT=$(ECO_HOLD_B_DB) OUTPUT=$@ \
 	  $(call OPENROAD,final,flow/lib/final.tcl)
 	$(call IMAGE,$@,final)
 

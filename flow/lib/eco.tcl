@@ -7,6 +7,8 @@ source flow/$::env(BLOCK)/setup.tcl
 set report_dir $::env(FLOW_DIR)/reports
 set corner $::env(ECO_CORNER)
 set repair $::env(ECO_REPAIR)
+set mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "mode_a"}]
+set tag ${repair}_$mode
 set_thread_count $::env(THREADS)
 source $platform_dir/liberty_suppressions.tcl
 read_lef $tech_lef
@@ -18,7 +20,7 @@ foreach lib [concat [cell_libs $corner [lsort -unique [concat $place_vts R]]] [m
 }
 read_db $::env(INPUT)
 set ::clock_tree_built 1
-read_sdc $sdc_main
+read_sdc $::env(SDC_DIR)/$mode.sdc
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set_dont_use *_ASAP7_75t_R
@@ -45,7 +47,7 @@ define_process_corner -ext_model_index 0 X
 # checkConnectivity breaks on untouched nets), so each wire is copied first
 # and put back once the parasitics are written.
 proc extract {} {
-  global platform_dir report_dir repair
+  global platform_dir report_dir tag
   set block [ord::get_db_block]
   set copies {}
   foreach net [$block getNets] {
@@ -56,7 +58,7 @@ proc extract {} {
     lappend copies $net $copy [list [$wire length] [$wire count]]
   }
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $report_dir/eco_$repair.spef
+  write_spef $report_dir/eco_$tag.spef
   set differ 0
   foreach {net copy size} $copies {
     odb::dbWire_destroy [$net getWire]
@@ -67,11 +69,11 @@ proc extract {} {
   if {$differ > 0} {
     error "$differ wires differ from their copies after extraction"
   }
-  read_spef $report_dir/eco_$repair.spef
+  read_spef $report_dir/eco_$tag.spef
 }
 
 extract
-puts "ECO $repair at $corner, before"
+puts "ECO $repair in $mode at $corner, before"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
@@ -190,7 +192,7 @@ foreach name [dict keys $touched] {
   incr rerouted
 }
 puts "ECO [expr {[llength [$block getInsts]] - [dict size $inst_before]}] cells added, $rerouted nets to route again"
-global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion_eco_$repair.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion_eco_$tag.rpt
 
 # DETAILED ROUTE
 # The changes are local, and a marker that survives 16 rounds has survived
@@ -199,8 +201,9 @@ global_route -end_incremental -allow_congestion -congestion_report_file $report_
 # wire blocks its only access point once new cells stand beside it. The pin
 # is read from this session's log, its net's wire is destroyed, and the
 # route runs again.
+# With nothing changed, the router is not run.
 set attempts 0
-while {[catch {detailed_route -output_drc $report_dir/eco_${repair}_drc.rpt -droute_end_iter 16 -or_seed 1 -verbose 1} message]} {
+while {$rerouted > 0 && [catch {detailed_route -output_drc $report_dir/eco_${tag}_drc.rpt -droute_end_iter 16 -or_seed 1 -verbose 1} message]} {
   incr attempts
   set channel [open $::env(ECO_LOG) r]
   set log [read $channel]
@@ -227,7 +230,7 @@ while {[catch {detailed_route -output_drc $report_dir/eco_${repair}_drc.rpt -dro
 }
 
 extract
-puts "ECO $repair at $corner, after"
+puts "ECO $repair in $mode at $corner, after"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
