@@ -259,20 +259,24 @@ cell-report:
 	  | tee $(FLOW_DIR)/reports/cells.rpt | grep -E "^cells|^CELLS"
 
 # SIGN-OFF
-# Every check runs even after one fails, and the target fails if any did. The sign-off command
-# extracts the routed layout, and the clock report then reads its slow-corner SPEF. The hand-off
-# views are built first from the command's own extraction, because the full run compares the
-# committed views with them.
+# Every check runs even after one fails, and the target fails if any did. The hand-off views are
+# built first from the sign-off command's own extraction, because the full run compares the
+# committed views with them. The netlist simulations run beside the full run, and the clock
+# report reads the slow-corner SPEF of that same extraction.
 SIGNOFF_DIR := build/signoff/$(BLOCK)
 HANDOFF_PARASITICS := build/signoff/$(BLOCK)-parasitics
 signoff: $(FINAL_GDS)
 	status=0; \
 	signoff run signoff/$(BLOCK).toml --only parasitics --out $(HANDOFF_PARASITICS) || status=1; \
 	$(MAKE) --no-print-directory handoff SIGNOFF_DIR=$(HANDOFF_PARASITICS) || status=1; \
+	mkdir -p $(LOG_DIR); \
+	{ $(MAKE) --no-print-directory netlist-sims > $(LOG_DIR)/netlist_sims.log 2>&1; echo $$? > $(LOG_DIR)/netlist_sims.status; } & \
 	signoff run signoff/$(BLOCK).toml --record || status=1; \
-	$(MAKE) --no-print-directory clock-report CLOCK_DB=$(FINAL_DB) SPEF=$(SIGNOFF_DIR)/parasitics/SS.spef || status=1; \
+	$(MAKE) --no-print-directory clock-report CLOCK_DB=$(FINAL_DB) SPEF=$(HANDOFF_PARASITICS)/parasitics/SS.spef || status=1; \
 	$(MAKE) --no-print-directory cell-report || status=1; \
-	$(MAKE) --no-print-directory netlist-sims || status=1; \
+	wait; \
+	cat $(LOG_DIR)/netlist_sims.log; \
+	test "$$(cat $(LOG_DIR)/netlist_sims.status)" = 0 || status=1; \
 	exit $$status
 
 include tests/netlist/netlist.mk
