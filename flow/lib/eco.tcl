@@ -163,18 +163,51 @@ check_placement -verbose
 
 # CHANGED NETS
 set touched {}
+set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
   if {![dict exists $inst_before $name] || [dict get $inst_before $name] ne $now} {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set touched [$net getName] 1
+    lappend changed $inst
+  }
+}
+
+# A new or moved cell can take the only access point of a pin beside it
+# whose old wire stays, and the router then stopped with DRT-1231 on an
+# untouched register, twice in one scratch round. The nets of every cell in
+# the same or an adjacent row within a micron of a changed cell are routed
+# again as well.
+set dbu [$block getDbUnitsPerMicron]
+set row_height [expr {round(0.27 * $dbu)}]
+set reach $dbu
+set rows {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { continue }
+  set box [$inst getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+set neighbours {}
+foreach inst $changed {
+  set box [$inst getBBox]
+  foreach y [list [expr {[$box yMin] - $row_height}] [$box yMin] [expr {[$box yMin] + $row_height}]] {
+    if {![dict exists $rows $y]} { continue }
+    foreach entry [dict get $rows $y] {
+      lassign $entry x_min x_max other
+      if {$x_max >= [$box xMin] - $reach && $x_min <= [$box xMax] + $reach} {
+        dict set neighbours [$other getName] $other
       }
     }
   }
 }
+foreach inst [concat $changed [dict values $neighbours]] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] 1
+    }
+  }
+}
+puts "ECO [llength $changed] cells changed, [dict size $neighbours] cells beside them"
 foreach net [$block getNets] {
   if {[$net isSpecial]} { continue }
   set name [$net getName]
