@@ -265,9 +265,13 @@ cell-report:
 # report reads the slow-corner SPEF of that same extraction.
 SIGNOFF_DIR := build/signoff/$(BLOCK)
 HANDOFF_PARASITICS := build/signoff/$(BLOCK)-parasitics
+$(HANDOFF_PARASITICS)/parasitics/SS.spef: $(FINAL_GDS)
+	signoff run signoff/$(BLOCK).toml --only parasitics --out $(HANDOFF_PARASITICS)
+	test -s $@
+
 signoff: $(FINAL_GDS)
 	status=0; \
-	signoff run signoff/$(BLOCK).toml --only parasitics --out $(HANDOFF_PARASITICS) || status=1; \
+	$(MAKE) --no-print-directory $(HANDOFF_PARASITICS)/parasitics/SS.spef || status=1; \
 	$(MAKE) --no-print-directory handoff SIGNOFF_DIR=$(HANDOFF_PARASITICS) || status=1; \
 	mkdir -p $(LOG_DIR); \
 	{ $(MAKE) --no-print-directory netlist-sims > $(LOG_DIR)/netlist_sims.log 2>&1; echo $$? > $(LOG_DIR)/netlist_sims.status; } & \
