@@ -272,7 +272,7 @@ $(HANDOFF_PARASITICS)/parasitics/SS.spef: $(FINAL_GDS)
 signoff: $(FINAL_GDS)
 	status=0; \
 	$(MAKE) --no-print-directory $(HANDOFF_PARASITICS)/parasitics/SS.spef || status=1; \
-	$(MAKE) --no-print-directory handoff SIGNOFF_DIR=$(HANDOFF_PARASITICS) || status=1; \
+	$(MAKE) --no-print-directory handoff-views SIGNOFF_DIR=$(HANDOFF_PARASITICS) || status=1; \
 	mkdir -p $(LOG_DIR); \
 	{ $(MAKE) --no-print-directory netlist-sims > $(LOG_DIR)/netlist_sims.log 2>&1; echo $$? > $(LOG_DIR)/netlist_sims.status; } & \
 	signoff run signoff/$(BLOCK).toml --record || status=1; \

@@ -21,14 +21,18 @@ HANDOFF_RUN = > $(HANDOFF_LOGS)/$(1).log 2>&1 || { tail -n 20 $(HANDOFF_LOGS)/$(
 HANDOFF_OPENROAD = openroad -exit -no_init -no_splash -threads $(THREADS) $(2) $(call HANDOFF_RUN,$(1))
 HANDOFF_STA = sta -exit -no_init -no_splash -threads $(THREADS) $(2) $(call HANDOFF_RUN,$(1))
 
-.PHONY: handoff handoff-update
+.PHONY: handoff handoff-views handoff-update
 .SECONDARY: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/$(BLOCK)_$(mode)_model.sdc)
 
 # The slack comparison comes last, so that a serial make has built every view before it can fail.
-handoff: $(HANDOFF_DIR)/$(BLOCK).odb $(HANDOFF_DIR)/$(BLOCK).def $(HANDOFF_DIR)/$(BLOCK).gds \
+# The sign-off target builds the views alone, and make handoff adds the comparison.
+handoff-views: $(HANDOFF_DIR)/$(BLOCK).odb $(HANDOFF_DIR)/$(BLOCK).def $(HANDOFF_DIR)/$(BLOCK).gds \
   $(HANDOFF_NETLIST) $(HANDOFF_DIR)/$(BLOCK)_pg.v $(HANDOFF_SPEF) $(HANDOFF_SDC) \
   $(HANDOFF_DIR)/$(BLOCK).lef $(HANDOFF_WORK)/lef_check.rpt $(HANDOFF_DIR)/$(BLOCK)_pins.tsv \
-  $(HANDOFF_LIBS) $(HANDOFF_DIR)/sdc_slack.rpt
+  $(HANDOFF_LIBS)
+
+handoff: handoff-views
+	$(MAKE) --no-print-directory $(HANDOFF_DIR)/sdc_slack.rpt SIGNOFF_DIR=$(SIGNOFF_DIR)
 
 handoff-update: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_COMMITTED)) $(HANDOFF_WORK)/lef_check.rpt
 	mkdir -p handoff/lib
