@@ -18,3 +18,9 @@ global-route-244e8f5,global route,0.01,0.0,15.32,0,,11977,,SS setup and hold rep
 hold-fast-a5bdfb6,hold at FF,,,-12.76,0,,12034,,FF alone; -35.2 ps before; TNS -307 ps after; full global route after the repair
 detail-route-c34bda3,detail route,-9.64,-31.0,13.65,,1,12034,,SS extracted by OpenRCX in the ECO session; one M4 spacing marker from iteration 10 to 64; 54 min on 9 threads
 eco-0fa70fa,eco,0.56,,,,,,,setup repair and scan_en tree on the routed database; detailed route stopped on a connectivity break (in_i[15]); not in the GDS
+place-f217907,place,-3.70,-33.1,22.7,,,11832,88490,second full run from synthesis with kept register names and the new grid; scan_en and test_mode trees at placement; mode_a
+cts-a55aadb,cts,-0.04,-0.05,15.04,,,12032,,designed trees with the write-leg synchroniser buffer; core_clk 338 ps skew 61; aclk 354; fb_clk 287 skew 47 (make clock-report on 6_cts.odb)
+global-route-a55aadb,global route,11.17,0.0,15.58,0,,12056,,setup repaired with 12 ps margin; 16 min; 22% of M2 to M7 used
+hold-a55aadb,hold by mode,,,-11.68,0,,12201,,five sessions: mode_a FF -27.3 to +10.0 before a full reroute; mode_b FF -62.0 to +5.0; mode_b SS +29.2; shift SS -44.9 to +11.8; shift FF +10.0
+detail-route-a55aadb,detail route,-12.64,-12.64,28.21,,0,12201,,SS extracted by OpenRCX in the ECO session; no marker after the last iteration; 45 min on 10 threads
+eco-3e34754,eco,3.60,0.0,4.29,,0,12205,,setup at SS then hold at FF in mode_a (-1.05 to +4.29) and mode_b (+4.29 to +5.19); each routed clean; 22 to 23 min a stage on 12 threads
