@@ -278,6 +278,7 @@ signoff: $(FINAL_GDS)
 	signoff run signoff/$(BLOCK).toml --record || status=1; \
 	$(MAKE) --no-print-directory clock-report CLOCK_DB=$(FINAL_DB) SPEF=$(HANDOFF_PARASITICS)/parasitics/SS.spef || status=1; \
 	$(MAKE) --no-print-directory cell-report || status=1; \
+	$(MAKE) --no-print-directory handoff-compare || status=1; \
 	wait; \
 	cat $(LOG_DIR)/netlist_sims.log; \
 	test "$$(cat $(LOG_DIR)/netlist_sims.status)" = 0 || status=1; \

@@ -21,7 +21,7 @@ HANDOFF_RUN = > $(HANDOFF_LOGS)/$(1).log 2>&1 || { tail -n 20 $(HANDOFF_LOGS)/$(
 HANDOFF_OPENROAD = openroad -exit -no_init -no_splash -threads $(THREADS) $(2) $(call HANDOFF_RUN,$(1))
 HANDOFF_STA = sta -exit -no_init -no_splash -threads $(THREADS) $(2) $(call HANDOFF_RUN,$(1))
 
-.PHONY: handoff handoff-views handoff-update
+.PHONY: handoff handoff-views handoff-update handoff-compare
 .SECONDARY: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/$(BLOCK)_$(mode)_model.sdc)
 
 # The slack comparison comes last, so that a serial make has built every view before it can fail.
@@ -118,3 +118,12 @@ $(HANDOFF_DIR)/lib/$(BLOCK)_%_$(1).lib: $(HANDOFF_WORK)/$(BLOCK)_%_model.sdc $(H
 	python3 flow/handoff/liberty.py $(HANDOFF_WORK)/$(BLOCK)_$$*_$(1).lib $$@
 endef
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_view,$(corner))))
+
+# The committed views must equal the built ones byte for byte.
+handoff-compare:
+	status=0; \
+	for file in $(HANDOFF_COMMITTED); do \
+	  cmp -s handoff/$$file $(HANDOFF_DIR)/$$file || { echo "HANDOFF DIFFERS $$file"; status=1; }; \
+	done; \
+	test $$status = 0 && echo "HANDOFF VIEWS EQUAL ($(words $(HANDOFF_COMMITTED)) files)"; \
+	exit $$status
