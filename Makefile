@@ -123,7 +123,7 @@ $(HASH_DIR)/global_route: $(CTS_DB) FORCE
 	$(call hash_inputs,$< $(SDC_FILES) flow/lib/global_route.tcl $(OPEN_TCL))
 
 $(HASH_DIR)/hold: $(GLOBAL_ROUTE_DB) FORCE
-	$(call hash_inputs,$< $(SDC_FILES) $(SDC_DIR)/shift.sdc flow/lib/hold.tcl flow/lib/asap7.tcl flow/$(BLOCK)/setup.tcl,$(HOLD_SESSIONS))
+	$(call hash_inputs,$< $(SDC_FILES) $(SDC_DIR)/shift.sdc flow/lib/hold.tcl flow/lib/shift_view.tcl flow/lib/asap7.tcl flow/$(BLOCK)/setup.tcl,$(HOLD_SESSIONS))
 
 $(HASH_DIR)/detail_route: $(HOLD_DB) FORCE
 	$(call hash_inputs,$< flow/lib/detail_route.tcl $(OPEN_TCL))
