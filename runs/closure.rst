@@ -139,6 +139,9 @@ Misses and their causes
   The flow's shift sessions reported positive slack because OpenSTA passes no rising edge through the scan leg's clock gate while ``test_mode`` holds its enable at 1, so in OpenROAD almost every register is untimed in ``shift``.
   The sign-off command times them.
   The same blind spot makes the hand-off SDC comparison for ``shift`` agree between OpenROAD and OpenSTA while both differ from the sign-off figures.
+  A ``set_logic_dc`` on the scan leg gate's ENA and the read-leg gate's SE before ``read_sdc`` (``flow/lib/shift_view.tcl``) makes OpenROAD time 25,584 hold endpoints, as sign-off does, with the same worst path at -194.9 ps (SS) and -139.0 ps (FF) against sign-off's -192.2 and -142.9 ps on this database.
+  The hold sessions source it from ``1ce52e8``; no run to GDS has used it yet.
+  A scratch ECO round in ``shift`` with it inserted 698 hold buffers, and its process ended during the second routing pass without a message, so it gave no routed result.
 * Electrical.
   The 57 to 76 pins over the slew limit are scan-enable pins, mostly of the results write-data registers in the channel west of the coefficient libraries, all on one branch of the ``scan_en`` tree (buffer ``wire11518``, BUFx24, 93 loads).
   The repairs after placement leave the net alone in ``mode_a`` and ``mode_b``, where case analysis holds it constant, and the ECO setup stage's repair with the case released did not see this branch over its limit.

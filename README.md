@@ -62,7 +62,7 @@ Closed:
 Open, in `signoff/pending` with figures and causes (`runs/closure.rst`):
 
 * Shift hold at `scan_in` and the AXI inputs (-192.2 ps at SS).
-  OpenSTA passes no rising edge through the scan leg's clock gate while `test_mode` holds its enable at 1, so the flow's shift repair saw almost no registers; `flow/lib/shift_view.tcl` releases that constant for OpenROAD sessions and is not yet used by the flow.
+  OpenSTA passes no rising edge through the scan leg's clock gate while `test_mode` holds its enable at 1, so the flow's shift repair saw almost no registers; `flow/lib/shift_view.tcl` releases that constant, and the hold sessions of `1ce52e8` source it, which no run to GDS has used yet.
 * One branch of the `scan_en` tree over the slew limit (up to 451 ps against 320 ps).
 * One `fb_clock` leaf over the TT clock-pin slew limit (69.7 ps against 60 ps).
 * The rebuilt check reads INF against INF in the two shift Liberty views, which `make handoff-compare` finds byte-identical; the INF is the rise delay that OpenSTA cannot compute through that same clock gate.
