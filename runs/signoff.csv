@@ -1,16 +1,16 @@
 name,figure,value
 dessiatine,bench_latency_cycles,17
 dessiatine,bench_samples_per_cycle,1
-dessiatine,cell_area_um2,11869.5
+dessiatine,cell_area_um2,12040.4
 dessiatine,core_area_um2,40560.3
 dessiatine,die_area_um2,42354.9
-dessiatine,excepted_endpoints,3296
+dessiatine,excepted_endpoints,3312
 dessiatine,exceptions,42
-dessiatine,hold_slack_ns,-0.195044
+dessiatine,hold_slack_ns,-0.19222
 dessiatine,max_delays_ns,11.831
 dessiatine,period_ns,0.8138
-dessiatine,power_mw,126.37
-dessiatine,setup_slack_ns,-120.921
-dessiatine,synth_cells,87092
-dessiatine,timed_endpoints,60535
-dessiatine,wire_length_um,590516
+dessiatine,power_mw,126.767
+dessiatine,setup_slack_ns,0.00353
+dessiatine,synth_cells,87232
+dessiatine,timed_endpoints,60809
+dessiatine,wire_length_um,599056

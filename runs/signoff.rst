@@ -1,5 +1,56 @@
+Sign-off run on the closure layout
+==================================
+
+``make signoff`` ran on the GDS of the closure run (flow ``3e34754``, ``runs/closure.rst``) with the pending list of ``811ec83``, in all three modes at SS, TT and FF, and wrote ``runs/signoff.csv`` with ``--record``.
+It first extracted the layout with ``--only parasitics``, built the hand-off views from that extraction, and then ran the full command beside the netlist simulations.
+The full command took 75 minutes, 4,489 s of it in the rtl check, with a ``--release`` run and a scratch ECO sharing the machine.
+Its verdict was SIGNOFF OPEN: 25 checks passed, and slack, clocks, electrical and rebuilt are open, each under its row in ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Figure or first miss
+   * - lock, design, bench, coverage, mutants, size, gatesim
+     - pass
+     - 87,232 synthesised cells, 1.000 samples per cycle, latency 17 cycles
+   * - equiv, rtl, structure, crossings
+     - pass
+     - rtl: 5 of 25,743 compare points rest on 20,000 random cycles
+   * - placement, macros, grid, routing, drc, lvs
+     - pass
+     - no router marker, no DRC violation, no open or short
+   * - power, ir
+     - pass
+     - 126.8 mW (estimate); 1.58% on VDD and 1.64% on VSS
+   * - corners, parasitics, sdc, constrained, exceptions, goals
+     - pass
+     - 42 exceptions over 3,312 endpoints; die 42,355 um^2
+   * - slack
+     - open
+     - shift hold -192.2 ps at SS from ``scan_in[2]`` to ``u_axi_bridge.s_axi_rdata[16]``; every mode A and mode B check meets (setup +3.5 ps at SS)
+   * - clocks
+     - open
+     - clock-pin slew 69.7 ps against 60 ps at TT on 5 of 8,085 pins
+   * - electrical
+     - open
+     - 57 to 76 scan-enable pins at up to 451 ps (SS) and 487 ps (FF) against 320 ps
+   * - rebuilt
+     - open
+     - the two shift Liberty views read INF against INF in a file that ``cmp`` finds equal (listed as a tool fault)
+
+Own reports of the same target:
+
+* insertion and skew at SS: mode A core 322 ps (skew 60), aclk 329 (3), fb_clk 274 (45); mode B core 331, aclk 338, fb_clk 274, all within their limits;
+* cells: 92,018, SLVT 2.6%, utilisation 56.5%;
+* hand-off views equal to the committed ones (``make handoff-compare``);
+* scan shift through 8 chains of 997 to 998 registers and the zero-delay clock-switch run (16 of 16 offsets, shortest pulse 407 ps) pass;
+* the SDF clock-switch run at SS passes 6 of 16 offsets; in the other 10 the core clock turns X from the release of ``rst_n`` at 60 ns, which the zero-delay run on the full netlist does not show, so the cause lies in the timed cut or its annotation and is not analysed yet.
+  The TT and FF runs and the four-state runs had not ended when this record was written.
+
 Sign-off run on the first routed layout
-=======================================
+---------------------------------------
 
 ``make signoff`` ran on the GDS of the routed run in ``runs/route.rst`` (flow of ``2e93d9b``), with all three modes at SS, TT and FF.
 The sign-off command took 28 minutes and wrote ``runs/signoff.csv`` with ``--record``.

@@ -7,7 +7,7 @@ The block is built on ASAP7 at 1,228.8 MHz (mode A) and 983.04 MHz (mode B) with
 
 The design is **not signed off**.
 The closure run rebuilt it from synthesis on the flow of `3e34754` (ECO stages included), and `make signoff` ran on that GDS in all three modes (`mode_a`, `mode_b`, `shift`) at SS, TT and FF, recorded in `runs/signoff.csv` and `runs/signoff.rst`.
-Setup and hold in both functional modes, shift setup, the IR drop, routing, DRC, LVS, equivalence, gate-level simulation, crossings and power pass; the rtl check and the TT and FF clock-switch simulations of that run had not ended when this was written.
+Setup and hold in both functional modes, shift setup, the IR drop, routing, DRC, LVS, equivalence, gate-level simulation, crossings and power pass; the rtl check passes as well (25 checks passed, SIGNOFF OPEN).
 Shift hold, one branch of the `scan_en` tree and one `fb_clock` leaf are open (`signoff/pending`, `runs/closure.rst`).
 
 The RTL is frozen at commit `657a022` with TAPS = 2, and the outline with it: core 246.672 x 164.430 um (40,560 um^2), die 250.992 x 168.750 um (42,355 um^2), from 53% starting utilisation at 3:2 (`doc/plan.rst`, "RTL freeze").
@@ -33,14 +33,14 @@ Figures are on the frozen RTL, from the `make signoff` run on the GDS of flow `3
 | Skew within 80 ps per domain | core 60, aclk 3, fb_clk 45 ps in both modes | same | met |
 | SLVT at most 28% of cells | 2.6% (2,399 of 92,018 cells) | `make cell-report` | met |
 | Static IR drop within 3% per rail | VDD 1.58%, VSS 1.64% | sign-off ir | met |
-| Power on the sustained mode A workload | reported by the sign-off power check, which passes (`runs/signoff.csv`); an estimate, since the SRAM views are typical-only | sign-off power | reported |
+| Power on the sustained mode A workload | 126.8 mW, an estimate, since the SRAM views are typical-only | sign-off power | reported |
 | DRC and LVS clean, no router marker | no DRC violation, no open or short, no router marker | sign-off drc, lvs, routing | met |
-| RTL and netlist agree | equivalence passes (final against synthesis); the rtl check passed on the new synthesised netlist alone (`runs/closure.rst`) and was still running on the final netlist when this table was written | sign-off equiv, rtl | equiv met, rtl pending |
+| RTL and netlist agree | equivalence (final against synthesis) and the rtl comparison pass; 5 of 25,743 compare points rest on 20,000 random cycles | sign-off equiv, rtl | met |
 | Clock-switch netlist simulation: no core_clk pulse under 407 ps from reset release, output correct from the 64th new-clock cycle | zero-delay 16 of 16 offsets, shortest pulse 407 ps; SDF at SS 6 of 16 offsets, the other 10 lose ten core-clock leaf nets of one branch to X from 60 ns | `make netlist-sims` in `make signoff` | open |
 | Scan shift through every chain | 8 chains of 997 to 998 registers, 0 wrong bits | same | met |
 | No control output unknown after reset (four-state) | passes on the RTL; on this layout's netlist the run follows the SDF corners and had not ended when this table was written | same | not yet run on this layout |
 | Line and branch coverage at least 90% | lines 98.8%, branches 97.6% | sign-off coverage | met |
-| About 50,000 cells, 20 macros | 92,018 placed cells (87,252 synthesised), 20 macros | sign-off placement, size | over, listed |
+| About 50,000 cells, 20 macros | 92,018 placed cells (87,232 synthesised), 20 macros | sign-off placement, size | over, listed |
 | Outline 3:2, 53% starting utilisation, die 42,350 to 42,360 um^2 | die 42,354.9 um^2, 56.5% at the end | sign-off goals | met, frozen |
 | Signals on M1 to M7 | no signal wire above M7 | sign-off routing | met |
 
