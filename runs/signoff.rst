@@ -5,6 +5,7 @@ Sign-off run on the closure layout
 It first extracted the layout with ``--only parasitics``, built the hand-off views from that extraction, and then ran the full command beside the netlist simulations.
 The full command took 75 minutes, 4,489 s of it in the rtl check, with a ``--release`` run and a scratch ECO sharing the machine.
 Its verdict was SIGNOFF OPEN: 25 checks passed, and slack, clocks, electrical and rebuilt are open, each under its row in ``signoff/pending``.
+A ``--release`` run on the same GDS and commit (``--out build/signoff/release``) gave SIGNOFF FAIL with 26 checks passed and the same four failed, because the release bars allow no open item.
 
 .. list-table::
    :header-rows: 1

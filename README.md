@@ -8,6 +8,7 @@ The block is built on ASAP7 at 1,228.8 MHz (mode A) and 983.04 MHz (mode B) with
 The design is **not signed off**.
 The closure run rebuilt it from synthesis on the flow of `3e34754` (ECO stages included), and `make signoff` ran on that GDS in all three modes (`mode_a`, `mode_b`, `shift`) at SS, TT and FF, recorded in `runs/signoff.csv` and `runs/signoff.rst`.
 Setup and hold in both functional modes, shift setup, the IR drop, routing, DRC, LVS, equivalence, gate-level simulation, crossings and power pass; the rtl check passes as well (25 checks passed, SIGNOFF OPEN).
+`signoff run signoff/dessiatine.toml --release` on the same GDS, at `811ec83`, gave SIGNOFF FAIL (26 passed; slack, clocks, electrical and rebuilt failed, because the release bars allow no open item), so no release 1.0 is named yet.
 Shift hold, one branch of the `scan_en` tree and one `fb_clock` leaf are open (`signoff/pending`, `runs/closure.rst`).
 
 The RTL is frozen at commit `657a022` with TAPS = 2, and the outline with it: core 246.672 x 164.430 um (40,560 um^2), die 250.992 x 168.750 um (42,355 um^2), from 53% starting utilisation at 3:2 (`doc/plan.rst`, "RTL freeze").
