@@ -41,6 +41,7 @@ DETAIL_ROUTE_DB := $(FLOW_DIR)/8_detail_route.odb
 ECO_SETUP_DB := $(FLOW_DIR)/8_1_eco_setup.odb
 ECO_HOLD_DB := $(FLOW_DIR)/8_2_eco_hold.odb
 ECO_HOLD_B_DB := $(FLOW_DIR)/8_3_eco_hold_mode_b.odb
+ECO_HOLD_SHIFT_DB := $(FLOW_DIR)/8_4_eco_hold_shift.odb
 FINAL_DIR := $(FLOW_DIR)/final
 FINAL_DB := $(FINAL_DIR)/$(BLOCK).odb
 FINAL_GDS := $(FINAL_DIR)/$(BLOCK).gds
@@ -56,7 +57,7 @@ cts: $(CTS_DB)
 global-route: $(GLOBAL_ROUTE_DB)
 hold: $(HOLD_DB)
 detail-route: $(DETAIL_ROUTE_DB)
-eco: $(ECO_HOLD_B_DB)
+eco: $(ECO_HOLD_SHIFT_DB)
 final: $(FINAL_DB)
 gds: $(FINAL_GDS)
 
@@ -137,7 +138,10 @@ $(HASH_DIR)/eco_hold: $(ECO_SETUP_DB) FORCE
 $(HASH_DIR)/eco_hold_b: $(ECO_HOLD_DB) FORCE
 	$(call hash_inputs,$< $(SDC_FILES) flow/lib/eco.tcl $(COMMON_TCL),FF hold mode_b)
 
-$(HASH_DIR)/final: $(ECO_HOLD_B_DB) FORCE
+$(HASH_DIR)/eco_hold_shift: $(ECO_HOLD_B_DB) FORCE
+	$(call hash_inputs,$< $(SDC_DIR)/shift.sdc flow/lib/shift_view.tcl flow/lib/eco.tcl $(COMMON_TCL),SS hold shift)
+
+$(HASH_DIR)/final: $(ECO_HOLD_SHIFT_DB) FORCE
 	$(call hash_inputs,$< flow/lib/final.tcl $(OPEN_TCL))
 
 $(HASH_DIR)/gds: $(FINAL_DB) FORCE
@@ -219,9 +223,15 @@ $(ECO_HOLD_B_DB): $(HASH_DIR)/eco_hold_b
 	INPUT=$(ECO_HOLD_DB) OUTPUT=$@ ECO_CORNER=FF ECO_REPAIR=hold ECO_MODE=mode_b ECO_LOG=$(LOG_DIR)/eco_hold_mode_b.log \
 	  $(call OPENROAD,eco_hold_mode_b,flow/lib/eco.tcl)
 
+# Shift hold is repaired at SS, where it is shortest, with the scan leg's
+# clock gate timed (flow/lib/shift_view.tcl).
+$(ECO_HOLD_SHIFT_DB): $(HASH_DIR)/eco_hold_shift
+	INPUT=$(ECO_HOLD_B_DB) OUTPUT=$@ ECO_CORNER=SS ECO_REPAIR=hold ECO_MODE=shift ECO_LOG=$(LOG_DIR)/eco_hold_shift.log \
+	  $(call OPENROAD,eco_hold_shift,flow/lib/eco.tcl)
+
 $(FINAL_DB): $(HASH_DIR)/final
 	mkdir -p $(FINAL_DIR)
-	INPUT=$(ECO_HOLD_B_DB) OUTPUT=$@ \
+	INPUT=$(ECO_HOLD_SHIFT_DB) OUTPUT=$@ \
 	  $(call OPENROAD,final,flow/lib/final.tcl)
 	$(call IMAGE,$@,final)
 

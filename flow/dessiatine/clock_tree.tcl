@@ -329,6 +329,62 @@ proc buffer_tree_root {source_pin master_name name} {
   add_clock_buffer $master_name $name $net $loads $x $y
 }
 
+# LEAF BUFFERS
+# The stock builder places its buffers on an H-tree grid, and a leaf whose
+# sinks lie off that grid then drives them over a long run. On the closure
+# layout of flow 3e34754 the leaf clkbuf_4_10__f_fb_clock stood 55 um south of
+# its seven sinks (the feedback front end's activity and start registers and
+# three lockup latches), whose clock pins saw 69.7 ps of slew at TT against
+# 60. A leaf buffer whose sinks' centre lies more than leaf_pull_um from it is
+# moved to that centre, so its parent drives the run into one buffer input
+# and the leaf drives only the short nets to its sinks.
+set leaf_pull_um 20
+
+proc pull_leaf_buffers {} {
+  global leaf_pull_um
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    set x 0.0
+    set y 0.0
+    set count 0
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      if {[string match clkbuf_* [[$iterm getInst] getName]]} {
+        set leaf 0
+      }
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      set x [expr {$x + $pin_x}]
+      set y [expr {$y + $pin_y}]
+      incr count
+    }
+    if {!$leaf || $count == 0} {
+      continue
+    }
+    set x [expr {$x / $count}]
+    set y [expr {$y / $count}]
+    lassign [[$inst findITerm Y] getAvgXY] found out_x out_y
+    set distance [expr {(abs($x - $out_x) + abs($y - $out_y)) / double($dbu)}]
+    if {$distance <= $leaf_pull_um} {
+      continue
+    }
+    lassign [clear_of_macros $x $y] x y
+    set master [$inst getMaster]
+    $inst setLocation [expr {round($x - [$master getWidth] / 2.0)}] [expr {round($y - [$master getHeight] / 2.0)}]
+    puts [format "CLOCK leaf %s moved %.1f um to the centre of its %d sinks" [$inst getName] $distance $count]
+    incr moved
+  }
+  puts "CLOCK $moved leaf buffers moved"
+}
+
 # TREE STAGE
 # The remaining clocks (aclk, fb_clock, scan_clk and the switch leg clocks)
 # keep the stock builder, which is told their nets by name. Its clock net
@@ -345,6 +401,7 @@ proc build_clock_trees {} {
     -clk_nets {aclk fb_clock scan_clk u_clock_switch.leg_clock_a u_clock_switch.leg_clock_b} \
     -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 40 \
     -no_insertion_delay -apply_ndr none
+  pull_leaf_buffers
   buffer_clock_pins
   buffer_tree_root u_clock_divider.u_bypass_mux.u_cell/Y BUFx24_ASAP7_75t_SL aclk_root_buffer
   buffer_tree_root u_fb_clock_mux.u_cell/Y BUFx4f_ASAP7_75t_SL fb_clock_root_buffer

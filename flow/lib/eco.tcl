@@ -20,6 +20,9 @@ foreach lib [concat [cell_libs $corner [lsort -unique [concat $place_vts R]]] [m
 }
 read_db $::env(INPUT)
 set ::clock_tree_built 1
+if {$mode eq "shift"} {
+  source flow/lib/shift_view.tcl
+}
 read_sdc $::env(SDC_DIR)/$mode.sdc
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
