@@ -8,7 +8,7 @@ HANDOFF_CORNERS := SS TT FF
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_LOGS := $(HANDOFF_DIR)/logs
 HANDOFF_NETLIST := $(HANDOFF_DIR)/$(BLOCK).v
-HANDOFF_TCL := flow/handoff/corner.tcl flow/lib/asap7.tcl flow/$(BLOCK)/setup.tcl
+HANDOFF_TCL := flow/handoff/corner.tcl flow/lib/shift_view.tcl flow/lib/asap7.tcl flow/$(BLOCK)/setup.tcl
 
 HANDOFF_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/spef/$(BLOCK)_$(corner).spef)
 HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/sdc/$(BLOCK)_$(mode).sdc)
@@ -78,7 +78,7 @@ $(HANDOFF_WORK)/lef_check.rpt: $(HANDOFF_DIR)/$(BLOCK).lef flow/handoff/check_le
 $(HANDOFF_DIR)/sdc/$(BLOCK)_%.sdc $(HANDOFF_WORK)/$(BLOCK)_%_model.sdc: $(SDC_DIR)/%.sdc $(FINAL_DB) $(HANDOFF_SPEF) \
   flow/handoff/resolve_sdc.tcl flow/handoff/sdc.py $(HANDOFF_TCL)
 	mkdir -p $(HANDOFF_DIR)/sdc $(HANDOFF_WORK) $(HANDOFF_LOGS)
-	BLOCK=$(BLOCK) CORNER="$(HANDOFF_CORNERS)" FINAL_DB=$(FINAL_DB) SPEF="$(HANDOFF_SPEF)" PROJECT_SDC=$< \
+	BLOCK=$(BLOCK) MODE=$* CORNER="$(HANDOFF_CORNERS)" FINAL_DB=$(FINAL_DB) SPEF="$(HANDOFF_SPEF)" PROJECT_SDC=$< \
 	  OUTPUT=$(HANDOFF_WORK)/$(BLOCK)_$*.sdc $(call HANDOFF_OPENROAD,resolve_$*,flow/handoff/resolve_sdc.tcl)
 	python3 flow/handoff/sdc.py handoff $< $(HANDOFF_WORK)/$(BLOCK)_$*.sdc $(HANDOFF_DIR)/sdc/$(BLOCK)_$*.sdc
 	python3 flow/handoff/sdc.py model $< $(HANDOFF_WORK)/$(BLOCK)_$*.sdc $(HANDOFF_WORK)/$(BLOCK)_$*_model.sdc
@@ -88,7 +88,7 @@ define handoff_project
 $(HANDOFF_WORK)/project_%_$(1).tsv: $(SDC_DIR)/%.sdc $(FINAL_DB) $(HANDOFF_DIR)/spef/$(BLOCK)_$(1).spef \
   flow/handoff/project_sdc.tcl $(HANDOFF_TCL)
 	mkdir -p $(HANDOFF_WORK) $(HANDOFF_LOGS)
-	BLOCK=$(BLOCK) CORNER=$(1) FINAL_DB=$(FINAL_DB) SPEF=$(HANDOFF_DIR)/spef/$(BLOCK)_$(1).spef PROJECT_SDC=$$< SLACK=$$@ \
+	BLOCK=$(BLOCK) MODE=$$* CORNER=$(1) FINAL_DB=$(FINAL_DB) SPEF=$(HANDOFF_DIR)/spef/$(BLOCK)_$(1).spef PROJECT_SDC=$$< SLACK=$$@ \
 	  $$(call HANDOFF_OPENROAD,project_$$*_$(1),flow/handoff/project_sdc.tcl)
 endef
 $(foreach corner,SS FF,$(eval $(call handoff_project,$(corner))))
@@ -97,7 +97,7 @@ $(foreach corner,SS FF,$(eval $(call handoff_project,$(corner))))
 define handoff_check
 $(HANDOFF_WORK)/handoff_%_$(1).tsv: $(HANDOFF_DIR)/sdc/$(BLOCK)_%.sdc $(HANDOFF_NETLIST) $(HANDOFF_DIR)/spef/$(BLOCK)_$(1).spef \
   flow/handoff/check_sdc.tcl $(HANDOFF_TCL)
-	BLOCK=$(BLOCK) CORNER=$(1) NETLIST=$(HANDOFF_NETLIST) SPEF=$(HANDOFF_DIR)/spef/$(BLOCK)_$(1).spef SDC=$$< OUTPUT=$$@ \
+	BLOCK=$(BLOCK) MODE=$$* CORNER=$(1) NETLIST=$(HANDOFF_NETLIST) SPEF=$(HANDOFF_DIR)/spef/$(BLOCK)_$(1).spef SDC=$$< OUTPUT=$$@ \
 	  $$(call HANDOFF_STA,handoff_$$*_$(1),flow/handoff/check_sdc.tcl)
 endef
 $(foreach corner,SS FF,$(eval $(call handoff_check,$(corner))))
@@ -112,7 +112,7 @@ define handoff_view
 $(HANDOFF_DIR)/lib/$(BLOCK)_%_$(1).lib: $(HANDOFF_WORK)/$(BLOCK)_%_model.sdc $(HANDOFF_NETLIST) \
   $(HANDOFF_DIR)/spef/$(BLOCK)_$(1).spef flow/handoff/timing_model.tcl flow/handoff/liberty.py $(HANDOFF_TCL)
 	mkdir -p $$(@D)
-	BLOCK=$(BLOCK) CORNER=$(1) NETLIST=$(HANDOFF_NETLIST) SPEF=$(HANDOFF_DIR)/spef/$(BLOCK)_$(1).spef SDC=$$< \
+	BLOCK=$(BLOCK) MODE=$$* CORNER=$(1) NETLIST=$(HANDOFF_NETLIST) SPEF=$(HANDOFF_DIR)/spef/$(BLOCK)_$(1).spef SDC=$$< \
 	  LIBRARY=$(BLOCK)_$$*_$(1) OUTPUT=$(HANDOFF_WORK)/$(BLOCK)_$$*_$(1).lib \
 	  $$(call HANDOFF_STA,view_$$*_$(1),flow/handoff/timing_model.tcl)
 	python3 flow/handoff/liberty.py $(HANDOFF_WORK)/$(BLOCK)_$$*_$(1).lib $$@

@@ -55,3 +55,15 @@ proc worst_slacks {file} {
   puts $stream [join $lines \n]
   close $stream
 }
+
+# SHIFT VIEW
+# OpenSTA passes no rising edge through a kit ICG whose ENA or SE is held, so in shift, where test_mode
+# holds the scan leg gate's enable, the registers behind that gate would be untimed and the constraints
+# would take their port reference registers from the others. Sign-off times them, so every shift session
+# here releases the two pins first (flow/lib/shift_view.tcl), before the SDC is read.
+proc read_mode_sdc {file} {
+  if {$::env(MODE) eq "shift"} {
+    source flow/lib/shift_view.tcl
+  }
+  read_sdc $file
+}

@@ -6,6 +6,6 @@ read_parasitics
 
 # The project constraints propagate the clocks and measure the port budgets only once the tree is built.
 set ::clock_tree_built 1
-read_sdc $::env(PROJECT_SDC)
+read_mode_sdc $::env(PROJECT_SDC)
 worst_slacks $::env(SLACK)
 

@@ -3,7 +3,7 @@ source flow/handoff/corner.tcl
 read_verilog $::env(NETLIST)
 link_design $::env(BLOCK)
 read_parasitics
-read_sdc $::env(SDC)
+read_mode_sdc $::env(SDC)
 
 # PORT CLOCKS
 # write_timing_model relates arcs only to clocks defined on ports, so the generated clocks are deleted,
