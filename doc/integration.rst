@@ -4,14 +4,14 @@ Dessiatine-DPD integration notes
 Dessiatine-DPD is a flat ASAP7 hard block, placed four times on the chip, once per antenna path of the 4T4R transmit front end.
 Samples from the crest-factor reduction (CFR) block enter on the west edge, the two predistorted branches leave on the east edge toward the DAC transport link, the observation receiver delivers feedback on the south edge, and the register master reaches the AXI4-Lite slave on the north edge.
 The block is not signed off.
-These notes give what chip integration needs to place, supply and time the four instances, from the latest runs at the time of writing.
+These notes give what chip integration needs to place, supply and time the four instances.
 
-Figures come from these runs, and each table names the run it uses:
+Every measured figure below comes from one layout, the closure layout, and each table of them names it in its title:
 
-* the sign-off run, which is the confirming ``make signoff`` on the routed layout of flow commit ``2e93d9b`` (SIGNOFF OPEN, 22 checks passed, 6 open), recorded in ``runs/signoff.rst``.
-* the grid trial, which is the routed layout of that run with the power grid of ``e58c2ac`` inserted and the sign-off ir check run on it, recorded in ``runs/power_grid.rst``.
+* the routed layout of flow commit ``3e34754`` (``runs/closure.rst``), which carries the power grid of ``e58c2ac``, the ``scan_en`` and ``test_mode`` buffer trees built at placement, and the ECO stages in the chain to the GDS;
+* its ``make signoff`` run (``runs/signoff.rst``), which gave SIGNOFF OPEN with 25 checks passed and slack, clocks, electrical and rebuilt open, followed by the project's clock report and netlist simulations on the same layout.
 
-The figures will be replaced after the next sign-off run, which will carry the grid of ``e58c2ac`` and the clock tree and floorplan changes of ``a55aadb``.
+A later layout will replace these figures once its own ``make signoff`` has run.
 
 Hand-off views
 --------------
@@ -31,12 +31,12 @@ Hand-off views
      - timing abstracts for ``mode_a``, ``mode_b`` and ``shift`` at SS, TT and FF (nine files)
 
 The GDS, the timing and LVS netlists, the SPEF of each corner and the SDC of each mode with every port budget resolved are written under ``build/handoff`` and are never committed.
-The LEF is written from the database it was built from, so its supply pins show the grid of that database (see Supply pins).
+The committed views are those of the closure layout, and its shift views at TT and FF lack one arc (see Open items).
 
 Outline and pins
 ----------------
 
-.. list-table::
+.. list-table:: Outline (closure layout, flow ``3e34754``, sign-off placement check)
    :header-rows: 1
 
    * - Outline
@@ -53,7 +53,7 @@ Outline and pins
      - 40,560
 
 The core sits 2.16 um inside the die on every side.
-The outline is frozen with the RTL, and the sign-off run held all four sizes as goals.
+The outline is frozen with the RTL, and sign-off holds all four sizes as goals.
 The long side runs east-west, and the edges named below are those of the block in R0.
 Signals are routed on M1 to M7 only.
 M8 and M9 carry nothing but the supply straps.
@@ -61,9 +61,8 @@ M8 and M9 carry nothing but the supply straps.
 Every signal pin sits on the die edge, on a routing track.
 Pins on the west and east edges are M4 shapes of 0.192 x 0.024 um, and pins on the north and south edges are M5 shapes of 0.032 x 0.192 um.
 The exact order and positions are in ``handoff/dessiatine_pins.tsv``.
-The ranges below are die coordinates taken from the pin order of the sign-off run's layout.
 
-.. list-table::
+.. list-table:: Pin sides in die coordinates (closure layout, flow ``3e34754``, pin order)
    :header-rows: 1
 
    * - Edge
@@ -106,31 +105,40 @@ Supply pins
 ~~~~~~~~~~~
 
 The block's supply pins are its M8 (horizontal) and M9 (vertical) straps, a VDD and a VSS strap in each pair.
-The flow from ``e58c2ac`` on builds them as below.
-The routed layout of the sign-off run still has the earlier grid, and a LEF built from it shows those straps.
+The lower straps are internal and appear in the LEF only as obstructions.
 
-.. list-table::
+.. list-table:: Power grid (closure layout, flow ``3e34754``, LEF and DEF)
    :header-rows: 1
 
    * - Layer
-     - Flow from ``e58c2ac`` (width on pitch, um)
-     - Sign-off run layout (``2e93d9b``)
-   * - M8, M9
+     - Width on pitch (um)
+     - Straps of each net
+     - In the LEF
+   * - M9
      - 2.0 on 10.8, 1.0 spacing
-     - 1.6 on 21.6, 0.8 spacing
+     - 23
+     - VDD and VSS pins
+   * - M8
+     - 2.0 on 10.8, 1.0 spacing
+     - 15
+     - VDD and VSS pins
    * - M7
      - 0.544 on 5.4
-     - 0.544 on 10.8
+     - 46
+     - obstruction
    * - M6
      - 0.544 on 5.4
-     - 0.288 on 5.4
+     - 31
+     - obstruction
    * - M5
      - 0.216 on 2.7
-     - 0.120 on 5.4
+     - 92
+     - obstruction
 
-In the new grid the M9 straps run the full core height, VSS centred 4.0 um and VDD 7.0 um from the core's west edge, then every 10.8 um, which gives 23 straps of each net.
+The M9 straps run the full core height, VSS centred 4.0 um and VDD 7.0 um from the core's west edge, then every 10.8 um.
 In die coordinates the VSS straps are centred at x = 6.16 + 10.8 k and the VDD straps at x = 9.16 + 10.8 k, for k = 0 to 22.
-The straps take at most 49% of the M8 tracks and 46% of the M9 tracks over the block (the flow's power grid stage on the floorplan database, ``runs/power_grid.rst``).
+The M8 straps follow the same pattern in y, for k = 0 to 14.
+The LEF obstructs each pair together with the gap between its straps, 5.0 um in every 10.8 um of M8 and M9, so the chip can route over the block on those layers only between the pairs.
 
 Chip grid landing
 ~~~~~~~~~~~~~~~~~
@@ -155,61 +163,53 @@ The block's feed points are then the crossings, 92 per net:
      - 4 x 23 = 92
 
 The pattern is written into the sign-off configuration by ``signoff/power_sources.py``, which holds the chip strap pitch and offsets.
-If the chip grid lands in another pattern, those constants must change and the ir check must be run again, because the block's drop below depends on where it is fed.
+If the chip grid lands in another pattern, those constants must change and the ir check must be run again, because the block's drop depends on where it is fed.
 
 Static IR drop
 ~~~~~~~~~~~~~~
 
 The specification allows 3% per rail for the drops of the block and the chip grid together.
-The ir check gives the drop in percent of 0.70 V, with ideal supplies at the feed points and the mode A workload's power at TT.
+The ir check gives the block's static drop in percent of 0.70 V, with ideal supplies at the 92 feed points of each net and the power of the mode A workload (see Power).
 
-.. list-table::
+.. list-table:: Static IR drop, an estimate (closure layout, flow ``3e34754``, sign-off ir check)
    :header-rows: 1
 
    * - Rail
-     - Block drop, grid trial
+     - Block drop
+     - Worst point
      - Left for the chip grid
-     - Block drop, sign-off run layout
    * - VDD
-     - 1.58% (11.0 mV, at the outphasing table macro)
-     - 1.42% (9.9 mV at 0.70 V)
-     - 5.85% (41.0 mV), nothing left
+     - 1.58% (11.0 mV)
+     - outphasing table macro
+     - 1.42% (10.0 mV)
    * - VSS
-     - 1.64% (11.5 mV, at feedback macro 1)
-     - 1.36% (9.5 mV at 0.70 V)
-     - 7.54% (52.8 mV), nothing left
+     - 1.64% (11.5 mV)
+     - feedback macro 1
+     - 1.36% (9.5 mV)
 
-The chip grid must therefore keep its own drop at every feed point within 1.42% on VDD and 1.36% on VSS.
-The grid trial is the ir check alone on a copy of the routed layout with the new grid, so the layout's own ir check with the new grid has not run yet.
-Both figures rest on the stated macro powers (see Estimates).
+The chip grid must keep its own drop at every feed point within the last column.
+Both drops rest on the stated macro powers, so they are estimates (see Estimates).
 
 Power
 ~~~~~
 
-.. list-table::
+.. list-table:: Power on the mode A workload at TT (closure layout, flow ``3e34754``, sign-off power check)
    :header-rows: 1
 
    * - Figure
      - Value
-     - Run
-   * - Total power, mode A workload, TT
-     - 126.4 mW
-     - sign-off run, power check
-   * - Of which macros (stated powers and Liberty)
+   * - Total power, an estimate
+     - 126.8 mW
+   * - Of which macros (stated powers and Liberty), an estimate
      - 99.6 mW
-     - same
    * - Of which clock network
-     - 8.9 mW
-     - same
+     - 9.0 mW
    * - Of which leakage
-     - 2.7 mW
-     - same
-   * - Four instances, mode A
-     - about 506 mW
-     - four times the total
+     - 2.8 mW
+   * - Four instances, mode A, an estimate
+     - about 507 mW
    * - Power in mode B
      - not measured
-     -
 
 Clocks
 ------
@@ -270,10 +270,10 @@ Insertion at the port registers
 
 The port budgets are counted from the mean clock arrival at the registers on port paths, as the sign-off command measures it, and this is the figure that the CFR and DAC-link neighbours balance to.
 For ``core_clk`` and ``aclk`` the arrival is counted from the ``dclk`` pin of the mode, through the switch, and for ``fb_clk`` from its pin.
-The table gives the mean and, in brackets, the register farthest from it, in ps.
-All figures are from the sign-off run's clocks check on the extracted layout.
+The table gives the mean and, in brackets, the arrival at the register farthest from it, in ps, on the extracted layout.
+The last column is that register's distance from the mean at the worst corner, against the check's limit.
 
-.. list-table::
+.. list-table:: Clock arrival at the port registers (closure layout, flow ``3e34754``, sign-off clocks check)
    :header-rows: 1
 
    * - Clock (port registers)
@@ -281,40 +281,46 @@ All figures are from the sign-off run's clocks check on the extracted layout.
      - SS
      - TT
      - FF
+     - Spread and limit (ps)
    * - ``core_clk`` (100, sample inputs and branch outputs)
      - A
-     - 256.5 (271.5)
-     - 204.9 (219.5)
-     - 178.9 (193.8)
+     - 253.7 (241.7)
+     - 201.8 (190.3)
+     - 175.5 (164.2)
+     - 12.0 against 40.7
    * - ``core_clk``
      - B
-     - 256.4 (271.4)
-     - 205.2 (219.8)
-     - 179.5 (194.3)
-   * - ``aclk`` (113, AXI)
+     - 264.4 (252.4)
+     - 212.0 (200.6)
+     - 185.7 (174.4)
+     - 12.0 against 50.9
+   * - ``aclk`` (116, AXI)
      - A
-     - 302.6 (299.8)
-     - 234.9 (232.5)
-     - 198.7 (196.3)
+     - 298.5 (296.3)
+     - 230.9 (228.8)
+     - 194.6 (192.5)
+     - 2.2 against 81.4
    * - ``aclk``
      - B
-     - 302.5 (299.7)
-     - 235.2 (232.7)
-     - 199.2 (196.8)
+     - 309.3 (307.0)
+     - 241.2 (239.1)
+     - 204.7 (202.6)
+     - 2.2 against 101.7
    * - ``fb_clk`` (65, feedback inputs)
      - A and B
-     - 217.3 (209.4)
-     - 168.2 (162.3)
-     - 142.5 (137.5)
-   * - ``scan_clk`` (every register)
+     - 224.4 (216.3)
+     - 174.3 (167.7)
+     - 148.1 (142.0)
+     - 8.1 against 81.4 (A) and 101.7 (B)
+   * - ``scan_clk`` (7,982, every register)
      - shift
-     - 320.2 (163.7)
-     - 259.4 (131.3)
-     - 228.1 (114.2)
+     - 327.6 (167.3)
+     - 266.0 (134.5)
+     - 234.3 (117.2)
+     - 160.3 against 500
 
-Every port-register group was within its spread limit in every mode and corner (``core_clk`` 15.0 ps against 40.7 ps in mode A and 50.9 ps in mode B).
 The AXI ports are timed against ``aclk_out`` at its pin and the feedback inputs against ``fb_clk`` at its pin, so for those two interfaces the figures matter only inside the block.
-In shift the spread reaches 156.5 ps, at the ``aclk`` divider register, against the check's 500 ps.
+In shift the register farthest from the mean is the ``aclk`` divider register.
 
 Insertion over the whole trees
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -322,32 +328,29 @@ Insertion over the whole trees
 The specification's caps (350 ps for ``core_clk`` from the ``dclk`` pins, 420 ps for ``aclk``, 350 ps for ``fb_clk``, 80 ps skew) apply to every register and SRAM clock pin.
 The project's insertion report gives the derated late arrival at SS, so its figures are higher than those above and must not be mixed with them.
 
-.. list-table::
+.. list-table:: Insertion at SS in ps, skew in brackets (closure layout, flow ``3e34754``, ``make clock-report`` with the sign-off extraction)
    :header-rows: 1
 
    * - Domain
-     - Mode A, SS (ps)
-     - Skew (ps)
-     - Mode B, SS
+     - Clock pins
+     - Mode A
+     - Mode B
      - TT and FF
    * - ``core_clk``
-     - 266.7 to 305.2
-     - 38.6
-     - not measured on the routed layout
+     - 7,690
+     - 261.4 to 321.7 (60.3)
+     - 271.1 to 331.4 (60.3)
      - not measured
    * - ``aclk``
-     - 329.7 to 333.4
-     - 3.7
-     - not measured on the routed layout
+     - 183
+     - 325.6 to 328.6 (3.0)
+     - 335.3 to 338.3 (3.0)
      - not measured
    * - ``fb_clk``
-     - 224.3 to 263.0
-     - 38.7
-     - not measured on the routed layout
+     - 206
+     - 229.1 to 273.7 (44.5)
+     - 229.1 to 273.7 (44.5)
      - not measured
-
-These come from ``make clock-report`` with the sign-off run's SS parasitics (``runs/signoff.rst``).
-On the placed trees of the same flow, mode B gave the mode A figures within 0.1 ps (``runs/clock_trees.rst``), but no routed mode B figure exists.
 
 Port timing
 -----------
@@ -395,7 +398,7 @@ Every minimum delay is 0 ps except on the feedback inputs, so the neighbours mus
      - 2,000
 
 The feedback data is taken as exactly centred on the rising edge of ``fb_clk``, because the maximum and minimum delays are equal.
-Any skew that the chip adds between ``fb_clk`` and its data must come out of the block's own setup and hold margins on those inputs, which the sign-off run did not report separately.
+Any skew that the chip adds between ``fb_clk`` and its data must come out of the block's own setup and hold margins on those inputs, which sign-off does not report separately.
 ``rst_n`` and ``fb_rst_n`` are asynchronous and carry no budget.
 Inside the block they are bounded to one ``dclk_a`` period from the pin to the first synchroniser stage.
 
@@ -404,25 +407,25 @@ In the shift mode every data input (sample, feedback, AXI, ``scan_en`` and ``sca
 Every input is assumed to be driven by a ``BUFx4_ASAP7_75t_R`` and every output to see 4 fF.
 A larger load on an output, or a weaker driver on an input, is outside what the block was timed for.
 
-Measured port margins in the sign-off run (worst over all outputs, ps):
-
-.. list-table::
+.. list-table:: Worst output margins in ps (closure layout, flow ``3e34754``, sign-off slack check)
    :header-rows: 1
 
    * - Mode
      - Output setup SS / TT / FF
      - Output hold SS / TT / FF
    * - ``mode_a``
-     - 308.8 / 356.1 / 382.1
-     - 17.0 / 8.6 / 3.1
+     - 322.7 / 370.7 / 397.0
+     - 28.2 / 16.2 / 8.3
    * - ``mode_b``
-     - 424.9 / 471.9 / 498.1
-     - 17.0 / 8.6 / 3.1
+     - 438.6 / 486.8 / 513.0
+     - 28.2 / 16.2 / 8.3
    * - ``shift``
-     - 7,388 / 7,465 / 7,510
-     - 88.1 / 59.8 / 43.2
+     - 7,398 / 7,475 / 7,518
+     - 78.8 / 49.5 / 32.0
 
-In the functional modes the worst output setup paths end at the branch outputs and the worst output hold paths at ``irq``.
+In the functional modes the worst output setup paths end at the branch outputs and the worst output hold paths at the AXI outputs (``s_axi_rresp`` at SS, ``s_axi_awready`` at TT and FF).
+Every input path meets setup and hold in both functional modes.
+In shift, input hold misses at ``scan_in``, ``scan_en`` and the AXI inputs (see Open items).
 
 Rate change and resets
 ----------------------
@@ -443,7 +446,8 @@ A rate change is made by software in a TDD transmit-off gap, with ``dclk_a`` and
 
 The transmit-off gap must therefore cover the switch and those 64 cycles.
 No ``core_clk`` pulse is shorter than 407 ps, the phase of ``dclk_a``.
-The sign-off run's clock-switch simulations on the final netlist met this at 16 ``dclk_b`` phase offsets, with zero delay and with SDF at SS, TT and FF.
+On the closure layout the zero-delay clock-switch simulation of the final netlist shows this at all 16 ``dclk_b`` phase offsets, with correct outputs after every switch.
+The same runs with SDF do not pass yet (see Open items).
 
 Resets
 ~~~~~~
@@ -473,15 +477,15 @@ The READY outputs rise within two ``aclk`` cycles after ``rst_n`` is released.
 
 At power-up the switch comes up through ``rst_n``, opening its ``dclk_a`` leg within the reset, so ``dclk_a`` must run during the first reset.
 A power-up state that already holds one running ``dclk_b`` leg is kept, so software must read ``CLOCK.rate`` after power-up and write it if needed.
-From a random power-up state ``core_clk`` can carry pulses down to 152 ps while ``rst_n`` is still low (sign-off run, zero-delay switch simulation).
+From a random power-up state ``core_clk`` can carry short pulses while ``rst_n`` is still low, down to 101 ps in the zero-delay switch simulation of the closure layout and 50 ps in its SDF run at TT.
 ``aclk_out`` is derived from ``core_clk``, so the register master should not rely on ``aclk_out`` before ``rst_n`` is released.
 
 Test mode and scan
 ------------------
 
 Scan is mux-D, in eight chains stitched by location, with lock-up latches where a chain passes between clock trees.
-The sign-off run shifted a pattern through all eight chains on the final netlist, 992 to 993 registers each.
 The macros are not on the chains.
+On the closure layout a pattern was shifted through all eight chains of the final netlist, 997 to 998 registers each, with 1,190 bits compared per chain and none wrong or unknown.
 
 .. list-table::
    :header-rows: 1
@@ -507,6 +511,7 @@ The macros are not on the chains.
 
 The functional constraints hold ``test_mode`` and ``scan_en`` low by case analysis, so the functional timing is valid only while the chip holds them low.
 ``scan_in[k]`` and ``scan_out[k]`` stand beside each other on the north edge.
+``scan_en`` and ``test_mode`` each enter through a buffer beside the pin and reach their loads through a buffer tree built at placement, so the chip drives one buffer input on each, with the pin load given in the Liberty views.
 
 Entering and leaving test mode (the implementation plan, section Entering and leaving test mode, and the interface specification, section Test mode):
 
@@ -514,71 +519,75 @@ Entering and leaving test mode (the implementation plan, section Entering and le
 * ``dclk_a`` and ``dclk_b`` must be running or held low in test mode, because a switch gate whose clock stops high holds the core clock high.
 * After a scan test ``rst_n`` must stay low for its 55 ns after ``test_mode`` falls, and the switch then comes up in mode A as at power-up.
 
-Note that ``scan_en`` drives its 7,943 scan enables straight from the pin in the sign-off run's layout, which puts 10.7 pF on the chip's driver at FF.
-Until the buffer tree of the ECO stage is in the layout, shift at 100 MHz does not meet timing (see Open items).
+Shift timing in OpenSTA
+~~~~~~~~~~~~~~~~~~~~~~~
+
+OpenSTA passes no rising edge through a kit ICG cell whose ENA or SE is held at 1.
+In shift, ``test_mode`` holds the enable of the scan leg's clock gate at 1, so without a correction every register behind that gate is untimed in OpenSTA, while sign-off times it.
+From ``4c7352e`` on, the shift SDC that ``make handoff`` writes carries two lines that release those pins:
+
+.. code-block:: tcl
+
+   set_logic_dc [get_pins {u_clock_switch.u_gate_scan.u_icg/ENA}]
+   set_logic_dc [get_pins {u_capture.u_fbmem_clock_switch.u_rclk_gate.u_icg/SE}]
+
+A chip-level shift analysis in OpenSTA needs the same two lines for each instance, with the instance path in front of each pin (``flow/lib/shift_view.tcl`` holds them for the block).
+The shift views committed for the closure layout were built before that change (see Open items).
 
 Estimates
 ---------
 
 The SRAM macros have typical-only timing and power views.
-The figures below rest on them and are estimates, whatever corner they name.
+The figures that rest on them are estimates, whatever corner they name:
 
-.. list-table::
+.. list-table:: Figures that rest on the SRAM views (closure layout, flow ``3e34754``)
    :header-rows: 1
 
    * - Figure
-     - Value
-     - Run
+     - Value or place
    * - Setup and hold on every path to or from a macro, at every corner
-     - included in the slack figures, with twice the standard derate on macro cells (0.90 early, 1.10 late)
-     - sign-off run
-   * - Minimum-period margin at the capture macro clock pins, SS
+     - included in the sign-off slack, with twice the standard derate on macro cells (0.90 early, 1.10 late)
+   * - Worst hold at FF in both functional modes, at a results macro's write data input
+     - +5.2 ps
+   * - Minimum-period margin at the capture macro clock pins, every corner
      - 656.8 ps in mode A, 860.3 ps in mode B
-     - sign-off run
-   * - Macro power
-     - 99.6 mW of the 126.4 mW
-     - sign-off run
-   * - Total power and the four-instance figure
-     - 126.4 mW, about 506 mW
-     - sign-off run
-   * - Static IR drop
-     - 1.58% VDD and 1.64% VSS
-     - grid trial
+   * - Total, macro and four-instance power
+     - the Power table
+   * - Static IR drop and the margin left for the chip grid
+     - the Static IR drop table
    * - Any arc of the Liberty abstracts whose path touches a macro
      - as built by ``make handoff``
-     - sign-off run parasitics
 
 Open items
 ----------
 
-The list is the one in the project's open-item file at the time of writing, which matches the sign-off run (six open checks and one model finding).
+Four sign-off checks are open on the closure layout, each listed with its figure and cause in ``signoff/pending``.
+The clock-switch simulations with SDF fail or had not ended, and the four-state simulations had not ended.
 
-.. list-table::
+.. list-table:: Open on the closure layout (flow ``3e34754``)
    :header-rows: 1
 
    * - Item
-     - Figure in the sign-off run
+     - Figure
      - Effect on integration
-   * - Timing
-     - mode A SS setup -9.6 ps (6 endpoints), FF hold -11.2 ps in mode A and -45.8 ps in mode B, mode B SS hold -25.5 ps at the switch synchroniser, shift setup -110.9 ns and hold -195 ps
-     - shift hold misses at ``scan_in`` and the AXI inputs, and the functional misses lie inside the block
-   * - Static IR drop
-     - 5.85% VDD and 7.54% VSS on the layout
-     - the grid of ``e58c2ac`` gives 1.58% and 1.64% in the grid trial, and the next sign-off run must confirm it on the rebuilt layout
-   * - Electrical limits on ``scan_en``
-     - slew up to 295 ns on 7,943 loads, 10.7 pF at FF
-     - the chip sees the full load on its ``scan_en`` driver until the ECO buffer tree is in the GDS
-   * - Clock-pin slew at TT
-     - 80.1 ps against 60 ps on 4 of 8,047 pins (feedback macro switch write-leg synchroniser)
-     - none at the ports. ``a55aadb`` adds a buffer there (9 ps on the placement estimate), not yet routed
-   * - Router marker
-     - one M4 spacing marker between the two coefficient libraries
-     - none at the boundary. ``a55aadb`` moves the libraries three M4 tracks apart, not yet routed
-   * - RTL comparison
-     - 1,531 of 7,973 registers differ by name in the random-cycle comparison
-     - none, because the final netlist is proved equal to the synthesised one
+   * - Shift hold (slack)
+     - -192.2 ps at SS, -160.8 ps at TT, -142.9 ps at FF. At SS 293 of 25,468 endpoints miss, 277 of them registers of the AXI bridge on the ``aclk`` tree, reached from ``scan_in`` (worst), the AXI inputs (down to -175.5 ps), ``scan_en`` (down to -163.6 ps) and register bank outputs (down to -53.2 ps)
+     - shift at 100 MHz misses hold at ``scan_in``, ``scan_en`` and the AXI inputs. Both functional modes meet setup and hold at every corner. The flow from ``1e28ecf`` adds a shift hold ECO at SS with the scan leg gate timed, which no signed-off layout has yet
+   * - Clock-pin slew at TT (clocks)
+     - 69.7 ps against 60 ps on 5 of 8,085 pins, worst at ``u_capture.u_fb_frontend.activity_toggle``, on one ``fb_clock`` leaf that the stock builder stretches across the core
+     - none at the ports
+   * - Slew on the ``scan_en`` tree (electrical)
+     - 57 to 76 scan-enable pins at up to 451 ps (SS) and 487 ps (FF) against 320 ps, all on one branch of the tree (a BUFx24 with 93 loads)
+     - none at the pins, because the chip drives only the buffer beside the ``scan_en`` pin
+   * - Rebuilt views (tool row)
+     - the check reads INF against INF in the shift Liberty views at TT and FF, which ``make handoff-compare`` finds byte-identical to the built ones. The LEF, the pin order and the other seven views equal the closure layout's
+     - the committed shift views at TT and FF have no rise delay from ``scan_clk`` to ``aclk_out``, because they were built without the two ``set_logic_dc`` lines (see Shift timing in OpenSTA)
+   * - Clock-switch simulation with SDF (delays from placement wire estimates)
+     - SS passes 6 of 16 offsets. In the other 10 the core-clock leaf nets of one branch turn unknown at 60 ns, the release of ``rst_n``, which the zero-delay run does not show, and the cause is being analysed. TT passes 7 of 16 offsets and fails in the same way. The FF run had not ended when these notes were written
+     - the 407 ps rule of Rate change is shown on this layout only without delays
+   * - Four-state reset simulations on the RTL and the final netlist
+     - had not ended, because they run after the SDF runs
+     - no result yet on this layout
    * - Compensated outphasing table
      - a model finding for a proposed later release
      - none for this release
-
-The ECO stage that repairs setup, hold and the ``scan_en`` tree on the routed database has not yet routed clean, so the GDS of the sign-off run is the detailed route's.
