@@ -116,16 +116,18 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 if {$repair eq "setup"} {
-  # buffer_ports skips inputs held by case analysis, so scan_en and test_mode
-  # still drive their nets from the pins (scan_en has 7,943 loads). Each gets
-  # a buffer by its pin, which the electrical repair then builds a tree from.
+  # buffer_ports skips inputs held by case analysis, so a scan_en or test_mode
+  # pin that still drives its loads gets a buffer by the pin here, which the
+  # electrical repair then builds a tree from. After placement the pin drives
+  # its own buffer, and hold repair may add a few more.
   foreach port {scan_en test_mode} {
     set bterm [$block findBTerm $port]
-    set driven_by_pin 1
-    foreach iterm [[$bterm getNet] getITerms] {
-      if {[$iterm isOutputSignal]} { set driven_by_pin 0 }
+    set loads [[$bterm getNet] getITerms]
+    set buffered [expr {[llength $loads] <= 4}]
+    foreach iterm $loads {
+      if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} { set buffered 0 }
     }
-    if {$driven_by_pin} {
+    if {!$buffered} {
       set box [[lindex [$bterm getBPins] 0] getBBox]
       set dbu [$block getDbUnitsPerMicron]
       set core [$block getCoreArea]
