@@ -271,8 +271,8 @@ cell-report:
 # SIGN-OFF
 # Every check runs even after one fails, and the target fails if any did. The hand-off views are
 # built first from the sign-off command's own extraction, because the full run compares the
-# committed views with them. The netlist simulations run beside the full run, and the clock
-# report reads the slow-corner SPEF of that same extraction.
+# committed views with them. The netlist simulations run beside the full run, and they and the
+# clock report read the SPEF of that same extraction.
 SIGNOFF_DIR := build/signoff/$(BLOCK)
 HANDOFF_PARASITICS := build/signoff/$(BLOCK)-parasitics
 $(HANDOFF_PARASITICS)/parasitics/SS.spef: $(FINAL_GDS)
@@ -284,7 +284,7 @@ signoff: $(FINAL_GDS)
 	$(MAKE) --no-print-directory $(HANDOFF_PARASITICS)/parasitics/SS.spef || status=1; \
 	$(MAKE) --no-print-directory handoff-views SIGNOFF_DIR=$(HANDOFF_PARASITICS) || status=1; \
 	mkdir -p $(LOG_DIR); \
-	{ $(MAKE) --no-print-directory netlist-sims > $(LOG_DIR)/netlist_sims.log 2>&1; echo $$? > $(LOG_DIR)/netlist_sims.status; } & \
+	{ $(MAKE) --no-print-directory netlist-sims SDF_SPEF=$(HANDOFF_PARASITICS)/parasitics/SS.spef > $(LOG_DIR)/netlist_sims.log 2>&1; echo $$? > $(LOG_DIR)/netlist_sims.status; } & \
 	signoff run signoff/$(BLOCK).toml --record || status=1; \
 	$(MAKE) --no-print-directory clock-report CLOCK_DB=$(FINAL_DB) SPEF=$(HANDOFF_PARASITICS)/parasitics/SS.spef || status=1; \
 	$(MAKE) --no-print-directory cell-report || status=1; \
