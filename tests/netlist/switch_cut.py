@@ -323,6 +323,49 @@ def core_clk_arrivals(design, cone, iopaths, wires):
     return arrivals
 
 
+# SETTLING FROM TIME ZERO
+
+def settle_time(design, cone, iopaths, wires):
+    """The latest arrival, from the ports, register outputs and ties, all known at time zero, at an input of a
+    register, latch, clock gate or macro other than its clock pin and SI, in ps, with that pin."""
+    arrivals = {}
+
+    def wire_delay(net, instance, pin):
+        return max(wires.get((design.source(net), (instance, pin)), [0.0]))
+
+    def arrival(net, trail):
+        if net in arrivals:
+            return arrivals[net]
+        if net in trail:
+            raise SystemExit(f"combinational loop through {net}")
+        instance, pin = design.source(net)
+        latest = 0.0
+        if instance in cone and not kind(design.cells[instance][0]):
+            for input_pin, nets in design.cells[instance][1].items():
+                arc = iopaths.get((instance, input_pin, pin))
+                if input_pin in OUTPUT_PINS or arc is None:
+                    continue
+                delay = max(value for value in arc if value is not None)
+                for input_net in nets:
+                    latest = max(latest, arrival(input_net, trail | {net}) + wire_delay(input_net, instance, input_pin)
+                                 + delay)
+        arrivals[net] = latest
+        return latest
+
+    latest = (0.0, "")
+    for name in cone:
+        master, pins = design.cells[name]
+        cell_kind = kind(master)
+        if not cell_kind:
+            continue
+        for pin, nets in pins.items():
+            if pin in OUTPUT_PINS or pin in ("SI", CLOCK_PIN[cell_kind]):
+                continue
+            for net in nets:
+                latest = max(latest, (arrival(net, frozenset()) + wire_delay(net, name, pin), f"{name}/{pin}"))
+    return latest
+
+
 # CLOCK NET CHECKS
 
 def net_checks(design, wires, checks):
@@ -348,12 +391,13 @@ def net_checks(design, wires, checks):
 
 # TESTBENCH INCLUDE
 
-def write_include(path, design, cone, names, limits, delays, arrivals):
+def write_include(path, design, cone, names, limits, delays, arrivals, settle):
     lines = []
     for port, edges in delays.items():
         lines.append(f"localparam real {port.upper()}_RISE_DELAY = {edges['rise']:.3f};")
         lines.append(f"localparam real {port.upper()}_FALL_DELAY = {edges['fall']:.3f};")
     lines.append(f"localparam real CORE_CLK_MEAN_ARRIVAL = {sum(arrivals) / len(arrivals):.3f};")
+    lines.append(f"localparam real SETTLE_TIME = {settle:.3f};")
     lines.append(f"localparam int CHECKED_PINS = {sum(entry['pins'] for entry in limits.values())};")
     lines.append(f"localparam int CHECKED_NETS = {len(limits)};")
     lines += ["", "task automatic power_up(inout int seed);"]
@@ -389,7 +433,8 @@ def main():
     delays = {port: path_delays(design, port, iopaths, wires) for port in ("dclk_a", "dclk_b")}
     arrivals = core_clk_arrivals(design, cone, iopaths, wires)
     limits = net_checks(design, wires, checks)
-    write_include(f"{out_dir}/switch_cut.svh", design, cone, names, limits, delays, arrivals)
+    settle, settle_pin = settle_time(design, cone, iopaths, wires)
+    write_include(f"{out_dir}/switch_cut.svh", design, cone, names, limits, delays, arrivals, settle)
 
     clocked = [name for name in design.cells if kind(design.cells[name][0])]
     print(f"CUT {len(cone)} of {len(design.cells)} cells, {sum(name in cone for name in clocked)} of "
@@ -399,6 +444,7 @@ def main():
         print(f"CUT {port} to {MEASURED_CELL}/Y: rise {edges['rise']:.3f} ps, fall {edges['fall']:.3f} ps")
     print(f"CUT core_clk rise at {len(arrivals)} clock pins: {min(arrivals):.1f} to {max(arrivals):.1f} ps, "
           f"mean {sum(arrivals) / len(arrivals):.1f} ps after {MEASURED_CELL}/Y")
+    print(f"CUT register inputs settle {settle:.1f} ps after time zero, the last at {settle_pin}")
 
 
 if __name__ == "__main__":

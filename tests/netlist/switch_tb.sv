@@ -16,8 +16,10 @@ module switch_tb;
   localparam int    STEADY_EDGES   = 300;
 `ifdef SDF
   localparam real   SAMPLE_DELAY   = 407.0;
+  localparam real   CLOCK_START    = 5000.0;
 `else
   localparam real   SAMPLE_DELAY   = DRIVE_DELAY;
+  localparam real   CLOCK_START    = 0.0;
 `endif
 
   localparam logic [15:0] REG_CTRL   = 16'h0004;
@@ -121,12 +123,16 @@ module switch_tb;
   endtask
 
   // CLOCKS
-  // dclk_b starts one sixteenth of a dclk_a period later for every offset step.
+  // dclk_b starts one sixteenth of a dclk_a period later for every offset step. The timed runs hold every
+  // clock low until scan_en and the power-up state have passed their buffers, because a scan register
+  // clocked while its SE is still unknown loads X, which the divider and the switch interlock keep for ever.
   int  offset;
   real dclk_b_start;
 
   initial begin
     dclk_a = 1'b0;
+    if (CLOCK_START > 0.0)
+      #(CLOCK_START);
     forever #(PERIOD_A / 2.0) dclk_a = ~dclk_a;
   end
 
@@ -134,14 +140,14 @@ module switch_tb;
     dclk_b = 1'b0;
     if (!$value$plusargs("offset=%d", offset))
       offset = 0;
-    dclk_b_start = offset * PERIOD_A / OFFSETS;
+    dclk_b_start = CLOCK_START + offset * PERIOD_A / OFFSETS;
     #(dclk_b_start);
     forever #(PERIOD_B / 2.0) dclk_b = ~dclk_b;
   end
 
   initial begin
     fb_clk = 1'b0;
-    #293.0;
+    #(CLOCK_START + 293.0);
     forever #(PERIOD_A) fb_clk = ~fb_clk;
   end
 
@@ -560,7 +566,7 @@ module switch_tb;
     end
     $display("SWITCH to %s: core_clk stopped for %0.3f ns, restart %0.0f ps after a %s rise",
              rate ? "dclk_b" : "dclk_a", (edge_time[restart_edge] - edge_time[restart_edge - 1]) / 1000.0,
-             rate ? phase(edge_time[restart_edge], PERIOD_A / 2.0, PERIOD_A)
+             rate ? phase(edge_time[restart_edge], CLOCK_START + PERIOD_A / 2.0, PERIOD_A)
                   : phase(edge_time[restart_edge], dclk_b_start + PERIOD_B / 2.0, PERIOD_B),
              rate ? "dclk_a" : "dclk_b");
     comparing = 1;
@@ -651,6 +657,11 @@ module switch_tb;
     s_axi_arvalid = 1'b0;
     s_axi_rready = 1'b1;
     $readmemh("tests/cases/short/table.hex", table_words);
+`ifdef SDF
+    if (SETTLE_TIME >= CLOCK_START)
+      fail($sformatf("the register inputs of the cut settle %0.1f ps after time zero, after the clocks start at %0.0f ps",
+                     SETTLE_TIME, CLOCK_START));
+`endif
 
     #20000 fb_rst_n = 1'b1;
     #40000 rst_n = 1'b1;
@@ -662,6 +673,13 @@ module switch_tb;
       fail($sformatf("core_clk period %0.3f ps at the end of reset", period_seen));
 `endif
     pulses_armed = 1;
+`ifdef SDF
+    // Every register access waits for an aclk_out edge, so the run stops here rather than at the time limit.
+    if ($isunknown(aclk_out)) begin
+      fail("aclk_out is unknown at the end of reset");
+      $fatal(1, "switch simulation failed");
+    end
+`endif
 
     // The switch keeps a dclk_b leg that was running at power-up, so the first change goes to the other rate.
     axi_read(REG_CLOCK, data, response);
@@ -732,6 +750,14 @@ module pulse_check #(
     fell = 0;
   end
 
+  task report_unknown();
+    if (armed) begin
+      switch_tb.width_violations++;
+      if (switch_tb.width_violations <= 10)
+        $display("FAIL %0.3f ns: %0s is unknown", $realtime / 1000.0, NAME);
+    end
+  endtask
+
   task report(input string what, input real width, input real limit);
     if (!armed) begin
       switch_tb.width_in_reset++;
@@ -746,7 +772,12 @@ module pulse_check #(
     end
   endtask
 
-  // Only edges between known levels are measured, and an unknown level after reset is a violation.
+  // Only edges between known levels are measured, and an unknown level after reset is a violation. A net
+  // that is already unknown when reset ends need not change again, so every net is also looked at then.
+  always @(posedge armed)
+    if ($isunknown(pin))
+      report_unknown();
+
   always @(pin) begin
     now = $realtime;
     case ({previous, pin})
@@ -768,11 +799,7 @@ module pulse_check #(
         if ($isunknown(pin)) begin
           rose = 0;
           fell = 0;
-          if (armed) begin
-            switch_tb.width_violations++;
-            if (switch_tb.width_violations <= 10)
-              $display("FAIL %0.3f ns: %0s is unknown", now / 1000.0, NAME);
-          end
+          report_unknown();
         end
     endcase
     previous = pin;
