@@ -143,7 +143,15 @@ if {$repair eq "setup"} {
   set_case_analysis 0 [get_ports {scan_en test_mode}]
   repair_timing -setup -setup_margin 3 -repair_tns 100 -max_utilization 80 -skip_last_gasp
 } else {
-  repair_timing -hold -hold_margin 5 -max_buffer_percent 5 -max_utilization 80
+  # One call can stop with misses left (RSZ-0064) that a second call repairs,
+  # as in the shift SS hold session of the run after 3e34754, so it runs up
+  # to three times.
+  for {set call 0} {$call < 3} {incr call} {
+    repair_timing -hold -hold_margin 5 -max_buffer_percent 5 -max_utilization 80
+    if {[sta::time_sta_ui [sta::worst_slack_cmd min]] >= 5} {
+      break
+    }
+  }
 }
 foreach inst [$block getInsts] {
   set name [$inst getName]
