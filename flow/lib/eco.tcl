@@ -212,10 +212,21 @@ foreach inst $changed {
     }
   }
 }
-foreach inst [concat $changed [dict values $neighbours]] {
+# A port's net is left out of that widening: in the run after 3e34754 the
+# router rerouted s_axi_wdata[30] only for a neighbouring hold buffer and left
+# its port pin unconnected (DRT-0206). Its own changes still reroute it below.
+foreach inst $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] 1
+    }
+  }
+}
+foreach inst [dict values $neighbours] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [llength [$net getBTerms]] == 0} {
       dict set touched [$net getName] 1
     }
   }
