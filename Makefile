@@ -43,6 +43,7 @@ ECO_HOLD_DB := $(FLOW_DIR)/8_2_eco_hold.odb
 ECO_HOLD_B_DB := $(FLOW_DIR)/8_3_eco_hold_mode_b.odb
 ECO_HOLD_SHIFT_DB := $(FLOW_DIR)/8_4_eco_hold_shift.odb
 ECO_SETUP_FINAL_DB := $(FLOW_DIR)/8_5_eco_setup_final.odb
+ECO_HOLD_SHIFT_FF_DB := $(FLOW_DIR)/8_6_eco_hold_shift_ff.odb
 FINAL_DIR := $(FLOW_DIR)/final
 FINAL_DB := $(FINAL_DIR)/$(BLOCK).odb
 FINAL_GDS := $(FINAL_DIR)/$(BLOCK).gds
@@ -58,7 +59,7 @@ cts: $(CTS_DB)
 global-route: $(GLOBAL_ROUTE_DB)
 hold: $(HOLD_DB)
 detail-route: $(DETAIL_ROUTE_DB)
-eco: $(ECO_SETUP_FINAL_DB)
+eco: $(ECO_HOLD_SHIFT_FF_DB)
 final: $(FINAL_DB)
 gds: $(FINAL_GDS)
 
@@ -145,7 +146,10 @@ $(HASH_DIR)/eco_hold_shift: $(ECO_HOLD_B_DB) FORCE
 $(HASH_DIR)/eco_setup_final: $(ECO_HOLD_SHIFT_DB) FORCE
 	$(call hash_inputs,$< $(SDC_FILES) flow/lib/eco.tcl $(COMMON_TCL),SS setup final)
 
-$(HASH_DIR)/final: $(ECO_SETUP_FINAL_DB) FORCE
+$(HASH_DIR)/eco_hold_shift_ff: $(ECO_SETUP_FINAL_DB) FORCE
+	$(call hash_inputs,$< $(SDC_DIR)/shift.sdc flow/lib/shift_view.tcl flow/lib/eco.tcl $(COMMON_TCL),FF hold shift)
+
+$(HASH_DIR)/final: $(ECO_HOLD_SHIFT_FF_DB) FORCE
 	$(call hash_inputs,$< flow/lib/final.tcl $(OPEN_TCL))
 
 $(HASH_DIR)/gds: $(FINAL_DB) FORCE
@@ -239,9 +243,15 @@ $(ECO_SETUP_FINAL_DB): $(HASH_DIR)/eco_setup_final
 	INPUT=$(ECO_HOLD_SHIFT_DB) OUTPUT=$@ ECO_CORNER=SS ECO_REPAIR=setup ECO_MODE=mode_a ECO_LOG=$(LOG_DIR)/eco_setup_final.log \
 	  $(call OPENROAD,eco_setup_final,flow/lib/eco.tcl)
 
+# The sign-off command read shift hold 1.3 ps short at FF at two feedback macro enables on the layout
+# of af1e939, so shift hold is repaired at FF as well, last.
+$(ECO_HOLD_SHIFT_FF_DB): $(HASH_DIR)/eco_hold_shift_ff
+	INPUT=$(ECO_SETUP_FINAL_DB) OUTPUT=$@ ECO_CORNER=FF ECO_REPAIR=hold ECO_MODE=shift ECO_LOG=$(LOG_DIR)/eco_hold_shift_ff.log \
+	  $(call OPENROAD,eco_hold_shift_ff,flow/lib/eco.tcl)
+
 $(FINAL_DB): $(HASH_DIR)/final
 	mkdir -p $(FINAL_DIR)
-	INPUT=$(ECO_SETUP_FINAL_DB) OUTPUT=$@ \
+	INPUT=$(ECO_HOLD_SHIFT_FF_DB) OUTPUT=$@ \
 	  $(call OPENROAD,final,flow/lib/final.tcl)
 	$(call IMAGE,$@,final)
 
