@@ -24,3 +24,9 @@ global-route-a55aadb,global route,11.17,0.0,15.58,0,,12056,,setup repaired with 
 hold-a55aadb,hold by mode,,,-11.68,0,,12201,,five sessions: mode_a FF -27.3 to +10.0 before a full reroute; mode_b FF -62.0 to +5.0; mode_b SS +29.2; shift SS -44.9 to +11.8; shift FF +10.0
 detail-route-a55aadb,detail route,-12.64,-12.64,28.21,,0,12201,,SS extracted by OpenRCX in the ECO session; no marker after the last iteration; 45 min on 10 threads
 eco-3e34754,eco,3.60,0.0,4.29,,0,12205,,setup at SS then hold at FF in mode_a (-1.05 to +4.29) and mode_b (+4.29 to +5.19); each routed clean; 22 to 23 min a stage on 12 threads
+place-1e28ecf,placement,-3.7,-33.5,22.7,,,11884,88937,scan_en and test_mode tree nets over 24 loads cut into 446 groups with a BUFx4f each; 231 s on 12 threads
+cts-1e28ecf,cts,-0.13,-0.18,15.04,,,12085,,two stock fb_clock leaf buffers moved to the centre of their sinks (71.0 and 29.1 um); 814 s
+global-route-1e28ecf,global route,9.75,0.0,15.57,0,,12110,,setup repaired with 12 ps margin; 895 s
+hold-1e28ecf,hold by mode,,,-12.56,0,,12378,,five sessions with the shift view: mode_a FF -27.3 to -12.6 (1528 buffers); mode_b FF -63.3 to +5.7 (36); mode_b SS +27.8; shift SS -224.4 to -110.7 (103; RSZ-0064 after one call); shift FF -99.1 to -4.0 (988; full reroute after GRT-0183)
+detail-route-1e28ecf,detail route,-93.80,-1362.8,27.78,,0,12378,,SS extracted by OpenRCX in the ECO session; worst at u_axi_bridge.aw_address[10] behind the shift hold buffers on the AXI inputs; no marker; 32 min on 12 threads
+eco-af1e939,eco,3.36,0.0,5.10,,0,12381,,setup at SS -93.80 to -0.66 (70 resized); hold at FF in mode_a and mode_b already +5.30; shift hold at SS -3.82 to +5.10 (8 buffers); final setup at SS -0.66 to +3.36; all routed clean; 69 min for the five stages
