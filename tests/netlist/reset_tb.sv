@@ -161,8 +161,9 @@ module reset_tb;
       edges++;
       if (edges == 1)
         clean_since = $realtime;
+      // The registers that this rise clocks update in its own time step, so the check starts 1 fs later.
       if (edges == SETTLE_EDGES)
-        armed = 1;
+        armed <= #0.001 1'b1;
     end
     core_last = core_clk;
   end
