@@ -1,3 +1,53 @@
+Sign-off run on the restart layout
+==================================
+
+``make signoff`` ran at ``2eceb4e`` on the GDS of the restart from placement (flow ``8a31518``, ``runs/restart.rst``), in all three modes at SS, TT and FF, and wrote ``runs/signoff.csv`` with ``--record``.
+The pending list held only the compensated-table item, after ``--only`` runs of slack, clocks and electrical on the same layout (``build/signoff/pre5`` and ``pre6``) had passed.
+The sign-off command took about 68 minutes, 3,868 s of it in the rtl check, with the netlist simulations beside it.
+Its verdict was SIGNOFF PASS with 29 checks passed and frozen, antenna, levels, faults and record not applicable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Figure
+   * - slack
+     - pass, 54 of 54
+     - setup +3.4 ps (mode A SS), +183.5 ps (mode B SS), +638.9 ps (shift SS); hold +27.8/+13.8/+5.3 ps in modes A and B, +10.7/+5.5/+0.7 ps in shift (SS/TT/FF)
+   * - clocks
+     - pass, 27 of 27
+     - clock-pin slew 50.5 ps at TT against 60 ps
+   * - electrical
+     - pass, 19 of 19
+     - worst slew 286.5 ps at SS against 320 ps
+   * - rebuilt
+     - pass, 11 of 11
+     - the committed LEF, pin order and nine Liberty views equal the built ones, with no INF
+   * - power, ir
+     - pass
+     - 126.8 mW at TT on ``workload_a`` (estimate); 1.58% on VDD and 1.64% on VSS
+   * - rtl, equiv
+     - pass
+     - 8,091 of 8,096 register next states proved equal to the RTL, the other 5 on random cycles
+   * - every other check
+     - pass
+     - DRC, LVS, routing, placement, macros, grid, crossings, gatesim, bench, coverage (lines 98.8%, branches 97.6%), mutants (100% and 95%)
+
+Own reports of the same target:
+
+* insertion and skew at SS: mode A core 339 ps (skew 61.5), aclk 346 (4.3), fb_clk 280 (52.1); mode B core 343, aclk 350, fb_clk 280; all within their limits;
+* cells: 94,146, SLVT 2.5%, cell area 12,216 um^2, utilisation 56.9%;
+* hand-off views equal to the committed ones (11 files);
+* scan shift through 8 chains of 997 to 998 registers, 0 wrong bits;
+* clock switch: zero delay 16 of 16 offsets, SDF from the sign-off extraction at SS, TT and FF 16 of 16 each;
+* four-state reset: the RTL run passed; the netlist run failed with ``control outputs 0xxxxx000 ... at core_clk edge 6`` at 13.431 ns, the time of that rise, so the target exited with an error.
+  The check sampled the rise's own time step before the registers it clocks had updated; after the fix of ``05badb0`` the same netlist passed (known from 13.431 ns, 6 rises), and the fault runs still fail (``tests/netlist/README.rst``).
+
+The run used the checkout at ``2eceb4e`` with the flow's build folder, not a fresh clone; a fresh clone rebuilds the layout first (about 3 hours on 12 threads).
+
+A ``--release`` run on the same GDS and commit (``--out build/signoff/release``) was still running when this record was written.
+
 Sign-off run on the closure layout
 ==================================
 
