@@ -3,15 +3,13 @@ Dessiatine-DPD integration notes
 
 Dessiatine-DPD is a flat ASAP7 hard block, placed four times on the chip, once per antenna path of the 4T4R transmit front end.
 Samples from the crest-factor reduction (CFR) block enter on the west edge, the two predistorted branches leave on the east edge toward the DAC transport link, the observation receiver delivers feedback on the south edge, and the register master reaches the AXI4-Lite slave on the north edge.
-The block is not signed off.
+The sign-off command passes on the layout described here, and the project's four-state reset simulation of its netlist does not (see Open items).
 These notes give what chip integration needs to place, supply and time the four instances.
 
-Every measured figure below comes from one layout, the closure layout, and each table of them names it in its title:
+Every measured figure below comes from one layout, and each table of them names it in its title:
 
-* the routed layout of flow commit ``3e34754`` (``runs/closure.rst``), which carries the power grid of ``e58c2ac``, the ``scan_en`` and ``test_mode`` buffer trees built at placement, and the ECO stages in the chain to the GDS;
-* its ``make signoff`` run (``runs/signoff.rst``), which gave SIGNOFF OPEN with 25 checks passed and slack, clocks, electrical and rebuilt open, followed by the project's clock report and netlist simulations on the same layout.
-
-A later layout will replace these figures once its own ``make signoff`` has run.
+* the routed layout of flow ``8a31518`` (run record Restart from placement), rebuilt from placement on the floorplan and power grid (``e58c2ac``) of the closure run, with the ``scan_en`` and ``test_mode`` trees cut into groups of nearby loads and ECO stages for setup and shift hold at the end of the chain to the GDS;
+* its ``make signoff`` run at commit ``2eceb4e``, in which the sign-off command gave SIGNOFF PASS with 29 checks passed (frozen, antenna, levels, faults and record not applicable), followed by the project's clock report, cell report and netlist simulations on the same layout.
 
 Hand-off views
 --------------
@@ -31,12 +29,13 @@ Hand-off views
      - timing abstracts for ``mode_a``, ``mode_b`` and ``shift`` at SS, TT and FF (nine files)
 
 The GDS, the timing and LVS netlists, the SPEF of each corner and the SDC of each mode with every port budget resolved are written under ``build/handoff`` and are never committed.
-The committed views are those of the closure layout, and its shift views at TT and FF lack one arc (see Open items).
+The committed views (``2eceb4e``) are built from the layout of flow ``8a31518``, and the sign-off run finds them equal to the views that ``make signoff`` builds from the sign-off extraction.
+The shift views have the ``scan_clk`` arc to ``aclk_out`` at every corner.
 
 Outline and pins
 ----------------
 
-.. list-table:: Outline (closure layout, flow ``3e34754``, sign-off placement check)
+.. list-table:: Outline (layout of flow ``8a31518``, sign-off placement check)
    :header-rows: 1
 
    * - Outline
@@ -62,7 +61,7 @@ Every signal pin sits on the die edge, on a routing track.
 Pins on the west and east edges are M4 shapes of 0.192 x 0.024 um, and pins on the north and south edges are M5 shapes of 0.032 x 0.192 um.
 The exact order and positions are in ``handoff/dessiatine_pins.tsv``.
 
-.. list-table:: Pin sides in die coordinates (closure layout, flow ``3e34754``, pin order)
+.. list-table:: Pin sides in die coordinates (layout of flow ``8a31518``, pin order)
    :header-rows: 1
 
    * - Edge
@@ -107,7 +106,7 @@ Supply pins
 The block's supply pins are its M8 (horizontal) and M9 (vertical) straps, a VDD and a VSS strap in each pair.
 The lower straps are internal and appear in the LEF only as obstructions.
 
-.. list-table:: Power grid (closure layout, flow ``3e34754``, LEF and DEF)
+.. list-table:: Power grid (layout of flow ``8a31518``, LEF and DEF)
    :header-rows: 1
 
    * - Layer
@@ -171,7 +170,7 @@ Static IR drop
 The specification allows 3% per rail for the drops of the block and the chip grid together.
 The ir check gives the block's static drop in percent of 0.70 V, with ideal supplies at the 92 feed points of each net and the power of the mode A workload (see Power).
 
-.. list-table:: Static IR drop, an estimate (closure layout, flow ``3e34754``, sign-off ir check)
+.. list-table:: Static IR drop, an estimate (layout of flow ``8a31518``, sign-off ir check)
    :header-rows: 1
 
    * - Rail
@@ -193,7 +192,7 @@ Both drops rest on the stated macro powers, so they are estimates (see Estimates
 Power
 ~~~~~
 
-.. list-table:: Power on the mode A workload at TT (closure layout, flow ``3e34754``, sign-off power check)
+.. list-table:: Power on the mode A workload at TT (layout of flow ``8a31518``, sign-off power check)
    :header-rows: 1
 
    * - Figure
@@ -273,7 +272,7 @@ For ``core_clk`` and ``aclk`` the arrival is counted from the ``dclk`` pin of th
 The table gives the mean and, in brackets, the arrival at the register farthest from it, in ps, on the extracted layout.
 The last column is that register's distance from the mean at the worst corner, against the check's limit.
 
-.. list-table:: Clock arrival at the port registers (closure layout, flow ``3e34754``, sign-off clocks check)
+.. list-table:: Clock arrival at the port registers (layout of flow ``8a31518``, sign-off clocks check)
    :header-rows: 1
 
    * - Clock (port registers)
@@ -284,40 +283,40 @@ The last column is that register's distance from the mean at the worst corner, a
      - Spread and limit (ps)
    * - ``core_clk`` (100, sample inputs and branch outputs)
      - A
-     - 253.7 (241.7)
-     - 201.8 (190.3)
-     - 175.5 (164.2)
-     - 12.0 against 40.7
+     - 270.6 (284.5)
+     - 218.0 (204.7)
+     - 191.6 (178.4)
+     - 13.9 against 40.7
    * - ``core_clk``
      - B
-     - 264.4 (252.4)
-     - 212.0 (200.6)
-     - 185.7 (174.4)
-     - 12.0 against 50.9
+     - 275.9 (289.8)
+     - 223.1 (209.8)
+     - 196.6 (183.4)
+     - 13.9 against 50.9
    * - ``aclk`` (116, AXI)
      - A
-     - 298.5 (296.3)
-     - 230.9 (228.8)
-     - 194.6 (192.5)
-     - 2.2 against 81.4
+     - 313.9 (311.6)
+     - 245.4 (243.4)
+     - 208.8 (206.8)
+     - 2.3 against 81.4
    * - ``aclk``
      - B
-     - 309.3 (307.0)
-     - 241.2 (239.1)
-     - 204.7 (202.6)
-     - 2.2 against 101.7
+     - 319.3 (316.9)
+     - 250.5 (248.4)
+     - 213.8 (211.8)
+     - 2.3 against 101.7
    * - ``fb_clk`` (65, feedback inputs)
      - A and B
-     - 224.4 (216.3)
-     - 174.3 (167.7)
-     - 148.1 (142.0)
-     - 8.1 against 81.4 (A) and 101.7 (B)
+     - 223.5 (214.5)
+     - 173.3 (166.2)
+     - 146.8 (140.5)
+     - 9.0 against 81.4 (A) and 101.7 (B)
    * - ``scan_clk`` (7,982, every register)
      - shift
-     - 327.6 (167.3)
-     - 266.0 (134.5)
-     - 234.3 (117.2)
-     - 160.3 against 500
+     - 330.1 (166.9)
+     - 268.4 (134.2)
+     - 236.6 (116.8)
+     - 163.2 against 500
 
 The AXI ports are timed against ``aclk_out`` at its pin and the feedback inputs against ``fb_clk`` at its pin, so for those two interfaces the figures matter only inside the block.
 In shift the register farthest from the mean is the ``aclk`` divider register.
@@ -328,7 +327,7 @@ Insertion over the whole trees
 The specification's caps (350 ps for ``core_clk`` from the ``dclk`` pins, 420 ps for ``aclk``, 350 ps for ``fb_clk``, 80 ps skew) apply to every register and SRAM clock pin.
 The project's insertion report gives the derated late arrival at SS, so its figures are higher than those above and must not be mixed with them.
 
-.. list-table:: Insertion at SS in ps, skew in brackets (closure layout, flow ``3e34754``, ``make clock-report`` with the sign-off extraction)
+.. list-table:: Insertion at SS in ps, skew in brackets (layout of flow ``8a31518``, ``make clock-report`` with the sign-off extraction)
    :header-rows: 1
 
    * - Domain
@@ -338,18 +337,18 @@ The project's insertion report gives the derated late arrival at SS, so its figu
      - TT and FF
    * - ``core_clk``
      - 7,690
-     - 261.4 to 321.7 (60.3)
-     - 271.1 to 331.4 (60.3)
+     - 277.8 to 339.2 (61.5)
+     - 281.6 to 343.0 (61.5)
      - not measured
    * - ``aclk``
      - 183
-     - 325.6 to 328.6 (3.0)
-     - 335.3 to 338.3 (3.0)
+     - 341.8 to 346.0 (4.3)
+     - 345.6 to 349.8 (4.3)
      - not measured
    * - ``fb_clk``
      - 206
-     - 229.1 to 273.7 (44.5)
-     - 229.1 to 273.7 (44.5)
+     - 228.0 to 280.1 (52.1)
+     - 228.0 to 280.1 (52.1)
      - not measured
 
 Port timing
@@ -407,25 +406,26 @@ In the shift mode every data input (sample, feedback, AXI, ``scan_en`` and ``sca
 Every input is assumed to be driven by a ``BUFx4_ASAP7_75t_R`` and every output to see 4 fF.
 A larger load on an output, or a weaker driver on an input, is outside what the block was timed for.
 
-.. list-table:: Worst output margins in ps (closure layout, flow ``3e34754``, sign-off slack check)
+.. list-table:: Worst output margins in ps (layout of flow ``8a31518``, sign-off slack check)
    :header-rows: 1
 
    * - Mode
      - Output setup SS / TT / FF
      - Output hold SS / TT / FF
    * - ``mode_a``
-     - 322.7 / 370.7 / 397.0
-     - 28.2 / 16.2 / 8.3
+     - 322.4 / 370.9 / 398.3
+     - 27.8 / 15.9 / 8.7
    * - ``mode_b``
-     - 438.6 / 486.8 / 513.0
-     - 28.2 / 16.2 / 8.3
+     - 438.5 / 486.9 / 514.5
+     - 27.8 / 15.9 / 8.7
    * - ``shift``
-     - 7,398 / 7,475 / 7,518
-     - 78.8 / 49.5 / 32.0
+     - 7,376 / 7,461 / 7,508
+     - 76.6 / 48.1 / 30.2
 
-In the functional modes the worst output setup paths end at the branch outputs and the worst output hold paths at the AXI outputs (``s_axi_rresp`` at SS, ``s_axi_awready`` at TT and FF).
+In the functional modes the worst output setup paths end at the branch outputs and the worst output hold paths at ``s_axi_rresp[0]``, at every corner.
 Every input path meets setup and hold in both functional modes.
-In shift, input hold misses at ``scan_in``, ``scan_en`` and the AXI inputs (see Open items).
+In shift every input path meets hold as well, with the least margin at FF (+0.7 ps from ``in_q[14]``).
+The chip must therefore keep to the 0 ps minimum input delay in shift too.
 
 Rate change and resets
 ----------------------
@@ -446,8 +446,9 @@ A rate change is made by software in a TDD transmit-off gap, with ``dclk_a`` and
 
 The transmit-off gap must therefore cover the switch and those 64 cycles.
 No ``core_clk`` pulse is shorter than 407 ps, the phase of ``dclk_a``.
-On the closure layout the zero-delay clock-switch simulation of the final netlist shows this at all 16 ``dclk_b`` phase offsets, with correct outputs after every switch.
-The same runs with SDF do not pass yet (see Open items).
+The zero-delay clock-switch simulation of the final netlist shows this at all 16 ``dclk_b`` phase offsets, with correct outputs after every switch.
+The same runs with SDF from the sign-off extraction pass all 16 offsets at SS, TT and FF.
+With delays the steady ``core_clk`` pulses of mode A are 404 to 409 ps wide, and no pulse while switching is shorter than those.
 
 Resets
 ~~~~~~
@@ -477,15 +478,16 @@ The READY outputs rise within two ``aclk`` cycles after ``rst_n`` is released.
 
 At power-up the switch comes up through ``rst_n``, opening its ``dclk_a`` leg within the reset, so ``dclk_a`` must run during the first reset.
 A power-up state that already holds one running ``dclk_b`` leg is kept, so software must read ``CLOCK.rate`` after power-up and write it if needed.
-From a random power-up state ``core_clk`` can carry short pulses while ``rst_n`` is still low, down to 101 ps in the zero-delay switch simulation of the closure layout and 50 ps in its SDF run at TT.
+From a random power-up state ``core_clk`` can carry short pulses while ``rst_n`` is still low, down to 101 ps in the zero-delay switch simulation and 51 ps in the SDF runs at TT and FF (53 ps at SS).
 ``aclk_out`` is derived from ``core_clk``, so the register master should not rely on ``aclk_out`` before ``rst_n`` is released.
+On the final netlist the AXI handshake outputs can also stay unknown for the first 13.4 ns of the first reset (see Open items), so the register master should ignore them until ``rst_n`` is released.
 
 Test mode and scan
 ------------------
 
 Scan is mux-D, in eight chains stitched by location, with lock-up latches where a chain passes between clock trees.
 The macros are not on the chains.
-On the closure layout a pattern was shifted through all eight chains of the final netlist, 997 to 998 registers each, with 1,190 bits compared per chain and none wrong or unknown.
+A pattern was shifted through all eight chains of the final netlist, 997 to 998 registers each, with 1,190 bits compared per chain and none wrong or unknown.
 
 .. list-table::
    :header-rows: 1
@@ -532,7 +534,7 @@ From ``4c7352e`` on, the shift SDC that ``make handoff`` writes carries two line
    set_logic_dc [get_pins {u_capture.u_fbmem_clock_switch.u_rclk_gate.u_icg/SE}]
 
 A chip-level shift analysis in OpenSTA needs the same two lines for each instance, with the instance path in front of each pin (``flow/lib/shift_view.tcl`` holds them for the block).
-The shift views committed for the closure layout were built before that change (see Open items).
+The committed shift views were built with these two lines, so they have the rise delay from ``scan_clk`` to ``aclk_out`` at SS, TT and FF.
 
 Estimates
 ---------
@@ -540,15 +542,15 @@ Estimates
 The SRAM macros have typical-only timing and power views.
 The figures that rest on them are estimates, whatever corner they name:
 
-.. list-table:: Figures that rest on the SRAM views (closure layout, flow ``3e34754``)
+.. list-table:: Figures that rest on the SRAM views (layout of flow ``8a31518``)
    :header-rows: 1
 
    * - Figure
      - Value or place
    * - Setup and hold on every path to or from a macro, at every corner
      - included in the sign-off slack, with twice the standard derate on macro cells (0.90 early, 1.10 late)
-   * - Worst hold at FF in both functional modes, at a results macro's write data input
-     - +5.2 ps
+   * - Worst hold at a macro pin at FF, both functional modes (a results macro's write data input)
+     - +6.0 ps
    * - Minimum-period margin at the capture macro clock pins, every corner
      - 656.8 ps in mode A, 860.3 ps in mode B
    * - Total, macro and four-instance power
@@ -561,33 +563,19 @@ The figures that rest on them are estimates, whatever corner they name:
 Open items
 ----------
 
-Four sign-off checks are open on the closure layout, each listed with its figure and cause in ``signoff/pending``.
-The clock-switch simulations with SDF fail or had not ended, and the four-state simulations had not ended.
+No check of the sign-off command is open on this layout, and its pending list holds only the compensated-table finding SR-1.
+The four-state reset simulation of the final netlist fails, so ``make signoff`` as a whole ended with an error.
+The scan shift, the zero-delay clock-switch runs, the SDF clock-switch runs at SS, TT and FF and the four-state run on the RTL pass.
 
-.. list-table:: Open on the closure layout (flow ``3e34754``)
+.. list-table:: Open on the layout of flow ``8a31518``
    :header-rows: 1
 
    * - Item
      - Figure
      - Effect on integration
-   * - Shift hold (slack)
-     - -192.2 ps at SS, -160.8 ps at TT, -142.9 ps at FF. At SS 293 of 25,468 endpoints miss, 277 of them registers of the AXI bridge on the ``aclk`` tree, reached from ``scan_in`` (worst), the AXI inputs (down to -175.5 ps), ``scan_en`` (down to -163.6 ps) and register bank outputs (down to -53.2 ps)
-     - shift at 100 MHz misses hold at ``scan_in``, ``scan_en`` and the AXI inputs. Both functional modes meet setup and hold at every corner. The flow from ``1e28ecf`` adds a shift hold ECO at SS with the scan leg gate timed, which no signed-off layout has yet
-   * - Clock-pin slew at TT (clocks)
-     - 69.7 ps against 60 ps on 5 of 8,085 pins, worst at ``u_capture.u_fb_frontend.activity_toggle``, on one ``fb_clock`` leaf that the stock builder stretches across the core
-     - none at the ports
-   * - Slew on the ``scan_en`` tree (electrical)
-     - 57 to 76 scan-enable pins at up to 451 ps (SS) and 487 ps (FF) against 320 ps, all on one branch of the tree (a BUFx24 with 93 loads)
-     - none at the pins, because the chip drives only the buffer beside the ``scan_en`` pin
-   * - Rebuilt views (tool row)
-     - the check reads INF against INF in the shift Liberty views at TT and FF, which ``make handoff-compare`` finds byte-identical to the built ones. The LEF, the pin order and the other seven views equal the closure layout's
-     - the committed shift views at TT and FF have no rise delay from ``scan_clk`` to ``aclk_out``, because they were built without the two ``set_logic_dc`` lines (see Shift timing in OpenSTA)
-   * - Clock-switch simulation with SDF (delays from placement wire estimates)
-     - SS passes 6 of 16 offsets. In the other 10 the core-clock leaf nets of one branch turn unknown at 60 ns, the release of ``rst_n``, which the zero-delay run does not show, and the cause is being analysed. TT passes 7 of 16 offsets and fails in the same way. The FF run had not ended when these notes were written
-     - the 407 ps rule of Rate change is shown on this layout only without delays
-   * - Four-state reset simulations on the RTL and the final netlist
-     - had not ended, because they run after the SDF runs
-     - no result yet on this layout
-   * - Compensated outphasing table
+   * - Four-state reset simulation of the final netlist
+     - ``s_axi_rvalid``, ``s_axi_arready``, ``s_axi_bvalid``, ``s_axi_wready`` and ``s_axi_awready`` are still unknown at the sixth clean ``core_clk`` rise of the first reset (13.431 ns), from which the run requires every control output known, and are known from that time step on. The same run on the RTL has them known from 3.663 ns. The cause is not analysed yet
+     - the register master must not sample the AXI handshake outputs before ``rst_n`` is released (see Resets)
+   * - Compensated outphasing table (SR-1)
      - a model finding for a proposed later release
      - none for this release
