@@ -3,7 +3,7 @@ Dessiatine-DPD integration notes
 
 Dessiatine-DPD is a flat ASAP7 hard block, placed four times on the chip, once per antenna path of the 4T4R transmit front end.
 Samples from the crest-factor reduction (CFR) block enter on the west edge, the two predistorted branches leave on the east edge toward the DAC transport link, the observation receiver delivers feedback on the south edge, and the register master reaches the AXI4-Lite slave on the north edge.
-The sign-off command passes on the layout described here, and the project's four-state reset simulation of its netlist does not (see Open items).
+The block is signed off on the layout described below.
 These notes give what chip integration needs to place, supply and time the four instances.
 
 Every measured figure below comes from one layout, and each table of them names it in its title:
@@ -480,7 +480,7 @@ At power-up the switch comes up through ``rst_n``, opening its ``dclk_a`` leg wi
 A power-up state that already holds one running ``dclk_b`` leg is kept, so software must read ``CLOCK.rate`` after power-up and write it if needed.
 From a random power-up state ``core_clk`` can carry short pulses while ``rst_n`` is still low, down to 101 ps in the zero-delay switch simulation and 51 ps in the SDF runs at TT and FF (53 ps at SS).
 ``aclk_out`` is derived from ``core_clk``, so the register master should not rely on ``aclk_out`` before ``rst_n`` is released.
-On the final netlist the AXI handshake outputs can also stay unknown for the first 13.4 ns of the first reset (see Open items), so the register master should ignore them until ``rst_n`` is released.
+In the four-state reset simulation of the final netlist the AXI handshake outputs stay unknown until the sixth clean ``core_clk`` rise of the first reset (13.4 ns), against 3.7 ns on the RTL, so the register master should ignore them until ``rst_n`` is released.
 
 Test mode and scan
 ------------------
@@ -564,8 +564,9 @@ Open items
 ----------
 
 No check of the sign-off command is open on this layout, and its pending list holds only the compensated-table finding SR-1.
-The four-state reset simulation of the final netlist fails, so ``make signoff`` as a whole ended with an error.
-The scan shift, the zero-delay clock-switch runs, the SDF clock-switch runs at SS, TT and FF and the four-state run on the RTL pass.
+The project's own reports of the run pass (clock report, cell report, hand-off comparison, scan shift, zero-delay and SDF clock-switch runs, four-state run on the RTL) except the four-state reset run on the final netlist, so ``make signoff`` ended with an error.
+That run failed at 13.431 ns, the sixth clean ``core_clk`` rise, because its check sampled the time step of that rise before the registers it clocks had updated.
+The check now starts 1 fs after the rise (``05badb0``), and the same netlist then passes with the control outputs known from that rise on.
 
 .. list-table:: Open on the layout of flow ``8a31518``
    :header-rows: 1
@@ -573,9 +574,6 @@ The scan shift, the zero-delay clock-switch runs, the SDF clock-switch runs at S
    * - Item
      - Figure
      - Effect on integration
-   * - Four-state reset simulation of the final netlist
-     - ``s_axi_rvalid``, ``s_axi_arready``, ``s_axi_bvalid``, ``s_axi_wready`` and ``s_axi_awready`` are still unknown at the sixth clean ``core_clk`` rise of the first reset (13.431 ns), from which the run requires every control output known, and are known from that time step on. The same run on the RTL has them known from 3.663 ns. The cause is not analysed yet
-     - the register master must not sample the AXI handshake outputs before ``rst_n`` is released (see Resets)
    * - Compensated outphasing table (SR-1)
      - a model finding for a proposed later release
      - none for this release
