@@ -304,7 +304,8 @@ signoff: $(FINAL_GDS)
 	$(MAKE) --no-print-directory $(HANDOFF_PARASITICS)/parasitics/SS.spef || status=1; \
 	$(MAKE) --no-print-directory handoff-views SIGNOFF_DIR=$(HANDOFF_PARASITICS) || status=1; \
 	mkdir -p $(LOG_DIR); \
-	{ $(MAKE) --no-print-directory netlist-sims SDF_SPEF=$(HANDOFF_PARASITICS)/parasitics/SS.spef > $(LOG_DIR)/netlist_sims.log 2>&1; echo $$? > $(LOG_DIR)/netlist_sims.status; } & \
+	{ $(MAKE) --no-print-directory netlist-sims SDF_SPEF=$(HANDOFF_PARASITICS)/parasitics/SS.spef > $(LOG_DIR)/netlist_sims.log 2>&1 \
+	  && echo 0 > $(LOG_DIR)/netlist_sims.status || echo 1 > $(LOG_DIR)/netlist_sims.status; } & \
 	signoff run signoff/$(BLOCK).toml --record || status=1; \
 	$(MAKE) --no-print-directory clock-report CLOCK_DB=$(FINAL_DB) SPEF=$(HANDOFF_PARASITICS)/parasitics/SS.spef || status=1; \
 	$(MAKE) --no-print-directory cell-report || status=1; \

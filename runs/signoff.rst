@@ -46,7 +46,7 @@ Own reports of the same target:
 
 The run used the checkout at ``2eceb4e`` with the flow's build folder, not a fresh clone; a fresh clone rebuilds the layout first (about 3 hours on 12 threads).
 
-A ``--release`` run on the same GDS and commit (``--out build/signoff/release``) was still running when this record was written.
+A ``--release`` run on the same GDS and commit (``--out build/signoff/release``), beside it, gave SIGNOFF PASS with 30 checks passed (the record check of the figures that the first run wrote among them) and frozen, antenna, levels and faults not applicable.
 
 Sign-off run on the closure layout
 ==================================

@@ -11,7 +11,7 @@ Release 1.0 is the commit tagged `release-1.0`, whose figures come from the `mak
 The design is **signed off**: the sign-off command gave SIGNOFF PASS with 29 checks passed in all three modes (`mode_a`, `mode_b`, `shift`) at SS, TT and FF, recorded in `runs/signoff.csv`.
 The project's own reports of that run pass (clock insertion and skew in both modes, cells and SLVT, hand-off views equal to the committed ones, scan shift, and the clock-switch runs with zero delay and with SDF at SS, TT and FF) except the four-state reset run on the netlist.
 It failed at the sixth `core_clk` rise because the check sampled that rise's own time step; the check was corrected in `05badb0` and the same netlist then passed (`tests/netlist/README.rst`).
-The `--release` run on the same GDS is recorded in `runs/signoff.rst`.
+`signoff run signoff/dessiatine.toml --release` on the same GDS and commit gave SIGNOFF PASS with 30 checks passed (`runs/signoff.rst`).
 
 The RTL is frozen at commit `657a022` with TAPS = 2, and the outline with it: die 250.992 x 168.750 um (42,355 um^2), core 246.672 x 164.430 um.
 
@@ -90,6 +90,7 @@ The function checks and the flow run side by side with 4 threads each, and CI pl
 | `e182aa7` | 48 min | passed |
 | `dd9be7d` | 14.8 min (890 s) | passed |
 | `448d048` | 13.9 min (833 s) | passed |
+| `230dfe9` | 17.9 min (1,075 s) | passed |
 
 Each clone ran `.ci/run` with an empty HOME on this 15-core machine while flow runs shared it.
 
