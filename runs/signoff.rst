@@ -1,3 +1,23 @@
+Confirming sign-off run on the restart layout
+=============================================
+
+``make signoff THREADS=12`` ran again at ``bc9ff98``, which holds the four-state check's fix (``05badb0``) and the status-file fix of the make target, on the same GDS of flow ``8a31518`` with the flow's build folder.
+The flow's stage hashes were all current, and the extraction and hand-off views of the earlier run were newer than the GDS, so the target went straight to the sign-off command.
+The target took 3,808 s and exited with 0.
+
+* The sign-off command gave SIGNOFF PASS with 29 checks passed and frozen, antenna, levels, faults and record not applicable; the rtl check took 3,586 s.
+  ``--record`` wrote the same 15 figures to ``runs/signoff.csv`` as the run at ``2eceb4e`` (the file is unchanged).
+* Insertion and skew at SS: the same figures as below in both modes (``CLOCK INSERTION PASS`` twice).
+* Cells: 94,146, SLVT 2,322 (2.5%), cell area 12,216 um^2, utilisation 56.9% (``CELLS PASS``).
+* Hand-off views: ``HANDOFF VIEWS EQUAL (11 files)``.
+* Scan shift: 8 chains, 1,190 bits compared on each, 0 wrong, 0 unknown (``SCAN PASS``).
+* Clock switch: zero delay 16 of 16 offsets; SDF at SS, TT and FF 16 of 16 each.
+  The sign-off extraction writes one SPEF for all three corners (the three files are byte-identical), so each SDF corner reads the same parasitics with its own Liberty.
+* Four-state reset: the RTL run passes; the netlist run passes with control outputs known from 13.431 ns (6 ``core_clk`` rises).
+
+Every part of the target passed.
+The run used the working checkout with its build folder; a run of the same target from a fresh clone of ``bc9ff98``, which rebuilds the layout from synthesis, had not ended when this record was written.
+
 Sign-off run on the restart layout
 ==================================
 

@@ -9,9 +9,9 @@ The block is built on ASAP7 at 1,228.8 MHz (mode A) and 983.04 MHz (mode B) with
 
 Release 1.0 is the commit tagged `release-1.0`, whose figures come from the `make signoff` run at commit `2eceb4e` on the layout of flow `8a31518` (`runs/signoff.rst`, `runs/restart.rst`).
 The design is **signed off**: the sign-off command gave SIGNOFF PASS with 29 checks passed in all three modes (`mode_a`, `mode_b`, `shift`) at SS, TT and FF, recorded in `runs/signoff.csv`.
-The project's own reports of that run pass (clock insertion and skew in both modes, cells and SLVT, hand-off views equal to the committed ones, scan shift, and the clock-switch runs with zero delay and with SDF at SS, TT and FF) except the four-state reset run on the netlist.
-It failed at the sixth `core_clk` rise because the check sampled that rise's own time step; the check was corrected in `05badb0` and the same netlist then passed (`tests/netlist/README.rst`).
-`signoff run signoff/dessiatine.toml --release` on the same GDS and commit gave SIGNOFF PASS with 30 checks passed (`runs/signoff.rst`).
+The project's own reports of that run pass (clock insertion and skew in both modes, cells and SLVT, hand-off views equal to the committed ones, scan shift, and the clock-switch runs with zero delay and with SDF at SS, TT and FF) except the four-state reset run on the netlist, which failed on a race in its check, corrected in `05badb0`.
+A confirming `make signoff` at `bc9ff98` on the same GDS exited with 0: SIGNOFF PASS with 29 checks passed, the same recorded figures, and every own report passing, the four-state netlist run included (`runs/signoff.rst`).
+`signoff run signoff/dessiatine.toml --release` on the same GDS at `2eceb4e` gave SIGNOFF PASS with 30 checks passed (`runs/signoff.rst`).
 
 The RTL is frozen at commit `657a022` with TAPS = 2, and the outline with it: die 250.992 x 168.750 um (42,355 um^2), core 246.672 x 164.430 um.
 
@@ -42,7 +42,7 @@ The SRAM views are typical-only, so every timing and power figure that includes 
 | RTL and netlist agree | equivalence (final against synthesis) and the rtl comparison pass; 5 of 8,096 register next states rest on random cycles | sign-off equiv, rtl | met |
 | Clock-switch netlist simulation: no core_clk pulse under 407 ps from reset release, output correct from the 64th new-clock cycle | zero-delay 16 of 16 offsets; SDF at SS, TT and FF 16 of 16 each; shortest pulse 407 ps | `make netlist-sims` in `make signoff` | met |
 | Scan shift through every chain | 8 chains of 997 to 998 registers, 0 wrong bits | same | met |
-| No control output unknown after reset (four-state) | RTL passes; the netlist run failed at the sixth rise on a race in the check (outputs known from 13.431 ns, that rise), and passes after the fix of `05badb0` | same | met after the check's fix |
+| No control output unknown after reset (four-state) | RTL and netlist pass; netlist control outputs known from 13.431 ns (sixth `core_clk` rise) | `make signoff` at `bc9ff98` | met |
 | Line and branch coverage at least 90% | lines 98.8%, branches 97.6% | sign-off coverage | met |
 | About 50,000 cells, 20 macros | 94,146 placed cells (87,232 synthesised), 20 macros | sign-off placement, size | over, listed |
 | Outline 3:2, 53% starting utilisation, die 42,350 to 42,360 um^2 | die 42,354.9 um^2, 56.9% at the end | sign-off goals | met, frozen |
