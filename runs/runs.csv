@@ -30,3 +30,4 @@ global-route-1e28ecf,global route,9.75,0.0,15.57,0,,12110,,setup repaired with 1
 hold-1e28ecf,hold by mode,,,-12.56,0,,12378,,five sessions with the shift view: mode_a FF -27.3 to -12.6 (1528 buffers); mode_b FF -63.3 to +5.7 (36); mode_b SS +27.8; shift SS -224.4 to -110.7 (103; RSZ-0064 after one call); shift FF -99.1 to -4.0 (988; full reroute after GRT-0183)
 detail-route-1e28ecf,detail route,-93.80,-1362.8,27.78,,0,12378,,SS extracted by OpenRCX in the ECO session; worst at u_axi_bridge.aw_address[10] behind the shift hold buffers on the AXI inputs; no marker; 32 min on 12 threads
 eco-af1e939,eco,3.36,0.0,5.10,,0,12381,,setup at SS -93.80 to -0.66 (70 resized); hold at FF in mode_a and mode_b already +5.30; shift hold at SS -3.82 to +5.10 (8 buffers); final setup at SS -0.66 to +3.36; all routed clean; 69 min for the five stages
+fresh-clone-bc9ff98,sign-off,3.36,0.0,0.66,,0,,94146,make signoff THREADS=12 from a fresh clone with an empty build folder; flow 13100 s to a layout byte-identical to 8a31518 from detailed routing on (GDS apart from time stamps); sign-off command SIGNOFF PASS (28 passed; lock not applicable); WNS and hold from the sign-off command at SS and FF

@@ -1,3 +1,22 @@
+Sign-off run from a fresh clone
+===============================
+
+``make signoff THREADS=12`` ran in a fresh clone of ``bc9ff98`` with an empty build folder, so the flow rebuilt the layout from synthesis before the sign-off command ran.
+
+* The flow took 13,100 s (3 h 38 min) on 12 threads from synthesis to the GDS, while the confirming run below shared the machine for its first hour.
+* Every database from synthesis to the final one was compared by SHA-256 with the flow run of ``8a31518``.
+  The netlists, the placed, tree and hold databases, the detailed-route and ECO databases, the final database, DEF and netlist are byte-identical.
+  The global-route database differs in bytes, although its log is the same apart from run times; the hold stage after it gave identical logs and databases.
+  The GDS differs only in the time stamps of its library and structure records (14,474,939 records, none other differing).
+* The target took 18,341 s in all and exited with 0.
+  The sign-off command gave SIGNOFF PASS with 28 checks passed and frozen, antenna, levels, faults, record and lock not applicable.
+  The lock check was not applicable because the clone stood where the command finds no locked limits to compare (its note: no locked folder, so nothing was compared); the working checkout, where it passes, holds the same ``signoff/dessiatine.limits.toml``.
+  ``--record`` wrote the same 15 figures as the runs below (the clone's ``runs/signoff.csv`` was unchanged).
+* Own reports: insertion and skew (``CLOCK INSERTION PASS`` in both modes), cells (94,146, SLVT 2.5%, utilisation 56.9%), hand-off views equal to the committed ones (11 files), scan shift (``SCAN PASS``), clock switch with zero delay and with SDF at SS, TT and FF (16 of 16 each), four-state reset on the RTL and on the netlist (outputs known from 13.431 ns, 6 rises); all passed.
+
+So the committed files rebuild the signed-off layout, and ``make signoff`` from a clean checkout gives SIGNOFF PASS with every own report passing.
+The GDS comparison was a one-off script outside the repository, seen to report 13,477,257 differing records against the GDS of flow ``3e34754``.
+
 Confirming sign-off run on the restart layout
 =============================================
 
@@ -16,7 +35,7 @@ The target took 3,808 s and exited with 0.
 * Four-state reset: the RTL run passes; the netlist run passes with control outputs known from 13.431 ns (6 ``core_clk`` rises).
 
 Every part of the target passed.
-The run used the working checkout with its build folder; a run of the same target from a fresh clone of ``bc9ff98``, which rebuilds the layout from synthesis, had not ended when this record was written.
+The run used the working checkout with its build folder; the run from a fresh clone above rebuilt the layout.
 
 Sign-off run on the restart layout
 ==================================

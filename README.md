@@ -11,6 +11,7 @@ Release 1.0 is the commit tagged `release-1.0`, whose figures come from the `mak
 The design is **signed off**: the sign-off command gave SIGNOFF PASS with 29 checks passed in all three modes (`mode_a`, `mode_b`, `shift`) at SS, TT and FF, recorded in `runs/signoff.csv`.
 The project's own reports of that run pass (clock insertion and skew in both modes, cells and SLVT, hand-off views equal to the committed ones, scan shift, and the clock-switch runs with zero delay and with SDF at SS, TT and FF) except the four-state reset run on the netlist, which failed on a race in its check, corrected in `05badb0`.
 A confirming `make signoff` at `bc9ff98` on the same GDS exited with 0: SIGNOFF PASS with 29 checks passed, the same recorded figures, and every own report passing, the four-state netlist run included (`runs/signoff.rst`).
+`make signoff THREADS=12` from a fresh clone of `bc9ff98` with an empty build folder rebuilt the layout in 3 h 38 min (every database from detailed routing on, and the final DEF and netlist, byte-identical to flow `8a31518`), gave SIGNOFF PASS with 28 checks passed (lock not applicable there, since the clone had no locked limits beside it) and passed every own report; the target took 18,341 s (`runs/signoff.rst`).
 `signoff run signoff/dessiatine.toml --release` on the same GDS at `2eceb4e` gave SIGNOFF PASS with 30 checks passed (`runs/signoff.rst`).
 
 The RTL is frozen at commit `657a022` with TAPS = 2, and the outline with it: die 250.992 x 168.750 um (42,355 um^2), core 246.672 x 164.430 um.
