@@ -5,8 +5,8 @@ Sign-off run from a fresh clone
 
 * The flow took 13,100 s (3 h 38 min) on 12 threads from synthesis to the GDS, while the confirming run below shared the machine for its first hour.
 * Every database from synthesis to the final one was compared by SHA-256 with the flow run of ``8a31518``.
-  The netlists, the placed, tree and hold databases, the detailed-route and ECO databases, the final database, DEF and netlist are byte-identical.
-  The global-route database differs in bytes, although its log is the same apart from run times; the hold stage after it gave identical logs and databases.
+  The synthesised netlist, the floorplan, grid, placed and tree databases, the detailed-route and ECO databases, and the final database, DEF and netlist are byte-identical.
+  The global-route database and the five hold databases differ in bytes, although their logs are the same apart from run times, and the detailed route built from them is byte-identical; what differs inside them was not looked into.
   The GDS differs only in the time stamps of its library and structure records (14,474,939 records, none other differing).
 * The target took 18,341 s in all and exited with 0.
   The sign-off command gave SIGNOFF PASS with 28 checks passed and frozen, antenna, levels, faults, record and lock not applicable.
