@@ -1,4 +1,5 @@
-# ECO ON THE ROUTED DATABASE
+# ECO ON THE ROUTED DATABASE (derivative)
+# Release 1.0's ECO script, with port nets kept out of the hold repair.
 # One corner is loaded per session (SS for setup, FF for hold), because with
 # both loaded the generated clocks take the slow corner's latency at the fast
 # one. Parasitics come from the routed wires.
@@ -143,6 +144,12 @@ if {$repair eq "setup"} {
   set_case_analysis 0 [get_ports {scan_en test_mode}]
   repair_timing -setup -setup_margin 3 -repair_tns 100 -max_utilization 80 -skip_last_gasp
 } else {
+  # A port's own net keeps its wire: the hold buffers go behind the port
+  # buffer. In the derivative's first run the shift SS stage put 41 hold
+  # buffers on AXI port nets, under the north pins at a 0.166 um pitch, and
+  # its detailed route left a pin of s_axi_wdata[1] unconnected (DRT-0206).
+  set port_nets [get_nets -quiet -of_objects [get_ports *]]
+  set_dont_touch $port_nets
   # One call can stop with misses left (RSZ-0064) that a second call repairs,
   # as in the shift SS hold session of the run after 3e34754, so it runs up
   # to three times.
@@ -152,6 +159,7 @@ if {$repair eq "setup"} {
       break
     }
   }
+  unset_dont_touch $port_nets
 }
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -259,9 +267,6 @@ global_route -end_incremental -allow_congestion -congestion_report_file $report_
 # is read from this session's log, its net's wire is destroyed, and the
 # route runs again.
 # With nothing changed, the router is not run.
-# On the derivative the route can also end with a connectivity break
-# (DRT-0206) on a net whose new hold buffer stands under the crowded north
-# pins. That net's wire is destroyed as well, and the route runs again.
 set attempts 0
 while {$rerouted > 0 && [catch {detailed_route -output_drc $report_dir/eco_${tag}_drc.rpt -droute_end_iter 16 -or_seed 1 -verbose 1} message]} {
   incr attempts
@@ -269,24 +274,8 @@ while {$rerouted > 0 && [catch {detailed_route -output_drc $report_dir/eco_${tag
   set log [read $channel]
   close $channel
   set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log]
-  set breaks [regexp -all -inline {checkConnectivity break, net (\S+)} $log]
-  if {$attempts > 4 || ([llength $pins] == 0 && [llength $breaks] == 0)} {
+  if {$attempts > 4 || [llength $pins] == 0} {
     error "ECO detailed route failed: $message"
-  }
-  if {[string match *DRT-0206* $message] && [llength $breaks] > 0} {
-    set name [lindex $breaks end]
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      set net [$block findNet [string map {\\ {}} $name]]
-    }
-    if {$net eq "NULL"} {
-      error "ECO detailed route failed on $name, which is not in the database"
-    }
-    puts "ECO route attempt $attempts broke on [$net getName], destroying its wire"
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    continue
   }
   # The log escapes the brackets of a name, which the database may or may not keep.
   set pin [lindex $pins end]
