@@ -148,8 +148,15 @@ if {$repair eq "setup"} {
   # buffer. In the derivative's first run the shift SS stage put 41 hold
   # buffers on AXI port nets, under the north pins at a 0.166 um pitch, and
   # its detailed route left a pin of s_axi_wdata[1] unconnected (DRT-0206).
-  set port_nets [get_nets -quiet -of_objects [get_ports *]]
-  set_dont_touch $port_nets
+  set port_nets {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend port_nets $net
+    }
+  }
+  puts "ECO [llength $port_nets] port nets kept out of the hold repair"
   # One call can stop with misses left (RSZ-0064) that a second call repairs,
   # as in the shift SS hold session of the run after 3e34754, so it runs up
   # to three times.
@@ -159,7 +166,9 @@ if {$repair eq "setup"} {
       break
     }
   }
-  unset_dont_touch $port_nets
+  foreach net $port_nets {
+    $net setDoNotTouch 0
+  }
 }
 foreach inst [$block getInsts] {
   set name [$inst getName]
