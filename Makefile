@@ -13,6 +13,7 @@ CLOCK_TCL := flow/$(BLOCK)/clock.tcl
 TREE_TCL := flow/$(BLOCK)/clock_tree.tcl
 HOLD_TCL := flow/lib/hold.tcl
 ECO_TCL := flow/lib/eco.tcl
+ECO_SHIFT_TCL = $(ECO_TCL)
 CHECK_FLOORPLAN_TCL := flow/check_floorplan.tcl
 CASE_GENERATOR := tests/cases/gen_cases.py
 CI_SIGNOFF_DIR := build/signoff/ci-function
@@ -34,6 +35,7 @@ CLOCK_TCL := flow/dessiatine/clock.tcl flow/$(BLOCK)/clock.tcl
 TREE_TCL := flow/dessiatine/clock_tree.tcl flow/$(BLOCK)/clock_tree.tcl
 HOLD_TCL := flow/lib/hold_guarded.tcl
 ECO_TCL := flow/lib/eco_comp.tcl
+ECO_SHIFT_TCL := flow/lib/eco_comp_shift.tcl flow/lib/eco_comp.tcl
 CHECK_FLOORPLAN_TCL := flow/check_floorplan_comp.tcl
 CASE_GENERATOR := tests/cases_comp/gen_cases.py
 CI_SIGNOFF_DIR := build/signoff/ci-function-comp
@@ -169,11 +171,11 @@ eco_hold_inputs = $(ECO_SETUP_DB) $(SDC_FILES) $(ECO_TCL) $(COMMON_TCL)
 eco_hold_settings = FF hold
 eco_hold_b_inputs = $(ECO_HOLD_DB) $(SDC_FILES) $(ECO_TCL) $(COMMON_TCL)
 eco_hold_b_settings = FF hold mode_b
-eco_hold_shift_inputs = $(ECO_HOLD_B_DB) $(SDC_DIR)/shift.sdc flow/lib/shift_view.tcl $(ECO_TCL) $(COMMON_TCL)
+eco_hold_shift_inputs = $(ECO_HOLD_B_DB) $(SDC_DIR)/shift.sdc flow/lib/shift_view.tcl $(ECO_SHIFT_TCL) $(COMMON_TCL)
 eco_hold_shift_settings = SS hold shift
 eco_setup_final_inputs = $(ECO_HOLD_SHIFT_DB) $(SDC_FILES) $(ECO_TCL) $(COMMON_TCL)
 eco_setup_final_settings = SS setup final
-eco_hold_shift_ff_inputs = $(ECO_SETUP_FINAL_DB) $(SDC_DIR)/shift.sdc flow/lib/shift_view.tcl $(ECO_TCL) $(COMMON_TCL)
+eco_hold_shift_ff_inputs = $(ECO_SETUP_FINAL_DB) $(SDC_DIR)/shift.sdc flow/lib/shift_view.tcl $(ECO_SHIFT_TCL) $(COMMON_TCL)
 eco_hold_shift_ff_settings = FF hold shift
 final_inputs = $(ECO_HOLD_SHIFT_FF_DB) flow/lib/final.tcl $(OPEN_TCL)
 gds_inputs = $(FINAL_DIR)/$(BLOCK).def
@@ -330,7 +332,7 @@ $(ECO_HOLD_B_DB): $(HASH_DIR)/eco_hold_b
 # clock gate timed (flow/lib/shift_view.tcl).
 $(ECO_HOLD_SHIFT_DB): $(HASH_DIR)/eco_hold_shift
 	INPUT=$(ECO_HOLD_B_DB) OUTPUT=$@ ECO_CORNER=SS ECO_REPAIR=hold ECO_MODE=shift ECO_LOG=$(LOG_DIR)/eco_hold_shift.log \
-	  $(call OPENROAD,eco_hold_shift,$(ECO_TCL))
+	  $(call OPENROAD,eco_hold_shift,$(firstword $(ECO_SHIFT_TCL)))
 
 # The first setup stage ended 4 ps below its margin after routing, and the hold stages can take
 # setup back, so setup is repaired once more at the end of the chain.
@@ -342,7 +344,7 @@ $(ECO_SETUP_FINAL_DB): $(HASH_DIR)/eco_setup_final
 # of af1e939, so shift hold is repaired at FF as well, last.
 $(ECO_HOLD_SHIFT_FF_DB): $(HASH_DIR)/eco_hold_shift_ff
 	INPUT=$(ECO_SETUP_FINAL_DB) OUTPUT=$@ ECO_CORNER=FF ECO_REPAIR=hold ECO_MODE=shift ECO_LOG=$(LOG_DIR)/eco_hold_shift_ff.log \
-	  $(call OPENROAD,eco_hold_shift_ff,$(ECO_TCL))
+	  $(call OPENROAD,eco_hold_shift_ff,$(firstword $(ECO_SHIFT_TCL)))
 
 $(FINAL_DB): $(HASH_DIR)/final
 	mkdir -p $(FINAL_DIR)
