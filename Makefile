@@ -36,6 +36,7 @@ TREE_TCL := flow/dessiatine/clock_tree.tcl flow/$(BLOCK)/clock_tree.tcl
 HOLD_TCL := flow/lib/hold_guarded.tcl
 ECO_TCL := flow/lib/eco_comp.tcl
 ECO_SHIFT_TCL := flow/lib/eco_comp_shift.tcl flow/lib/eco_comp.tcl
+ECO_SETUP_LAST_TCL := flow/lib/eco_comp.tcl
 CHECK_FLOORPLAN_TCL := flow/check_floorplan_comp.tcl
 CASE_GENERATOR := tests/cases_comp/gen_cases.py
 CI_SIGNOFF_DIR := build/signoff/ci-function-comp
@@ -80,6 +81,13 @@ ECO_HOLD_B_DB := $(FLOW_DIR)/8_3_eco_hold_mode_b.odb
 ECO_HOLD_SHIFT_DB := $(FLOW_DIR)/8_4_eco_hold_shift.odb
 ECO_SETUP_FINAL_DB := $(FLOW_DIR)/8_5_eco_setup_final.odb
 ECO_HOLD_SHIFT_FF_DB := $(FLOW_DIR)/8_6_eco_hold_shift_ff.odb
+ECO_SETUP_LAST_DB := $(FLOW_DIR)/8_7_eco_setup_last.odb
+# The derivative ends its chain with one more setup stage, after its shift FF hold stage.
+ifeq ($(BLOCK),dessiatine_comp)
+ECO_LAST_DB := $(ECO_SETUP_LAST_DB)
+else
+ECO_LAST_DB := $(ECO_HOLD_SHIFT_FF_DB)
+endif
 FINAL_DIR := $(FLOW_DIR)/final
 FINAL_DB := $(FINAL_DIR)/$(BLOCK).odb
 FINAL_GDS := $(FINAL_DIR)/$(BLOCK).gds
@@ -95,7 +103,7 @@ cts: $(CTS_DB)
 global-route: $(GLOBAL_ROUTE_DB)
 hold: $(HOLD_DB)
 detail-route: $(DETAIL_ROUTE_DB)
-eco: $(ECO_HOLD_SHIFT_FF_DB)
+eco: $(ECO_LAST_DB)
 final: $(FINAL_DB)
 gds: $(FINAL_GDS)
 
@@ -177,7 +185,9 @@ eco_setup_final_inputs = $(ECO_HOLD_SHIFT_DB) $(SDC_FILES) $(ECO_TCL) $(COMMON_T
 eco_setup_final_settings = SS setup final
 eco_hold_shift_ff_inputs = $(ECO_SETUP_FINAL_DB) $(SDC_DIR)/shift.sdc flow/lib/shift_view.tcl $(ECO_SHIFT_TCL) $(COMMON_TCL)
 eco_hold_shift_ff_settings = FF hold shift
-final_inputs = $(ECO_HOLD_SHIFT_FF_DB) flow/lib/final.tcl $(OPEN_TCL)
+eco_setup_last_inputs = $(ECO_HOLD_SHIFT_FF_DB) $(SDC_FILES) $(ECO_SETUP_LAST_TCL) $(COMMON_TCL)
+eco_setup_last_settings = SS setup last
+final_inputs = $(ECO_LAST_DB) flow/lib/final.tcl $(OPEN_TCL)
 gds_inputs = $(FINAL_DIR)/$(BLOCK).def
 
 $(HASH_DIR)/synth: FORCE
@@ -228,7 +238,10 @@ $(HASH_DIR)/eco_setup_final: $(ECO_HOLD_SHIFT_DB) FORCE
 $(HASH_DIR)/eco_hold_shift_ff: $(ECO_SETUP_FINAL_DB) FORCE
 	$(call hash_inputs,$(eco_hold_shift_ff_inputs),$(eco_hold_shift_ff_settings))
 
-$(HASH_DIR)/final: $(ECO_HOLD_SHIFT_FF_DB) FORCE
+$(HASH_DIR)/eco_setup_last: $(ECO_HOLD_SHIFT_FF_DB) FORCE
+	$(call hash_inputs,$(eco_setup_last_inputs),$(eco_setup_last_settings))
+
+$(HASH_DIR)/final: $(ECO_LAST_DB) FORCE
 	$(call hash_inputs,$(final_inputs))
 
 $(HASH_DIR)/gds: $(FINAL_DB) FORCE
@@ -240,7 +253,7 @@ $(HASH_DIR)/gds: $(FINAL_DB) FORCE
 # last build wrote. No stage runs. A difference means that make would run
 # that stage and every one after it again.
 FLOW_STAGES := synth floorplan pdn global_place place cts global_route hold detail_route eco_setup \
-  eco_hold eco_hold_b eco_hold_shift eco_setup_final eco_hold_shift_ff final gds
+  eco_hold eco_hold_b eco_hold_shift eco_setup_final eco_hold_shift_ff $(if $(filter dessiatine_comp,$(BLOCK)),eco_setup_last) final gds
 
 flow-current:
 	@scratch=$$(mktemp -d); status=0; \
@@ -346,9 +359,16 @@ $(ECO_HOLD_SHIFT_FF_DB): $(HASH_DIR)/eco_hold_shift_ff
 	INPUT=$(ECO_SETUP_FINAL_DB) OUTPUT=$@ ECO_CORNER=FF ECO_REPAIR=hold ECO_MODE=shift ECO_LOG=$(LOG_DIR)/eco_hold_shift_ff.log \
 	  $(call OPENROAD,eco_hold_shift_ff,$(firstword $(ECO_SHIFT_TCL)))
 
+# The derivative's shift FF hold stage put four hold buffers on the core reset synchroniser's output,
+# which also starts the mode_a paths to the power record's gather register, and the sign-off command read
+# mode_a setup at SS -8.7 ps there on that layout, so setup is repaired once more after it.
+$(ECO_SETUP_LAST_DB): $(HASH_DIR)/eco_setup_last
+	INPUT=$(ECO_HOLD_SHIFT_FF_DB) OUTPUT=$@ ECO_CORNER=SS ECO_REPAIR=setup ECO_MODE=mode_a ECO_LOG=$(LOG_DIR)/eco_setup_last.log \
+	  $(call OPENROAD,eco_setup_last,$(firstword $(ECO_SETUP_LAST_TCL)))
+
 $(FINAL_DB): $(HASH_DIR)/final
 	mkdir -p $(FINAL_DIR)
-	INPUT=$(ECO_HOLD_SHIFT_FF_DB) OUTPUT=$@ \
+	INPUT=$(ECO_LAST_DB) OUTPUT=$@ \
 	  $(call OPENROAD,final,flow/lib/final.tcl)
 	$(call IMAGE,$@,final)
 
