@@ -121,3 +121,64 @@ The final database has 24,983 um^2 of cells (57% of the core), and the GDS was w
    :alt: routed layout of the derivative
 
 Routed layout of the derivative (``make gds BLOCK=dessiatine_comp``): the results macro, the two coefficient libraries and the power record in the north-west row, the capture macros in four facing pairs along the north-east, the quadrature and in-phase tables on the west edge below the results macro, and the feedback macros at the two south corners.
+
+First sign-off run
+------------------
+
+``make signoff BLOCK=dessiatine_comp THREADS=12`` ran from a clean clone of ``847ad41`` beside the locked limits, with the build folder of the chain above, after the hand-off views of that layout had been committed.
+The clone rebuilt the hand-off views (its scripts were newer than the built files) and they equalled the committed ones.
+The target exited with 2 after 4,578 s.
+The sign-off command gave SIGNOFF FAIL with 28 checks passed and one failed, ``slack``, on one item:
+
+.. code-block:: text
+
+   FAIL  slack        53 of 54 items passed, 924 s
+           fail setup/mode_a/SS: -0.008703 ns (at least 0), u_reset_sync_core.u_sync.q$_DFF_P_/QN to
+           u_capture.u_power_record.gather[24]$_SDFFCE_PN0P_/D; 8 of 18575 endpoints miss, by 0.02441 ns in all
+
+The path starts at the core reset synchroniser and runs through four hold buffers (``hold16914``, ``hold16939``, ``hold16940``, ``hold16941``, 75 ps in all) that the ``shift`` FF stage had put on the synchroniser's output, then through the reset and enable logic to the power record's gather register.
+The ``shift`` FF stage times only ``shift``, and the ``mode_a`` setup stage before it had read +6.10 ps.
+A scratch session on the ``shift`` FF database with the ECO script's own extraction read the same path at -8.70 ps (8 endpoints below 0), so the flow sees it as sign-off does.
+
+Every other check passed, and so did every own report of the run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure (first sign-off run, layout of ``847ad41``)
+   * - Setup at SS, ``mode_a`` / ``mode_b`` / ``shift``
+     - -8.7 ps (failed) / +188.6 ps / +646.7 ps
+   * - Hold at SS / TT / FF, ``mode_a`` and ``mode_b``
+     - +23.0 / +14.0 / +1.3 ps
+   * - Hold at SS / TT / FF, ``shift``
+     - +25.6 / +9.8 / +0.006 ps
+   * - Electrical
+     - no pin over; worst slew 287.2 ps at SS against 320
+   * - Clock-pin slew at TT
+     - 47.8 ps against 60
+   * - Static IR drop
+     - VDD 2.11% at the in-phase table, VSS 2.23% at the quadrature table (estimates)
+   * - Power, ``workload_a`` at TT
+     - 135.1 mW (estimate)
+   * - DRC, LVS, routing
+     - no violation, no open or short, no router marker, no net above M7
+   * - Cells
+     - 96,900 placed (89,751 synthesised), SLVT 1.8%, utilisation 56.7%
+   * - Insertion and skew at SS (``make clock-report``)
+     - mode A: core 336.7 ps (skew 59.2), aclk 374.2 (3.6), fb_clk 284.0 (64.2); mode B: core 337.7, aclk 375.2, fb_clk 284.0
+   * - Scan shift
+     - 8 chains of 1,051 to 1,052 registers (8,411), 0 wrong bits
+   * - Clock switch
+     - zero delay 16 of 16; SDF at SS, TT and FF 16 of 16 each, no switching pulse under the steady pulses
+   * - Four-state reset
+     - RTL and netlist pass; control outputs known from 13.431 ns (sixth ``core_clk`` rise)
+   * - Hand-off views
+     - 11 files equal to the committed ones; the ``rebuilt`` check passed 11 of 11
+
+Last setup stage
+----------------
+
+The derivative's chain gained one more ECO stage after the ``shift`` FF stage: setup in ``mode_a`` at SS with ``flow/lib/eco_comp.tcl``, as the earlier setup stages.
+It read -8.70 ps on 30 endpoints below its 3 ps margin, swapped two cells to a faster threshold voltage (no buffer added or removed), routed 60 nets again with 0 violations in 1,485 s, and read +6.45 ps after.
+The four hold buffers stay in place, so the ``shift`` hold that they mend is not undone, but no stage after this one times ``shift`` hold, and the first run's ``shift`` FF hold was +0.006 ps.
