@@ -10,7 +10,7 @@ The repository holds two levels, built side by side from their own files:
 | Level | Release | What differs | State |
 | --- | --- | --- | --- |
 | `dessiatine` | 1.0, commit `bc9ff98` | the block as specified, 20 macros, in-phase part fixed at s/2 | signed off (SIGNOFF PASS); finding SR-1 open |
-| `dessiatine_comp` | 1.1, in progress | compensated outphasing table: in-phase table, power record, 22 macros, 18 cycles, own outline | RTL frozen, function signed off in its checks, layout under way; SR-1 closed in its function |
+| `dessiatine_comp` | 1.1, in progress | compensated outphasing table: in-phase table, power record, 22 macros, 18 cycles, own outline | routed; first sign-off run failed one setup item, repaired in the flow, second run to come; SR-1 closed in its function |
 
 `make TARGET` builds release 1.0, and `make TARGET BLOCK=dessiatine_comp` builds the derivative in `build/comp/`.
 
@@ -46,9 +46,25 @@ Its RTL is frozen at commit `a0d8362` (RTL unchanged since `115f4c4`), and its o
 | Placed timing at SS in `mode_a`, within 5% of the period | -3.2 ps (mode B +194.2 ps) | `make place BLOCK=dessiatine_comp` (`runs/comp_floorplan.rst`) | met |
 | Trial tree, core insertion within 350 ps | 336.5 ps in mode A, 338.3 ps in mode B, placement parasitics | `make cts-trial clock-report BLOCK=dessiatine_comp` (`runs/comp_floorplan.rst`) | met on the trial |
 
-The first run to the GDS (`make gds BLOCK=dessiatine_comp`, `runs/comp_hold.rst`) routed with 0 violations and held `mode_a` setup at SS (+1.68 ps after the ECO setup stage) and FF hold (+3.72 and +5.26 ps), then stopped in the `shift` SS hold stage on a router connectivity break at an AXI hold buffer under the north pins, which stand at a 0.166 um pitch.
-Open for the derivative: that stop and the routed layout's closure, the sign-off run (`make signoff BLOCK=dessiatine_comp`), its own netlist reports on the final layout, the IR drop and the feed points of the chip grid for the new outline, the hand-off views, its integration notes and the release run.
-The own netlist checks (scan shift, clock switch with zero delay and SDF, four-state reset) and the hand-off targets run for the derivative, and were tried on its placed and trial-tree databases only (`tests/netlist/README.rst`).
+The layout was routed to the GDS (`make gds BLOCK=dessiatine_comp THREADS=12`, `runs/comp_hold.rst`, `runs/comp_closure.rst`).
+Two changes to the derivative's ECO stages carried it past the connectivity break under the north pins (0.166 um pitch) that had stopped its first run: port nets are kept out of the hold repair, and the two `shift` hold stages route every net again with the global guides kept, as the main detailed route does. Every route ended with 0 violations.
+
+The first sign-off run (`make signoff BLOCK=dessiatine_comp` from a clean clone of `847ad41`) gave **SIGNOFF FAIL** with 28 checks passed and one item failed: `mode_a` setup at SS, -8.7 ps, at the power record's gather register behind four hold buffers that the `shift` FF stage had put on the core reset synchroniser.
+Every own report of that run passed (insertion and skew in both modes, cells and SLVT, hand-off views equal, scan shift, clock switch with zero delay and with SDF at SS, TT and FF, four-state reset), and the committed hand-off views passed the `rebuilt` check.
+A last `mode_a` setup stage then took that path to +6.45 ps on the flow's extraction by swapping two cells' threshold voltage; the sign-off run on that layout is the next step.
+
+| Item (first sign-off run, layout of `847ad41`) | Figure | State |
+| --- | --- | --- |
+| Setup at SS, `mode_a` / `mode_b` / `shift` | -8.7 / +188.6 / +646.7 ps | `mode_a` failed, repaired in the flow since |
+| Hold at SS / TT / FF, functional modes | +23.0 / +14.0 / +1.3 ps | met |
+| Hold at SS / TT / FF, `shift` | +25.6 / +9.8 / +0.006 ps | met |
+| Insertion at SS, mode A / mode B (`make clock-report`) | core 336.7 / 337.7 ps, aclk 374.2 / 375.2, fb_clk 284.0; skew 59.2, 3.6 and 64.2 ps | met |
+| Static IR drop | VDD 2.11%, VSS 2.23%, both at the outphasing tables (estimates) | met |
+| Power on `workload_a` at TT | 135.1 mW (estimate) | reported |
+| Cells, SLVT | 96,900 placed (89,751 synthesised), SLVT 1.8%, utilisation 56.7% | met; over the planned 50,000 as in release 1.0 |
+| DRC, LVS, routing, clock-pin slew | clean; 0 markers; 47.8 ps at TT against 60 | met |
+
+Open for the derivative: its sign-off run on the layout with the last setup stage, its release run (`--release`) and the `--record` figures, and the IR margin and port timing in the integration notes, which wait for that run.
 
 ## Targets and measured figures (release 1.0)
 
@@ -87,7 +103,7 @@ The run records (`runs/closure.rst`, `runs/restart.rst`) give each class's figur
 Open:
 
 * The compensated-table finding SR-1 in release 1.0: the branch form fixes the in-phase part at s/2, so a compensated table cannot keep a constant envelope.
-  It is kept as a strict expected failure in the model tests for release 1.0. The derivative `dessiatine_comp` closes it in its function (above), and its layout is open.
+  It is kept as a strict expected failure in the model tests for release 1.0. The derivative `dessiatine_comp` closes it in its function (above); its layout is routed and in sign-off.
 * The cell count, about 80% over the planned 50,000.
 
 
