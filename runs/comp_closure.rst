@@ -182,3 +182,26 @@ Last setup stage
 The derivative's chain gained one more ECO stage after the ``shift`` FF stage: setup in ``mode_a`` at SS with ``flow/lib/eco_comp.tcl``, as the earlier setup stages.
 It read -8.70 ps on 30 endpoints below its 3 ps margin, swapped two cells to a faster threshold voltage (no buffer added or removed), routed 60 nets again with 0 violations in 1,485 s, and read +6.45 ps after.
 The four hold buffers stay in place, so the ``shift`` hold that they mend is not undone, but no stage after this one times ``shift`` hold, and the first run's ``shift`` FF hold was +0.006 ps.
+
+Slack on the layout with the last setup stage
+---------------------------------------------
+
+``signoff run signoff/dessiatine_comp.toml --only slack --out build/signoff/comp-slack2`` on the GDS with the last setup stage (its own extraction) passed 54 of 54 items:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS / TT / FF (ps)
+     - Hold SS / TT / FF (ps)
+   * - ``mode_a``
+     - +6.5 / +192.4 / +220.5
+     - +23.0 / +14.0 / +1.3
+   * - ``mode_b``
+     - +200.2 / +288.3 / +317.6
+     - +23.0 / +14.0 / +1.3
+   * - ``shift``
+     - +646.7 / +686.5 / +707.7
+     - +25.6 / +10.0 / +0.006
+
+The hand-off views were built again from this layout and committed (``1ff3241``), and the full ``make signoff BLOCK=dessiatine_comp`` from a clean clone of that commit was started.

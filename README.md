@@ -51,7 +51,7 @@ Two changes to the derivative's ECO stages carried it past the connectivity brea
 
 The first sign-off run (`make signoff BLOCK=dessiatine_comp` from a clean clone of `847ad41`) gave **SIGNOFF FAIL** with 28 checks passed and one item failed: `mode_a` setup at SS, -8.7 ps, at the power record's gather register behind four hold buffers that the `shift` FF stage had put on the core reset synchroniser.
 Every own report of that run passed (insertion and skew in both modes, cells and SLVT, hand-off views equal, scan shift, clock switch with zero delay and with SDF at SS, TT and FF, four-state reset), and the committed hand-off views passed the `rebuilt` check.
-A last `mode_a` setup stage then took that path to +6.45 ps on the flow's extraction by swapping two cells' threshold voltage; the sign-off run on that layout is the next step.
+A last `mode_a` setup stage then took that path to +6.45 ps on the flow's extraction by swapping two cells' threshold voltage, and `signoff run --only slack` on that layout passed 54 of 54 items (`mode_a` setup at SS +6.5 ps, worst hold +0.006 ps in `shift` at FF, `runs/comp_closure.rst`). The full sign-off run on that layout, from a clean clone of `1ff3241`, is the next step.
 
 | Item (first sign-off run, layout of `847ad41`) | Figure | State |
 | --- | --- | --- |
