@@ -4,7 +4,7 @@ synth-plain-d780,synth,,,,,,10430,84963,TAPS 2 without synth -booth; rejected
 synth-booth-d780-taps3,synth,,,,,,,97867,TAPS 3 for the depth decision
 synth-booth-d600,synth,-118.7,-20453,,,,,78115,TAPS 2; zero-wire STA at SS mode_a; 515 failing endpoints
 place-e39af47,place,-31.0,-3527,19.7,,,11676,88641,RTL working tree at e39af47; mode_a; mode_b +166.4 ps; SLVT 6.7%; utilisation 55.2%
-place-0b2f221,place,-3.3,-35.2,21.8,,,11719,88213,make place, RTL working tree at 0b2f221; mode_a; mode_b +194.0 ps; SLVT 0.4%; utilisation 55.3%
+place-0b2f221,place,-3.3,-35.2,21.8,,,11719,88213,make place; RTL working tree at 0b2f221; mode_a; mode_b +194.0 ps; SLVT 0.4%; utilisation 55.3%
 cts-trial-default,cts trial,,,,,,,,on place-e39af47; core_clk 1016 ps skew 211; aclk 1331; fb_clk 675 skew 141; CTS delay-buffer chains
 cts-trial-no-insertion-delay,cts trial,,,,,,,,on place-e39af47; core_clk 850 ps (registers 351 to 372) skew 499; aclk 670; fb_clk 717 skew 525
 place-f4d202f,place,-2.5,-24.0,23.2,,,11769,88235,unturned floorplan; mode_a; mode_b +194.9 ps; SLVT 0.4%; utilisation 55.4%; 97 lock-up latches
@@ -12,7 +12,7 @@ cts-f4d202f,cts,-0.13,-0.15,14.46,,,11839,89714,SS after repair; core_clk 442 ps
 global-route-f4d202f,global route,-0.96,-1.0,15.05,0,,11863,89940,SS setup and hold repair; 20% of M2 to M7 used
 hold-fast-f4d202f,hold at FF,,,-11.3,0,,11919,90709,FF alone; -43.1 ps before; TNS -189 ps after; 2.16 um pin strips hard
 detail-route-f4d202f,detail route,,,,,,,,stopped at 20% of the first iteration with DRT-0255 at MY macro pins (results macro and capture macro 4)
-place-924da5d,place,-3.65,-28.2,,,,11778,,macro origins on the M4 track pitch; mode_a; from here on report_design_area less the 10,701.6 um2 of the 20 macros
+place-924da5d,place,-3.65,-28.2,,,,11778,,macro origins on the M4 track pitch; mode_a; from here on report_design_area less the 10701.6 um2 of the 20 macros
 cts-244e8f5,cts,-0.58,-1.4,6.72,,,11963,,designed trees; core_clk 321 ps skew 44; aclk 352; fb_clk 285 skew 46 (make clock-report on 6_cts.odb)
 global-route-244e8f5,global route,0.01,0.0,15.32,0,,11977,,SS setup and hold repair; 20% of M2 to M7 used
 hold-fast-a5bdfb6,hold at FF,,,-12.76,0,,12034,,FF alone; -35.2 ps before; TNS -307 ps after; full global route after the repair
@@ -38,6 +38,6 @@ comp-cts-trial-d3b96ff,cts trial,-50.3,-4286.3,-141.4,,,12411,91948,derivative; 
 hold-guarded-1e28ecf,hold by mode,-5.50,,9.37,,,,,flow/lib/hold_guarded.tcl on release 1.0's global route in a scratch folder with 6 threads; mode_a FF -27.3 to +10.0 in three rounds (1857 cells); mode_b FF -63.3 to +10.0 (9); mode_b SS +30.2; shift SS -224.4 to +10.0 (1128); shift FF -44.5 to +10.0 (664); 46 buffers removed for mode_a; shift hold left at -75.0 (SS) and -80.0 (FF); WNS is mode_a at SS on global routes where flow/lib/hold.tcl gave -103.3
 comp-detail-route-d62d51a,detail route,0.56,0.0,24.00,,0,,,derivative; make gds BLOCK=dessiatine_comp THREADS=12; guarded hold sessions (mode_a setup 11.17 to 1.16 ps at global route; shift FF stopped on GRT-0183 and started again; 142 hold buffers removed by the guard); detailed route 2593 s with 0 violations; setup and hold are mode_a at SS on the extraction of the ECO setup stage before any change
 comp-eco-d62d51a,eco,1.68,0.0,5.26,,,,,derivative; ECO stages after comp-detail-route-d62d51a; setup mode_a SS +0.56 to +1.68 (13 cells); hold mode_a FF -2.43 to +3.72 (8); hold mode_b FF +5.26 (1); shift hold SS -127.55 with 41 buffers stopped in its detailed route on DRT-0206 (s_axi_wdata[1] under the north pins at a 0.166 um pitch); hold column is mode_b FF
-comp-eco-e2643d6,eco,6.10,0.0,1.27,,0,,,derivative; ECO stages again from comp-detail-route-d62d51a with port nets kept out of hold repair (flow/lib/eco_comp.tcl) and a full route in the shift stages (flow/lib/eco_comp_shift.tcl); setup mode_a SS +0.56 to +1.68; hold mode_a FF -2.43 to +3.72; mode_b FF +5.26; shift SS -127.55 to +4.29 (42 cells, 2834 s); setup mode_a SS +6.10; shift FF -41.73 to +1.27 (29 cells, 2694 s); every route 0 violations; hold column is shift FF
+comp-eco-e2643d6,eco,6.10,0.0,1.27,,0,,,derivative; ECO stages again from comp-detail-route-d62d51a with port nets kept out of hold repair (flow/lib/eco_comp.tcl) and a full route in the shift stages (flow/lib/eco_comp_shift.tcl); setup mode_a SS +0.56 to +1.68; hold mode_a FF -2.43 to +3.72; mode_b FF +5.26; shift SS -127.55 to +4.29 (42 cells in 2834 s); setup mode_a SS +6.10; shift FF -41.73 to +1.27 (29 cells in 2694 s); every route 0 violations; hold column is shift FF
 comp-signoff-847ad41,signoff,-8.70,-24.41,0.006,,0,12600,96900,derivative; make signoff from a clean clone of 847ad41; SIGNOFF FAIL 28 passed; slack setup mode_a SS -8.7 ps at u_capture.u_power_record.gather[24] behind four shift FF hold buffers; every own report passed; IR 2.11/2.23%; power 135.1 mW (estimates)
 comp-eco-last-8c41865,eco,6.45,0.0,0.006,,0,,,derivative; last setup stage mode_a SS -8.70 to +6.45 (2 Vt swaps; 60 nets; 1485 s); signoff --only slack on its GDS: 54 of 54 passed; hold column is shift FF from that run
