@@ -584,7 +584,7 @@ Compensated derivative ``dessiatine_comp``
 ------------------------------------------
 
 The derivative (release 1.1, specified in the derivative's plan and interface specification) has the ports, clocks, modes and port budgets of the block above, two more macros and its own outline.
-Its layout is not finished, so this section gives what its frozen floorplan fixes, and the figures that need the routed layout (IR drop, insertion, port timing, hand-off views) are not given yet.
+Its drop, clock and timing figures below come from the routed layout of flow ``1ff3241`` and the ``make signoff BLOCK=dessiatine_comp`` run on it from a clean clone of that commit (the derivative's closure record); outline and pins are those of its frozen floorplan.
 
 .. list-table:: Outline of the derivative (frozen floorplan, ``make floorplan BLOCK=dessiatine_comp``)
    :header-rows: 1
@@ -639,6 +639,102 @@ No pin stands over a macro except ``dclk_a`` and ``dclk_b``.
 The supply scheme is that of the block above: M9 straps 2.0 um wide on a 10.8 um pitch, VSS centred 4.0 um and VDD 7.0 um from the core's west edge, 24 straps per net over the wider core.
 The chip grid lands on them from above with an east-west pair of VDD and VSS straps every 43.2 um, which gives 96 feed points per net (``signoff/power_sources_comp.py``).
 The macros draw 33.4 mW by the kit's figures against 31.2 mW for the block above, since the in-phase table adds 1.2 mW and the power record 1.0 mW.
+
+Its static drop, from the sign-off ir check with ideal supplies at those 96 points of each net and the power of the mode A workload (135.1 mW at TT, an estimate), leaves less to the chip grid than the block above, because the second table sits beside the first at the west edge:
+
+.. list-table:: Static IR drop of the derivative, an estimate (layout of flow ``1ff3241``, sign-off ir check)
+   :header-rows: 1
+
+   * - Rail
+     - Block drop
+     - Worst point
+     - Left for the chip grid
+   * - VDD
+     - 2.11% (14.8 mV)
+     - in-phase table macro
+     - 0.89% (6.2 mV)
+   * - VSS
+     - 2.23% (15.6 mV)
+     - quadrature table macro
+     - 0.77% (5.4 mV)
+
+The chip grid must keep its own drop at every feed point of the derivative within the last column, which is 0.5 to 0.6 points less than for the block above.
+
+Clocks and port timing
+~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative has the clocks, modes and constraint files of the block above, so the port budgets in Port timing apply unchanged.
+The table gives the mean clock arrival at its port registers and, in brackets, the arrival at the register farthest from it, as for the block above.
+
+.. list-table:: Clock arrival at the port registers of the derivative in ps (layout of flow ``1ff3241``, sign-off clocks check)
+   :header-rows: 1
+
+   * - Clock (port registers)
+     - Mode
+     - SS
+     - TT
+     - FF
+     - Spread and limit (ps)
+   * - ``core_clk`` (100)
+     - A
+     - 275.5 (292.8)
+     - 220.4 (236.4)
+     - 192.8 (208.1)
+     - 17.4 against 40.7
+   * - ``core_clk`` (100)
+     - B
+     - 278.2 (295.5)
+     - 222.7 (238.8)
+     - 195.0 (210.3)
+     - 17.4 against 50.9
+   * - ``aclk`` (116)
+     - A
+     - 342.9 (339.1)
+     - 267.2 (264.1)
+     - 227.1 (224.4)
+     - 3.9 against 81.4
+   * - ``aclk`` (116)
+     - B
+     - 345.6 (341.8)
+     - 269.5 (266.5)
+     - 229.3 (226.6)
+     - 3.9 against 101.7
+   * - ``fb_clk`` (65)
+     - A and B
+     - 215.1 (203.9)
+     - 170.7 (161.2)
+     - 148.2 (138.6)
+     - 11.2 against 81.4
+   * - ``scan_clk`` (8411)
+     - shift
+     - 324.8 (158.9)
+     - 262.8 (126.5)
+     - 231.0 (109.4)
+     - 165.9 against 500.0
+
+.. list-table:: Insertion of the derivative at SS in ps, skew in brackets (layout of flow ``1ff3241``, ``make clock-report`` with the sign-off extraction)
+   :header-rows: 1
+
+   * - Domain
+     - Clock pins
+     - Mode A
+     - Mode B
+   * - ``core_clk``
+     - 8,144
+     - 277.5 to 336.7 (59.2)
+     - 278.5 to 337.7 (59.2)
+   * - ``aclk``
+     - 203
+     - 370.6 to 374.2 (3.6)
+     - 371.6 to 375.2 (3.6)
+   * - ``fb_clk``
+     - 210
+     - 219.8 to 284.0 (64.2)
+     - 219.8 to 284.0 (64.2)
+
+Core insertion stays within the 350 ps cap with 12.3 ps to spare in mode B, and ``aclk`` 44.8 ps within its 420 ps cap.
+
+Its hand-off views (``handoff/dessiatine_comp.lef``, ``handoff/dessiatine_comp_pins.tsv`` and ``handoff/comp/lib``, one Liberty view per mode and corner, each written in a session with one corner loaded) carry the port arcs for chip-level timing, and ``make handoff BLOCK=dessiatine_comp`` builds the rest of the views in ``build/comp/handoff``.
 
 Registers and windows
 ~~~~~~~~~~~~~~~~~~~~~

@@ -205,3 +205,30 @@ Slack on the layout with the last setup stage
      - +25.6 / +10.0 / +0.006
 
 The hand-off views were built again from this layout and committed (``1ff3241``), and the full ``make signoff BLOCK=dessiatine_comp`` from a clean clone of that commit was started.
+
+Sign-off run on the final layout
+--------------------------------
+
+``make signoff BLOCK=dessiatine_comp THREADS=12`` ran from a clean clone of ``1ff3241`` beside the locked limits, with the build folder of the chain above (every flow stage current by its hashes, so nothing was rebuilt but the hand-off views, whose rules go by file dates).
+It exited with 0 after 4,472 s:
+
+.. code-block:: text
+
+   SIGNOFF PASS dessiatine_comp: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+``--record`` wrote the run's 16 figures to ``runs/signoff.csv`` (rows ``dessiatine_comp``), copied from the clone and committed.
+The figures of the sign-off command equal those of the slack run above, and the rest equal those of the first sign-off run except ``mode_a`` setup.
+Every own report passed:
+
+* clock report: mode A core 277.5 to 336.7 ps (skew 59.2), ``aclk`` 370.6 to 374.2 (3.6), ``fb_clk`` 219.8 to 284.0 (64.2); mode B core 337.7, ``aclk`` 375.2 ps at most
+* cell report: 96,900 cells, SLVT 1,763 (1.8%), utilisation 56.7%
+* hand-off views equal to the committed ones (11 files)
+* scan shift: 8 chains, 8,411 registers, 2,295 shift cycles, 0 wrong bits
+* clock switch: zero delay 16 of 16; SDF 16 of 16 at SS, TT and FF, shortest switching pulses high/low 406/407 ps at SS, 409/404 at TT and 408/405 at FF, none under the steady pulses of the same run
+* four-state reset: RTL and netlist pass, netlist control outputs known from 13.431 ns
+
+Not run
+-------
+
+* ``signoff run signoff/dessiatine_comp.toml --release`` has not been run on this layout.
+* Hold at FF has little margin: +1.3 ps in the functional modes and +0.006 ps in ``shift``. Both pass; no stage was added to widen them.

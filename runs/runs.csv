@@ -41,3 +41,4 @@ comp-eco-d62d51a,eco,1.68,0.0,5.26,,,,,derivative; ECO stages after comp-detail-
 comp-eco-e2643d6,eco,6.10,0.0,1.27,,0,,,derivative; ECO stages again from comp-detail-route-d62d51a with port nets kept out of hold repair (flow/lib/eco_comp.tcl) and a full route in the shift stages (flow/lib/eco_comp_shift.tcl); setup mode_a SS +0.56 to +1.68; hold mode_a FF -2.43 to +3.72; mode_b FF +5.26; shift SS -127.55 to +4.29 (42 cells in 2834 s); setup mode_a SS +6.10; shift FF -41.73 to +1.27 (29 cells in 2694 s); every route 0 violations; hold column is shift FF
 comp-signoff-847ad41,signoff,-8.70,-24.41,0.006,,0,12600,96900,derivative; make signoff from a clean clone of 847ad41; SIGNOFF FAIL 28 passed; slack setup mode_a SS -8.7 ps at u_capture.u_power_record.gather[24] behind four shift FF hold buffers; every own report passed; IR 2.11/2.23%; power 135.1 mW (estimates)
 comp-eco-last-8c41865,eco,6.45,0.0,0.006,,0,,,derivative; last setup stage mode_a SS -8.70 to +6.45 (2 Vt swaps; 60 nets; 1485 s); signoff --only slack on its GDS: 54 of 54 passed; hold column is shift FF from that run
+comp-signoff-1ff3241,signoff,6.46,0.0,0.006,,0,12600,96900,derivative; make signoff BLOCK=dessiatine_comp THREADS=12 from a clean clone of 1ff3241 in 4472 s; SIGNOFF PASS 29 passed; every own report passed; IR 2.11/2.23%; power 135.1 mW (estimates); hold column is shift FF

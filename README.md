@@ -10,14 +10,14 @@ The repository holds two levels, built side by side from their own files:
 | Level | Release | What differs | State |
 | --- | --- | --- | --- |
 | `dessiatine` | 1.0, commit `bc9ff98` | the block as specified, 20 macros, in-phase part fixed at s/2 | signed off (SIGNOFF PASS); finding SR-1 open |
-| `dessiatine_comp` | 1.1, in progress | compensated outphasing table: in-phase table, power record, 22 macros, 18 cycles, own outline | routed; first sign-off run failed one setup item, repaired in the flow, second run to come; SR-1 closed in its function |
+| `dessiatine_comp` | 1.1, commit `1ff3241` for its layout and views | compensated outphasing table: in-phase table, power record, 22 macros, 18 cycles, own outline | signed off (SIGNOFF PASS, `make signoff` from a clean clone of `1ff3241`); SR-1 closed; release run (`--release`) not yet run |
 
 `make TARGET` builds release 1.0, and `make TARGET BLOCK=dessiatine_comp` builds the derivative in `build/comp/`.
 
 ## Status of release 1.0
 
 Release 1.0 is commit `bc9ff98`, whose figures come from the `make signoff` run at commit `2eceb4e` on the layout of flow `8a31518` (`runs/signoff.rst`, `runs/restart.rst`).
-Later commits change release 1.0 only in its records (README, run records, integration notes) and in the Makefile's `THREADS` default, which is now 12, the count that built its layout. They add the derivative `dessiatine_comp` beside it in files of its own, with no change to any input of release 1.0.
+Later commits change release 1.0 only in its records (README, run records, integration notes) and in the Makefile's `THREADS` default, which is now 12, the count that built its layout. The Makefile also gained variables that select the derivative's own ECO scripts and its last setup stage; for release 1.0 they expand to its old stage inputs, and `make flow-current` shows all 17 of its stages current. They add the derivative `dessiatine_comp` beside it in files of its own, with no change to any input of release 1.0.
 The design is **signed off**: the sign-off command gave SIGNOFF PASS with 29 checks passed in all three modes (`mode_a`, `mode_b`, `shift`) at SS, TT and FF, recorded in `runs/signoff.csv`.
 The project's own reports of that run pass (clock insertion and skew in both modes, cells and SLVT, hand-off views equal to the committed ones, scan shift, and the clock-switch runs with zero delay and with SDF at SS, TT and FF) except the four-state reset run on the netlist, which failed on a race in its check, corrected in `05badb0`.
 A confirming `make signoff` at `bc9ff98` on the same GDS exited with 0: SIGNOFF PASS with 29 checks passed, the same recorded figures, and every own report passing, the four-state netlist run included (`runs/signoff.rst`).
@@ -49,22 +49,34 @@ Its RTL is frozen at commit `a0d8362` (RTL unchanged since `115f4c4`), and its o
 The layout was routed to the GDS (`make gds BLOCK=dessiatine_comp THREADS=12`, `runs/comp_hold.rst`, `runs/comp_closure.rst`).
 Two changes to the derivative's ECO stages carried it past the connectivity break under the north pins (0.166 um pitch) that had stopped its first run: port nets are kept out of the hold repair, and the two `shift` hold stages route every net again with the global guides kept, as the main detailed route does. Every route ended with 0 violations.
 
-The first sign-off run (`make signoff BLOCK=dessiatine_comp` from a clean clone of `847ad41`) gave **SIGNOFF FAIL** with 28 checks passed and one item failed: `mode_a` setup at SS, -8.7 ps, at the power record's gather register behind four hold buffers that the `shift` FF stage had put on the core reset synchroniser.
-Every own report of that run passed (insertion and skew in both modes, cells and SLVT, hand-off views equal, scan shift, clock switch with zero delay and with SDF at SS, TT and FF, four-state reset), and the committed hand-off views passed the `rebuilt` check.
-A last `mode_a` setup stage then took that path to +6.45 ps on the flow's extraction by swapping two cells' threshold voltage, and `signoff run --only slack` on that layout passed 54 of 54 items (`mode_a` setup at SS +6.5 ps, worst hold +0.006 ps in `shift` at FF, `runs/comp_closure.rst`). The full sign-off run on that layout, from a clean clone of `1ff3241`, is the next step.
+The first sign-off run (`make signoff BLOCK=dessiatine_comp` from a clean clone of `847ad41`) failed one item, `mode_a` setup at SS (-8.7 ps) at the power record's gather register behind four hold buffers that the `shift` FF stage had put on the core reset synchroniser, and a last `mode_a` setup stage repaired it by swapping two cells' threshold voltage.
 
-| Item (first sign-off run, layout of `847ad41`) | Figure | State |
-| --- | --- | --- |
-| Setup at SS, `mode_a` / `mode_b` / `shift` | -8.7 / +188.6 / +646.7 ps | `mode_a` failed, repaired in the flow since |
-| Hold at SS / TT / FF, functional modes | +23.0 / +14.0 / +1.3 ps | met |
-| Hold at SS / TT / FF, `shift` | +25.6 / +9.8 / +0.006 ps | met |
-| Insertion at SS, mode A / mode B (`make clock-report`) | core 336.7 / 337.7 ps, aclk 374.2 / 375.2, fb_clk 284.0; skew 59.2, 3.6 and 64.2 ps | met |
-| Static IR drop | VDD 2.11%, VSS 2.23%, both at the outphasing tables (estimates) | met |
-| Power on `workload_a` at TT | 135.1 mW (estimate) | reported |
-| Cells, SLVT | 96,900 placed (89,751 synthesised), SLVT 1.8%, utilisation 56.7% | met; over the planned 50,000 as in release 1.0 |
-| DRC, LVS, routing, clock-pin slew | clean; 0 markers; 47.8 ps at TT against 60 | met |
+**The derivative is signed off.** `make signoff BLOCK=dessiatine_comp THREADS=12` from a clean clone of `1ff3241`, beside the locked limits and with the build folder of the flow, exited with 0 after 4,472 s: SIGNOFF PASS with 29 checks passed in `mode_a`, `mode_b` and `shift` at SS, TT and FF (lock and the `rebuilt` check of the committed hand-off views included), `--record` wrote its 16 figures to `runs/signoff.csv`, and every own report passed (`runs/comp_closure.rst`).
+Figures below are from that run on the layout of flow `1ff3241`; every figure that includes an SRAM rests on typical-only views and is an estimate.
 
-Open for the derivative: its sign-off run on the layout with the last setup stage, its release run (`--release`) and the `--record` figures, and the IR margin and port timing in the integration notes, which wait for that run.
+| Target (specification) | Measured | Run | State |
+| --- | --- | --- | --- |
+| Setup at SS, mode A (813.8 ps) and mode B (1,017.25 ps) | +6.5 ps and +200.2 ps | sign-off slack | met |
+| Hold at SS, TT and FF in modes A and B | +23.0, +14.0 and +1.3 ps | same | met |
+| Shift mode at 10 ns | setup +646.7 ps; hold +25.6 ps at SS, +10.0 TT, +0.006 FF | same | met, with almost no hold margin at FF |
+| Slew, capacitance and fanout limits | no pin over; worst slew 287.2 ps at SS against 320 | sign-off electrical | met |
+| Clock-pin slew at most 60 ps at TT | 47.8 ps | sign-off clocks | met |
+| Insertion: core 350 ps, aclk 420 ps, fb_clk 350 ps, both modes | mode A: core 336.7, aclk 374.2, fb_clk 284.0 ps; mode B: core 337.7, aclk 375.2, fb_clk 284.0 ps | `make clock-report`, SS, sign-off extraction | met |
+| Skew within 80 ps per domain | core 59.2, aclk 3.6, fb_clk 64.2 ps in both modes | same | met |
+| SLVT at most 28% of cells | 1.8% (1,763 of 96,900 cells) | `make cell-report` | met |
+| Static IR drop within 3% per rail | VDD 2.11% (in-phase table), VSS 2.23% (quadrature table), an estimate | sign-off ir | met |
+| Power on the sustained mode A workload | 135.1 mW, an estimate | sign-off power | reported |
+| DRC and LVS clean, no router marker, signals on M1 to M7 | clean; 0 markers; no net above M7 | sign-off drc, lvs, routing | met |
+| RTL and netlist agree | equivalence and the rtl comparison pass | sign-off equiv, rtl | met |
+| Clock switch: no `core_clk` pulse shorter than the steady pulses, outputs correct from the 64th new-clock cycle | zero delay 16 of 16; SDF 16 of 16 at SS, TT and FF; steady and switching pulses: SS high 406 / low 407 ps, TT 409 / 404, FF 408 / 405, none shorter | `make netlist-sims` in that `make signoff` | met |
+| Scan shift through every chain | 8 chains of 1,051 to 1,052 registers (8,411), 0 wrong bits | same | met |
+| No control output unknown after reset (four-state) | RTL and netlist pass; netlist outputs known from 13.431 ns | same | met |
+| Hand-off views rebuilt equal to the committed ones | 11 of 11 | sign-off rebuilt, `make handoff-compare` | met |
+| About 50,000 cells, 22 macros | 96,900 placed (89,751 synthesised), 22 macros | sign-off size, placement | over, listed as for release 1.0 |
+| Outline as frozen | die 261.522 x 175.770 um, 56.7% utilisation at the end | sign-off goals | met |
+
+Open for the derivative: the `signoff run signoff/dessiatine_comp.toml --release` run, which has not been run yet.
+The integration notes (`doc/integration.rst`, section on the derivative) give its IR margin for the chip grid (0.89% on VDD, 0.77% on VSS), the clock arrival at its port registers and its insertion.
 
 ## Targets and measured figures (release 1.0)
 
@@ -103,7 +115,7 @@ The run records (`runs/closure.rst`, `runs/restart.rst`) give each class's figur
 Open:
 
 * The compensated-table finding SR-1 in release 1.0: the branch form fixes the in-phase part at s/2, so a compensated table cannot keep a constant envelope.
-  It is kept as a strict expected failure in the model tests for release 1.0. The derivative `dessiatine_comp` closes it in its function (above); its layout is routed and in sign-off.
+  It is kept as a strict expected failure in the model tests for release 1.0. The derivative `dessiatine_comp` closes it and is signed off (above).
 * The cell count, about 80% over the planned 50,000.
 
 
