@@ -227,8 +227,22 @@ Every own report passed:
 * clock switch: zero delay 16 of 16; SDF 16 of 16 at SS, TT and FF, shortest switching pulses high/low 406/407 ps at SS, 409/404 at TT and 408/405 at FF, none under the steady pulses of the same run
 * four-state reset: RTL and netlist pass, netlist control outputs known from 13.431 ns
 
-Not run
--------
+Release run
+-----------
 
-* ``signoff run signoff/dessiatine_comp.toml --release`` has not been run on this layout.
+``signoff run signoff/dessiatine_comp.toml --release --out build/signoff/comp-release`` ran once, from the working checkout at ``77a38f7`` (records only after ``1ff3241``) beside the locked limits, on the same build folder and GDS as the sign-off run above.
+It exited with 0 after 3,478 s:
+
+.. code-block:: text
+
+   SIGNOFF PASS dessiatine_comp: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The record check, which compares the run's figures with the ``dessiatine_comp`` rows of ``runs/signoff.csv``, passed 18 of 18 items, and the figures equal those of the sign-off run (setup +6.455 ps, hold +0.006 ps, 135.1 mW, 89,751 synthesised cells, 64,481 timed endpoints).
+The longest checks were rtl (3,461 s), routing (2,474 s) and the SDC and clock checks (1,957 s).
+
+Release 1.0 at the same commit: ``make flow-current`` shows all 17 of its stages current, and ``signoff run signoff/dessiatine.toml --only lock,design,bench,mutants,coverage -j 8 --out build/signoff/rel10-check`` at ``77a38f7`` gave SIGNOFF PARTIAL with all 5 checks passing (design 14 of 14, bench 17 of 17, coverage 3 of 3, mutants 2 of 2, lock 2 of 2).
+
+Left with little margin
+-----------------------
+
 * Hold at FF has little margin: +1.3 ps in the functional modes and +0.006 ps in ``shift``. Both pass; no stage was added to widen them.

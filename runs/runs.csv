@@ -42,3 +42,4 @@ comp-eco-e2643d6,eco,6.10,0.0,1.27,,0,,,derivative; ECO stages again from comp-d
 comp-signoff-847ad41,signoff,-8.70,-24.41,0.006,,0,12600,96900,derivative; make signoff from a clean clone of 847ad41; SIGNOFF FAIL 28 passed; slack setup mode_a SS -8.7 ps at u_capture.u_power_record.gather[24] behind four shift FF hold buffers; every own report passed; IR 2.11/2.23%; power 135.1 mW (estimates)
 comp-eco-last-8c41865,eco,6.45,0.0,0.006,,0,,,derivative; last setup stage mode_a SS -8.70 to +6.45 (2 Vt swaps; 60 nets; 1485 s); signoff --only slack on its GDS: 54 of 54 passed; hold column is shift FF from that run
 comp-signoff-1ff3241,signoff,6.46,0.0,0.006,,0,12600,96900,derivative; make signoff BLOCK=dessiatine_comp THREADS=12 from a clean clone of 1ff3241 in 4472 s; SIGNOFF PASS 29 passed; every own report passed; IR 2.11/2.23%; power 135.1 mW (estimates); hold column is shift FF
+comp-release-77a38f7,signoff,6.46,0.0,0.006,,0,12600,96900,derivative; signoff run signoff/dessiatine_comp.toml --release on the GDS of 1ff3241 at 77a38f7 in 3478 s; SIGNOFF PASS 30 passed; record 18 of 18 equal to runs/signoff.csv; release 1.0 at 77a38f7: 17 stages current and lock/design/bench/mutants/coverage passed; hold column is shift FF

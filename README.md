@@ -10,7 +10,7 @@ The repository holds two levels, built side by side from their own files:
 | Level | Release | What differs | State |
 | --- | --- | --- | --- |
 | `dessiatine` | 1.0, commit `bc9ff98` | the block as specified, 20 macros, in-phase part fixed at s/2 | signed off (SIGNOFF PASS); finding SR-1 open |
-| `dessiatine_comp` | 1.1, commit `1ff3241` for its layout and views | compensated outphasing table: in-phase table, power record, 22 macros, 18 cycles, own outline | signed off (SIGNOFF PASS, `make signoff` from a clean clone of `1ff3241`); SR-1 closed; release run (`--release`) not yet run |
+| `dessiatine_comp` | 1.1, commit `1ff3241` for its layout and views | compensated outphasing table: in-phase table, power record, 22 macros, 18 cycles, own outline | signed off (SIGNOFF PASS, `make signoff` from a clean clone of `1ff3241`; `--release` run SIGNOFF PASS, 30 passed, at `77a38f7`, records only after `1ff3241`); SR-1 closed |
 
 `make TARGET` builds release 1.0, and `make TARGET BLOCK=dessiatine_comp` builds the derivative in `build/comp/`.
 
@@ -75,7 +75,9 @@ Figures below are from that run on the layout of flow `1ff3241`; every figure th
 | About 50,000 cells, 22 macros | 96,900 placed (89,751 synthesised), 22 macros | sign-off size, placement | over, listed as for release 1.0 |
 | Outline as frozen | die 261.522 x 175.770 um, 56.7% utilisation at the end | sign-off goals | met |
 
-Open for the derivative: the `signoff run signoff/dessiatine_comp.toml --release` run, which has not been run yet.
+`signoff run signoff/dessiatine_comp.toml --release` ran once on the same GDS, from the checkout at `77a38f7` (records only after `1ff3241`), and gave SIGNOFF PASS with 30 checks passed in 3,478 s, the record check among them: its figures equal the `dessiatine_comp` rows of `runs/signoff.csv` (`runs/comp_closure.rst`, release run).
+At the same commit release 1.0 shows all 17 flow stages current (`make flow-current`), and `signoff run signoff/dessiatine.toml --only lock,design,bench,mutants,coverage` passed all 5 checks.
+Nothing is open for the derivative; hold at FF passes with little margin (+1.3 ps in the functional modes, +0.006 ps in `shift`).
 The integration notes (`doc/integration.rst`, section on the derivative) give its IR margin for the chip grid (0.89% on VDD, 0.77% on VSS), the clock arrival at its port registers and its insertion.
 
 ## Targets and measured figures (release 1.0)
