@@ -64,5 +64,22 @@ The function checks of the derivative took 12.7 minutes beside its placement, wi
 Its floorplan check on the untimed placement reported 22 macros against the table of 22, no pin over a macro and 146 lock-up latches.
 Release 1.0's CI took 17.9 minutes with 4 threads a job on the clean clone of ``230dfe9``, so its own chain is about as long with 2.
 
-``make ci`` as a whole, with both levels at once, has not been run here.
-Its wall time should be set by the release 1.0 chain of function and early checks, about 20 minutes on a free 8-core runner, well inside the limit of 180.
+``make ci`` as a whole, with both levels at once, then ran on clean clones with an empty HOME on this 15-core machine:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clean clone
+     - Wall time
+     - Result
+   * - ``76e858c`` (both levels)
+     - 24.8 min (1,487 s)
+     - passed
+   * - ``88e921d`` (both levels, early check of each)
+     - 25.3 min (1,516 s)
+     - passed
+   * - ``77a38f7`` (both levels, early check of each)
+     - 25.9 min (1,556 s)
+     - passed
+
+At ``77a38f7`` the longest stage of each level's placement chain was placement (328 s for release 1.0, 307 s for the derivative), and each early check took about 12 minutes (sdc 730 and 718 s).

@@ -156,8 +156,10 @@ Each job has 2 threads (`CI_THREADS`), and CI places without the timing-driven w
 | `230dfe9` | 17.9 min (1,075 s) | passed |
 | `76e858c` (both levels) | 24.8 min (1,487 s) | passed |
 | `88e921d` (both levels, early check of each) | 25.3 min (1,516 s) | passed |
+| `77a38f7` (both levels, early check of each) | 25.9 min (1,556 s) | passed |
 
-Each clone ran `.ci/run` with an empty HOME on this 15-core machine while flow runs shared it.
+Each clone ran `.ci/run` with an empty HOME on this 15-core machine while flow runs shared it; at `77a38f7` a release 1.0 bench check shared it.
+Lock is not applicable in these clones, which stand where the command finds no locked limits; it passes in the working checkout.
 
 ## Layout of the repository
 
