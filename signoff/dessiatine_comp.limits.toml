@@ -145,4 +145,7 @@ max = 20
 figure = "bench_max_envelope_error_pct"  # FIGURE envelope_error_pct: worst branch envelope error, % of r0, over the valid samples under a loaded compensated table in steady state
 max = 0.6
 
-# The outline is sized at 53% starting utilisation from this level's first synthesis and frozen with its RTL; its die_area_um2 goal is added then.
+[[goal]]
+figure = "die_area_um2"                  # outline frozen with the RTL: 261.522 x 175.770 um, 53% starting utilisation at 3:2 on 89,773 cells
+min = 45963
+max = 45973
