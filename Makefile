@@ -46,6 +46,45 @@ NETLIST_DIR := build/comp/netlist
 NETLIST := $(FLOW_DIR)/final/$(BLOCK).v
 endif
 
+# The functional ECO keeps release 1.0's top and design name. Its RTL and bench are copies of release
+# 1.0's files with the patches in eco/ applied, built under its own folder, and its layout starts from
+# release 1.0's last routed database before fill, which make builds with BLOCK=dessiatine.
+ECO1_SRC := build/eco1/src
+ECO1_COPIES := $(patsubst eco/%.patch,$(ECO1_SRC)/%,$(sort $(wildcard eco/rtl/*.patch eco/tb/*.patch)))
+LEVEL_SOURCES :=
+ifeq ($(BLOCK),dessiatine_eco1)
+DESIGN_FILE := designs/$(BLOCK).json
+ifeq ($(wildcard $(DESIGN_FILE)),)
+$(error $(DESIGN_FILE) is missing)
+endif
+RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_FILE))
+LEVEL_SOURCES := $(ECO1_COPIES)
+DESIGN_TOP := dessiatine
+FLOW_DIR := build/eco1/flow
+CI_SIGNOFF_DIR := build/signoff/ci-function-eco1
+CI_EARLY_DIR := build/signoff/ci-early-eco1
+HANDOFF_DIR := build/eco1/handoff
+NETLIST_DIR := build/eco1/netlist
+NETLIST := $(FLOW_DIR)/final/$(BLOCK).v
+endif
+DESIGN_TOP ?= $(BLOCK)
+
+# A patch that no longer applies fails here and leaves no copy behind.
+define eco1_patched_copy
+	mkdir -p $(@D)
+	rm -f $@
+	patch --quiet --fuzz=0 --reject-file=- --output=- $< $(word 2,$^) > $@.new
+	mv $@.new $@
+endef
+
+$(ECO1_SRC)/rtl/%: rtl/% eco/rtl/%.patch
+	$(eco1_patched_copy)
+
+$(ECO1_SRC)/tb/%: tb/% eco/tb/%.patch
+	$(eco1_patched_copy)
+
+eco1-src: $(ECO1_COPIES)
+
 HASH_DIR := $(FLOW_DIR)/hash
 LOG_DIR := $(FLOW_DIR)/logs
 
@@ -65,7 +104,7 @@ OPEN_TCL := $(COMMON_TCL) flow/lib/open.tcl
 SDC_FILES := $(SDC_DIR)/mode_a.sdc $(wildcard $(SDC_DIR)/mode_b.sdc)
 MODES := $(patsubst $(SDC_DIR)/%.sdc,%,$(SDC_FILES))
 
-SYNTH_NETLIST := $(FLOW_DIR)/synth/$(BLOCK).v
+SYNTH_NETLIST := $(FLOW_DIR)/synth/$(DESIGN_TOP).v
 FLOORPLAN_DB := $(FLOW_DIR)/2_floorplan.odb
 PDN_DB := $(FLOW_DIR)/3_pdn.odb
 GLOBAL_DB := $(FLOW_DIR)/4_global_place.odb
@@ -93,7 +132,7 @@ FINAL_DB := $(FINAL_DIR)/$(BLOCK).odb
 FINAL_GDS := $(FINAL_DIR)/$(BLOCK).gds
 
 
-.PHONY: synth floorplan place cts-trial cts global-route hold detail-route eco final gds clock-report cell-report signoff ci-place ci ci-release ci-derivative ci-function ci-model ci-early check-floorplan flow-current clean-flow FORCE
+.PHONY: eco1-src synth floorplan place cts-trial cts global-route hold detail-route eco final gds clock-report cell-report signoff ci-place ci ci-release ci-derivative ci-function ci-model ci-early check-floorplan flow-current clean-flow FORCE
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(PDN_DB)
@@ -137,7 +176,7 @@ ifeq ($(BLOCK),dessiatine)
 endif
 	python3 $(CASE_GENERATOR) --check
 
-ci-function:
+ci-function: | $(LEVEL_SOURCES)
 	signoff run signoff/$(BLOCK).toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(CI_SIGNOFF_DIR)
 
 ci-place: check-floorplan
@@ -190,7 +229,7 @@ eco_setup_last_settings = SS setup last
 final_inputs = $(ECO_LAST_DB) flow/lib/final.tcl $(OPEN_TCL)
 gds_inputs = $(FINAL_DIR)/$(BLOCK).def
 
-$(HASH_DIR)/synth: FORCE
+$(HASH_DIR)/synth: FORCE | $(LEVEL_SOURCES)
 	$(call hash_inputs,$(synth_inputs),$(synth_settings))
 
 $(HASH_DIR)/floorplan: $(SYNTH_NETLIST) FORCE
