@@ -24,8 +24,10 @@ for offset in $(seq 0 15); do
     log=$log_dir/offset_$offset.log
     grep -h '^PULSES\|^OUTPUTS\|^STEADY\|^SWITCHING\|^DELAY\|^WIDTH' "$log"
     # Icarus reports an SDF entry that it cannot apply and then runs on without it. The message can
-    # share a line with the output of the run, so it is found anywhere in a line.
-    if grep -q 'SDF ERROR\|SDF WARNING\|Error: \|ERROR: ' "$log"; then
+    # share a line with the output of the run, so it is found anywhere in a line. Only the Icarus
+    # images are searched, because Verilator ends every failed run with "%Error: ... Verilog $stop",
+    # which would hide the run's own FAIL lines behind an SDF message.
+    if [[ $simulator == *.vvp ]] && grep -q 'SDF ERROR\|SDF WARNING\|Error: \|ERROR: ' "$log"; then
         grep -h 'SDF ERROR\|SDF WARNING\|Error: \|ERROR: ' "$log" | head -n 5
         echo "SWITCH FAIL offset $offset, the SDF was not applied in full, see $log"
         failed=$(( failed + 1 ))
