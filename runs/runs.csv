@@ -43,3 +43,4 @@ comp-signoff-847ad41,signoff,-8.70,-24.41,0.006,,0,12600,96900,derivative; make 
 comp-eco-last-8c41865,eco,6.45,0.0,0.006,,0,,,derivative; last setup stage mode_a SS -8.70 to +6.45 (2 Vt swaps; 60 nets; 1485 s); signoff --only slack on its GDS: 54 of 54 passed; hold column is shift FF from that run
 comp-signoff-1ff3241,signoff,6.46,0.0,0.006,,0,12600,96900,derivative; make signoff BLOCK=dessiatine_comp THREADS=12 from a clean clone of 1ff3241 in 4472 s; SIGNOFF PASS 29 passed; every own report passed; IR 2.11/2.23%; power 135.1 mW (estimates); hold column is shift FF
 comp-release-77a38f7,signoff,6.46,0.0,0.006,,0,12600,96900,derivative; signoff run signoff/dessiatine_comp.toml --release on the GDS of 1ff3241 at 77a38f7 in 3478 s; SIGNOFF PASS 30 passed; record 18 of 18 equal to runs/signoff.csv; release 1.0 at 77a38f7: 17 stages current and lock/design/bench/mutants/coverage passed; hold column is shift FF
+switch-sims-1adb274,netlist simulation,,,,,,,,release 1.0 final netlist with the runner of 1adb274 (NETLIST_DIR=build/records/netlist; 3 jobs); switch-sim 16 of 16 offsets (shortest pulse 407 ps; 169 s); switch-sim-fail EXPECTED FAILURE SEEN with 8 of 16 offsets failing (low pulses down to 15 ps; 162 s); the runner of ffc61a4 gave EXPECTED FAILURE MISSING on the same interlock image

@@ -1,3 +1,43 @@
+Clock-switch fault run on the final netlist
+===========================================
+
+Verilator 5.046 ends every run that calls ``$fatal`` with ``%Error: ... Verilog $stop``.
+The switch runner searched each log for ``Error:`` to find SDF messages, so it reported every failed zero-delay run as an SDF problem and left out the run's FAIL lines.
+``switch-sim`` still failed when it should, but ``switch-sim-fail`` missed its pattern (``pulse of .* ps on core_clk``) and reported ``EXPECTED FAILURE MISSING``.
+Since ``1adb274`` the runner searches the Icarus images (``.vvp``) only for SDF messages, as the derivative's copy already did.
+The derivative's patch of the runner is now empty, and its patched copy is byte-identical to the one built before the change.
+
+We ran both targets on release 1.0's final netlist (``build/flow/final/dessiatine.v``) with ``NETLIST_DIR=build/records/netlist`` and ``NETLIST_JOBS=3``, on the working tree of ``ffc61a4`` with the runner of ``1adb274``.
+
+.. code-block:: text
+
+   SWITCH 16 of 16 offsets passed in 5 s
+   FAULT interlock: 1 loads of u_clock_switch.other_open_b tied low
+   FAIL 62.271 ns: low pulse of 15 ps on core_clk
+   SWITCH FAIL offset 4, see build/records/netlist/fault/interlock/runs/offset_4.log
+   SWITCH 8 of 16 offsets passed in 6 s
+   EXPECTED FAILURE SEEN: FAIL 60.628 ns: low pulse of 392 ps on core_clk
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Runner of ``ffc61a4``
+     - Runner of ``1adb274``
+     - Time
+   * - ``switch-sim``
+     - not run
+     - 16 of 16 offsets, shortest pulse 407 ps, 900 outputs per run and none wrong, ``core_clk`` stopped for 2.4 to 3.9 ns
+     - 169 s
+   * - ``switch-sim-fail``
+     - ``EXPECTED FAILURE MISSING``, 8 offsets listed as SDF failures with no FAIL line
+     - ``EXPECTED FAILURE SEEN``, 8 of 16 offsets fail (2, 4, 7, 9, 10, 11, 14, 15) with low pulses down to 15 ps
+     - 162 s
+
+The old runner was run by hand on the same interlock image, so both columns judge the same simulations.
+To see that the SDF search still works, a small Icarus image that prints an ``SDF WARNING`` line before ``SWITCH PASS`` failed all 16 offsets with the new runner, and the same image without that line passed 16 of 16.
+The timed targets (``switch-sdf-sim`` and its fault run) were not run again.
+
 Sign-off run from a fresh clone
 ===============================
 
