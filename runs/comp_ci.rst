@@ -82,4 +82,34 @@ Release 1.0's CI took 17.9 minutes with 4 threads a job on the clean clone of ``
      - 25.9 min (1,556 s)
      - passed
 
+Each clone ran ``.ci/run`` with an empty HOME while flow runs shared the machine, and at ``77a38f7`` a release 1.0 bench check shared it as well.
+The lock check is not applicable in these clones, which stand where the command finds no locked limits, and it passes in the working checkout.
+
 At ``77a38f7`` the longest stage of each level's placement chain was placement (328 s for release 1.0, 307 s for the derivative), and each early check took about 12 minutes (sdc 730 and 718 s).
+
+Earlier clean clones
+--------------------
+
+Before the derivative, ``make ci`` ran release 1.0 alone on clean clones with an empty HOME on this machine:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clean clone
+     - Wall time
+     - Result
+   * - ``e182aa7``
+     - 48 min
+     - passed
+   * - ``dd9be7d``
+     - 14.8 min (890 s)
+     - passed
+   * - ``448d048``
+     - 13.9 min (833 s)
+     - passed
+   * - ``230dfe9``
+     - 17.9 min (1,075 s)
+     - passed
+
+Release 1.0's CI runs the model tests and the case check, the function checks, the flow through placement in ``build/ci`` with the floorplan and scan target check, and ``signoff run --early`` on the global placement.
+CI places without the timing-driven weighting, whose two iterations keep no cell.

@@ -72,6 +72,8 @@ The target took 3,808 s and exited with 0.
 * Scan shift: 8 chains, 1,190 bits compared on each, 0 wrong, 0 unknown (``SCAN PASS``).
 * Clock switch: zero delay 16 of 16 offsets; SDF at SS, TT and FF 16 of 16 each.
   The sign-off extraction writes one SPEF for all three corners (the three files are byte-identical), so each SDF corner reads the same parasitics with its own Liberty.
+  With delays the steady low pulses of mode A ``core_clk`` are 406 ps at SS and 404 ps at TT and FF (1,622 pulses under 407 ps at offset 0 at SS).
+  The switching pulses are therefore judged against the steady pulses of the same run, as the plan's measurement rule says, and none is shorter (shortest switching low pulse 406, 404 and 404 ps).
 * Four-state reset: the RTL run passes; the netlist run passes with control outputs known from 13.431 ns (6 ``core_clk`` rises).
 
 Every part of the target passed.
