@@ -21,7 +21,7 @@ DESIGN_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('$
 # LEVELS
 # The derivative runs copies of the release 1.0 benches, patched under its own build folder with its top
 # module and, in the switch bench, its latency and the law case with both tables loaded. Its copy of the
-# switch runner no longer reads the Verilator stop message of a failed run as an SDF message.
+# switch runner is unchanged, since the release 1.0 runner reads SDF messages from Icarus runs only.
 ifeq ($(BLOCK),dessiatine_comp)
 BENCH_DIR := $(NETLIST_DIR)/benches
 SCAN_TB := $(BENCH_DIR)/scan_tb.sv
