@@ -127,12 +127,22 @@ ECO_LAST_DB := $(ECO_SETUP_LAST_DB)
 else
 ECO_LAST_DB := $(ECO_HOLD_SHIFT_FF_DB)
 endif
+# The functional ECO starts from release 1.0's last routed database before fill, and reads the
+# floorplan's keep-outs from release 1.0's grid database.
+ECO1_START_DB := build/flow/8_6_eco_hold_shift_ff.odb
+ECO1_KEEP_OUT_DB := build/flow/3_pdn.odb
+ECO1_DELTA_DIR := $(FLOW_DIR)/delta
+ECO1_DELTA := $(ECO1_DELTA_DIR)/clip_detect.json $(ECO1_DELTA_DIR)/clip_status.json
+ECO1_PATCH_DB := $(FLOW_DIR)/9_1_eco1_patch.odb
+ifeq ($(BLOCK),dessiatine_eco1)
+ECO_LAST_DB := $(ECO1_PATCH_DB)
+endif
 FINAL_DIR := $(FLOW_DIR)/final
 FINAL_DB := $(FINAL_DIR)/$(BLOCK).odb
 FINAL_GDS := $(FINAL_DIR)/$(BLOCK).gds
 
 
-.PHONY: eco1-src synth floorplan place cts-trial cts global-route hold detail-route eco final gds clock-report cell-report signoff ci-place ci ci-release ci-derivative ci-function ci-model ci-early check-floorplan flow-current clean-flow FORCE
+.PHONY: eco1-src release-1.0-eco synth floorplan place cts-trial cts global-route hold detail-route eco final gds clock-report cell-report signoff ci-place ci ci-release ci-derivative ci-function ci-model ci-early check-floorplan flow-current clean-flow FORCE
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(PDN_DB)
@@ -226,6 +236,10 @@ eco_hold_shift_ff_inputs = $(ECO_SETUP_FINAL_DB) $(SDC_DIR)/shift.sdc flow/lib/s
 eco_hold_shift_ff_settings = FF hold shift
 eco_setup_last_inputs = $(ECO_HOLD_SHIFT_FF_DB) $(SDC_FILES) $(ECO_SETUP_LAST_TCL) $(COMMON_TCL)
 eco_setup_last_settings = SS setup last
+eco1_delta_inputs = flow/dessiatine_eco1/clip_delta.sv flow/dessiatine_eco1/delta_synth.tcl flow/lib/asap7.tcl \
+  flow/dessiatine/setup.tcl
+eco1_patch_inputs = $(ECO1_START_DB) $(ECO1_KEEP_OUT_DB) $(SYNTH_NETLIST) $(ECO1_DELTA) $(SDC_DIR)/mode_a.sdc \
+  flow/dessiatine_eco1/eco.tcl flow/dessiatine_eco1/eco_lib.tcl $(COMMON_TCL)
 final_inputs = $(ECO_LAST_DB) flow/lib/final.tcl $(OPEN_TCL)
 gds_inputs = $(FINAL_DIR)/$(BLOCK).def
 
@@ -280,6 +294,12 @@ $(HASH_DIR)/eco_hold_shift_ff: $(ECO_SETUP_FINAL_DB) FORCE
 $(HASH_DIR)/eco_setup_last: $(ECO_HOLD_SHIFT_FF_DB) FORCE
 	$(call hash_inputs,$(eco_setup_last_inputs),$(eco_setup_last_settings))
 
+$(HASH_DIR)/eco1_delta: FORCE
+	$(call hash_inputs,$(eco1_delta_inputs))
+
+$(HASH_DIR)/eco1_patch: $(SYNTH_NETLIST) $(ECO1_DELTA) release-1.0-eco FORCE
+	$(call hash_inputs,$(eco1_patch_inputs))
+
 $(HASH_DIR)/final: $(ECO_LAST_DB) FORCE
 	$(call hash_inputs,$(final_inputs))
 
@@ -293,6 +313,9 @@ $(HASH_DIR)/gds: $(FINAL_DB) FORCE
 # that stage and every one after it again.
 FLOW_STAGES := synth floorplan pdn global_place place cts global_route hold detail_route eco_setup \
   eco_hold eco_hold_b eco_hold_shift eco_setup_final eco_hold_shift_ff $(if $(filter dessiatine_comp,$(BLOCK)),eco_setup_last) final gds
+ifeq ($(BLOCK),dessiatine_eco1)
+FLOW_STAGES := synth eco1_delta eco1_patch final gds
+endif
 
 flow-current:
 	@scratch=$$(mktemp -d); status=0; \
@@ -405,6 +428,22 @@ $(ECO_SETUP_LAST_DB): $(HASH_DIR)/eco_setup_last
 	INPUT=$(ECO_HOLD_SHIFT_FF_DB) OUTPUT=$@ ECO_CORNER=SS ECO_REPAIR=setup ECO_MODE=mode_a ECO_LOG=$(LOG_DIR)/eco_setup_last.log \
 	  $(call OPENROAD,eco_setup_last,$(firstword $(ECO_SETUP_LAST_TCL)))
 
+# FUNCTIONAL ECO
+# The start database is release 1.0's, which make brings up to date with that level's own rules, its
+# own file list and the thread count it was built with. The level's exported variables and command
+# line are cleared first, because release 1.0 would otherwise synthesise the patched RTL.
+release-1.0-eco:
+	env -u RTL_FILES -u FLOW_DIR -u SDC_DIR -u TAPS -u PLACE_TIMING_DRIVEN -u THREADS -u BLOCK -u MAKEFLAGS -u MFLAGS \
+	  $(MAKE) --no-print-directory BLOCK=dessiatine THREADS=12 eco
+
+$(ECO1_DELTA) &: $(HASH_DIR)/eco1_delta
+	mkdir -p $(ECO1_DELTA_DIR)
+	OUT_DIR=$(ECO1_DELTA_DIR) $(call TIMED,eco1_delta) yosys -c flow/dessiatine_eco1/delta_synth.tcl > $(LOG_DIR)/eco1_delta.log
+
+$(ECO1_PATCH_DB): $(HASH_DIR)/eco1_patch
+	INPUT=$(ECO1_START_DB) OUTPUT=$@ SYNTH=$(SYNTH_NETLIST) DELTA_DIR=$(ECO1_DELTA_DIR) KEEP_OUT_DB=$(ECO1_KEEP_OUT_DB) \
+	  ECO_LOG=$(LOG_DIR)/eco1_patch.log $(call OPENROAD,eco1_patch,flow/dessiatine_eco1/eco.tcl)
+
 $(FINAL_DB): $(HASH_DIR)/final
 	mkdir -p $(FINAL_DIR)
 	INPUT=$(ECO_LAST_DB) OUTPUT=$@ \
@@ -422,7 +461,7 @@ CELL_GDS := $(addprefix $(FLOW_HOME)/platforms/asap7/gds/,asap7sc7p5t_28_L_22012
 $(FINAL_GDS): $(HASH_DIR)/gds
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
 	  --output $(FINAL_DIR)/klayout.lyt --lef-files $(KLAYOUT_LEFS) --reference-dir $(FINAL_DIR)
-	GDS_ALLOW_EMPTY='fakeram.*' $(call TIMED,gds) klayout -zz -rd design_name=$(BLOCK) \
+	GDS_ALLOW_EMPTY='fakeram.*' $(call TIMED,gds) klayout -zz -rd design_name=$(DESIGN_TOP) \
 	  -rd in_def=$(FINAL_DIR)/$(BLOCK).def -rd in_files="$(CELL_GDS)" -rd seal_file="" \
 	  -rd out_file=$@ -rd tech_file=$(FINAL_DIR)/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(LOG_DIR)/gds.log 2>&1 || { tail -n 20 $(LOG_DIR)/gds.log; exit 1; }

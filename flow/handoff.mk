@@ -7,14 +7,14 @@ HANDOFF_MODES := mode_a mode_b shift
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_LOGS := $(HANDOFF_DIR)/logs
-HANDOFF_NETLIST := $(HANDOFF_DIR)/$(BLOCK).v
-HANDOFF_TCL := flow/handoff/corner.tcl flow/lib/shift_view.tcl flow/lib/asap7.tcl flow/$(BLOCK)/setup.tcl
+HANDOFF_NETLIST := $(HANDOFF_DIR)/$(DESIGN_TOP).v
+HANDOFF_TCL := flow/handoff/corner.tcl flow/lib/shift_view.tcl flow/lib/asap7.tcl flow/$(DESIGN_TOP)/setup.tcl
 
-HANDOFF_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/spef/$(BLOCK)_$(corner).spef)
-HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/sdc/$(BLOCK)_$(mode).sdc)
-HANDOFF_LIBS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/lib/$(BLOCK)_$(mode)_$(corner).lib))
+HANDOFF_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/spef/$(DESIGN_TOP)_$(corner).spef)
+HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/sdc/$(DESIGN_TOP)_$(mode).sdc)
+HANDOFF_LIBS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/lib/$(DESIGN_TOP)_$(mode)_$(corner).lib))
 HANDOFF_SLACKS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,SS FF,$(foreach source,project handoff,$(HANDOFF_WORK)/$(source)_$(mode)_$(corner).tsv)))
-HANDOFF_COMMITTED := $(BLOCK).lef $(BLOCK)_pins.tsv $(patsubst $(HANDOFF_DIR)/%,%,$(HANDOFF_LIBS))
+HANDOFF_COMMITTED := $(DESIGN_TOP).lef $(DESIGN_TOP)_pins.tsv $(patsubst $(HANDOFF_DIR)/%,%,$(HANDOFF_LIBS))
 
 # A failing tool shows the tail of its own log.
 HANDOFF_RUN = > $(HANDOFF_LOGS)/$(1).log 2>&1 || { tail -n 20 $(HANDOFF_LOGS)/$(1).log; exit 1; }
@@ -22,24 +22,29 @@ HANDOFF_OPENROAD = openroad -exit -no_init -no_splash -threads $(THREADS) $(2) $
 HANDOFF_STA = sta -exit -no_init -no_splash -threads $(THREADS) $(2) $(call HANDOFF_RUN,$(1))
 
 .PHONY: handoff handoff-views handoff-update handoff-compare
-.SECONDARY: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/$(BLOCK)_$(mode)_model.sdc)
+.SECONDARY: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/$(DESIGN_TOP)_$(mode)_model.sdc)
 
 # The slack comparison comes last, so that a serial make has built every view before it can fail.
 # The sign-off target builds the views alone, and make handoff adds the comparison.
-handoff-views: $(HANDOFF_DIR)/$(BLOCK).odb $(HANDOFF_DIR)/$(BLOCK).def $(HANDOFF_DIR)/$(BLOCK).gds \
-  $(HANDOFF_NETLIST) $(HANDOFF_DIR)/$(BLOCK)_pg.v $(HANDOFF_SPEF) $(HANDOFF_SDC) \
-  $(HANDOFF_DIR)/$(BLOCK).lef $(HANDOFF_WORK)/lef_check.rpt $(HANDOFF_DIR)/$(BLOCK)_pins.tsv \
+handoff-views: $(HANDOFF_DIR)/$(DESIGN_TOP).odb $(HANDOFF_DIR)/$(DESIGN_TOP).def $(HANDOFF_DIR)/$(DESIGN_TOP).gds \
+  $(HANDOFF_NETLIST) $(HANDOFF_DIR)/$(DESIGN_TOP)_pg.v $(HANDOFF_SPEF) $(HANDOFF_SDC) \
+  $(HANDOFF_DIR)/$(DESIGN_TOP).lef $(HANDOFF_WORK)/lef_check.rpt $(HANDOFF_DIR)/$(DESIGN_TOP)_pins.tsv \
   $(HANDOFF_LIBS)
 
 handoff: handoff-views
 	$(MAKE) --no-print-directory $(HANDOFF_DIR)/sdc_slack.rpt SIGNOFF_DIR=$(SIGNOFF_DIR)
 
 # The derivative's LEF and pin order stand in handoff/ beside those of release 1.0, and its Liberty views
-# in handoff/comp/lib, where its sign-off configuration looks for them.
-ifeq ($(BLOCK),dessiatine_comp)
+# in handoff/comp/lib, where its sign-off configuration looks for them. The functional ECO keeps the
+# design name of release 1.0, so its views, named after it, stand in handoff/eco1.
+ifeq ($(BLOCK),dessiatine_eco1)
+handoff-update: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_COMMITTED)) $(HANDOFF_WORK)/lef_check.rpt
+	mkdir -p handoff/eco1/lib
+	for file in $(HANDOFF_COMMITTED); do cp $(HANDOFF_DIR)/$$file handoff/eco1/$$file; done
+else ifeq ($(BLOCK),dessiatine_comp)
 handoff-update: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_COMMITTED)) $(HANDOFF_WORK)/lef_check.rpt
 	mkdir -p handoff/comp/lib
-	cp $(HANDOFF_DIR)/$(BLOCK).lef $(HANDOFF_DIR)/$(BLOCK)_pins.tsv handoff/
+	cp $(HANDOFF_DIR)/$(DESIGN_TOP).lef $(HANDOFF_DIR)/$(DESIGN_TOP)_pins.tsv handoff/
 	cp $(HANDOFF_LIBS) handoff/comp/lib/
 else
 handoff-update: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_COMMITTED)) $(HANDOFF_WORK)/lef_check.rpt
@@ -49,64 +54,64 @@ endif
 
 # COPIES
 # The final stage writes the DEF with the database.
-$(HANDOFF_DIR)/$(BLOCK).odb: $(FINAL_DB)
+$(HANDOFF_DIR)/$(DESIGN_TOP).odb: $(FINAL_DB)
 	mkdir -p $(@D) $(HANDOFF_WORK) $(HANDOFF_LOGS)
 	cp $< $@
 
-$(HANDOFF_DIR)/$(BLOCK).def: $(FINAL_DB)
+$(HANDOFF_DIR)/$(DESIGN_TOP).def: $(FINAL_DB)
 	mkdir -p $(@D)
 	cp $(FINAL_DIR)/$(BLOCK).def $@
 
-$(HANDOFF_DIR)/$(BLOCK).gds: $(FINAL_GDS)
+$(HANDOFF_DIR)/$(DESIGN_TOP).gds: $(FINAL_GDS)
 	mkdir -p $(@D)
 	cp $< $@
 
 # The sign-off run extracts once, so its three files are equal. Each must name this block.
-$(HANDOFF_DIR)/spef/$(BLOCK)_%.spef: $(SIGNOFF_DIR)/parasitics/%.spef
+$(HANDOFF_DIR)/spef/$(DESIGN_TOP)_%.spef: $(SIGNOFF_DIR)/parasitics/%.spef
 	mkdir -p $(@D)
-	sed -n '/^\*DESIGN /{p;q}' $< | grep -qx '\*DESIGN "$(BLOCK)"' || { echo "$< is not a SPEF of $(BLOCK)"; exit 1; }
+	sed -n '/^\*DESIGN /{p;q}' $< | grep -qx '\*DESIGN "$(DESIGN_TOP)"' || { echo "$< is not a SPEF of $(DESIGN_TOP)"; exit 1; }
 	cp $< $@
 
 # NETLISTS, ABSTRACT AND PIN ORDER
-$(HANDOFF_NETLIST) $(HANDOFF_DIR)/$(BLOCK)_pg.v $(HANDOFF_WORK)/$(BLOCK).lef $(HANDOFF_DIR)/$(BLOCK)_pins.tsv &: \
+$(HANDOFF_NETLIST) $(HANDOFF_DIR)/$(DESIGN_TOP)_pg.v $(HANDOFF_WORK)/$(DESIGN_TOP).lef $(HANDOFF_DIR)/$(DESIGN_TOP)_pins.tsv &: \
   $(FINAL_DB) flow/handoff/export.tcl
 	mkdir -p $(HANDOFF_WORK) $(HANDOFF_LOGS)
-	BLOCK=$(BLOCK) FINAL_DB=$(FINAL_DB) HANDOFF_DIR=$(HANDOFF_DIR) \
+	BLOCK=$(DESIGN_TOP) FINAL_DB=$(FINAL_DB) HANDOFF_DIR=$(HANDOFF_DIR) \
 	  $(call HANDOFF_OPENROAD,export,flow/handoff/export.tcl)
 
-$(HANDOFF_DIR)/$(BLOCK).lef: $(HANDOFF_WORK)/$(BLOCK).lef
+$(HANDOFF_DIR)/$(DESIGN_TOP).lef: $(HANDOFF_WORK)/$(DESIGN_TOP).lef
 	{ echo "# Generated by make handoff (flow/handoff/export.tcl) from the final database."; cat $<; } > $@
 
-$(HANDOFF_WORK)/lef_check.rpt: $(HANDOFF_DIR)/$(BLOCK).lef flow/handoff/check_lef.tcl flow/lib/asap7.tcl
-	BLOCK=$(BLOCK) LEF=$< OUTPUT=$@ $(call HANDOFF_OPENROAD,check_lef,flow/handoff/check_lef.tcl)
+$(HANDOFF_WORK)/lef_check.rpt: $(HANDOFF_DIR)/$(DESIGN_TOP).lef flow/handoff/check_lef.tcl flow/lib/asap7.tcl
+	BLOCK=$(DESIGN_TOP) LEF=$< OUTPUT=$@ $(call HANDOFF_OPENROAD,check_lef,flow/handoff/check_lef.tcl)
 	cat $@
 
 # CONSTRAINTS
 # The project SDC is read on the final database, as sign-off reads it, and written back with every port
 # budget resolved. The copy for the timing views leaves out the clock ports' driving cells.
-$(HANDOFF_DIR)/sdc/$(BLOCK)_%.sdc $(HANDOFF_WORK)/$(BLOCK)_%_model.sdc: $(SDC_DIR)/%.sdc $(FINAL_DB) $(HANDOFF_SPEF) \
+$(HANDOFF_DIR)/sdc/$(DESIGN_TOP)_%.sdc $(HANDOFF_WORK)/$(DESIGN_TOP)_%_model.sdc: $(SDC_DIR)/%.sdc $(FINAL_DB) $(HANDOFF_SPEF) \
   flow/handoff/resolve_sdc.tcl flow/handoff/sdc.py $(HANDOFF_TCL)
 	mkdir -p $(HANDOFF_DIR)/sdc $(HANDOFF_WORK) $(HANDOFF_LOGS)
-	BLOCK=$(BLOCK) MODE=$* CORNER="$(HANDOFF_CORNERS)" FINAL_DB=$(FINAL_DB) SPEF="$(HANDOFF_SPEF)" PROJECT_SDC=$< \
-	  OUTPUT=$(HANDOFF_WORK)/$(BLOCK)_$*.sdc $(call HANDOFF_OPENROAD,resolve_$*,flow/handoff/resolve_sdc.tcl)
-	python3 flow/handoff/sdc.py handoff $< $(HANDOFF_WORK)/$(BLOCK)_$*.sdc $(HANDOFF_DIR)/sdc/$(BLOCK)_$*.sdc
-	python3 flow/handoff/sdc.py model $< $(HANDOFF_WORK)/$(BLOCK)_$*.sdc $(HANDOFF_WORK)/$(BLOCK)_$*_model.sdc
+	BLOCK=$(DESIGN_TOP) MODE=$* CORNER="$(HANDOFF_CORNERS)" FINAL_DB=$(FINAL_DB) SPEF="$(HANDOFF_SPEF)" PROJECT_SDC=$< \
+	  OUTPUT=$(HANDOFF_WORK)/$(DESIGN_TOP)_$*.sdc $(call HANDOFF_OPENROAD,resolve_$*,flow/handoff/resolve_sdc.tcl)
+	python3 flow/handoff/sdc.py handoff $< $(HANDOFF_WORK)/$(DESIGN_TOP)_$*.sdc $(HANDOFF_DIR)/sdc/$(DESIGN_TOP)_$*.sdc
+	python3 flow/handoff/sdc.py model $< $(HANDOFF_WORK)/$(DESIGN_TOP)_$*.sdc $(HANDOFF_WORK)/$(DESIGN_TOP)_$*_model.sdc
 
 # Both SDCs are timed one corner a session. The project SDC is read by openroad on the database.
 define handoff_project
-$(HANDOFF_WORK)/project_%_$(1).tsv: $(SDC_DIR)/%.sdc $(FINAL_DB) $(HANDOFF_DIR)/spef/$(BLOCK)_$(1).spef \
+$(HANDOFF_WORK)/project_%_$(1).tsv: $(SDC_DIR)/%.sdc $(FINAL_DB) $(HANDOFF_DIR)/spef/$(DESIGN_TOP)_$(1).spef \
   flow/handoff/project_sdc.tcl $(HANDOFF_TCL)
 	mkdir -p $(HANDOFF_WORK) $(HANDOFF_LOGS)
-	BLOCK=$(BLOCK) MODE=$$* CORNER=$(1) FINAL_DB=$(FINAL_DB) SPEF=$(HANDOFF_DIR)/spef/$(BLOCK)_$(1).spef PROJECT_SDC=$$< SLACK=$$@ \
+	BLOCK=$(DESIGN_TOP) MODE=$$* CORNER=$(1) FINAL_DB=$(FINAL_DB) SPEF=$(HANDOFF_DIR)/spef/$(DESIGN_TOP)_$(1).spef PROJECT_SDC=$$< SLACK=$$@ \
 	  $$(call HANDOFF_OPENROAD,project_$$*_$(1),flow/handoff/project_sdc.tcl)
 endef
 $(foreach corner,SS FF,$(eval $(call handoff_project,$(corner))))
 
 # The hand-off SDC is read alone by sta on the final netlist.
 define handoff_check
-$(HANDOFF_WORK)/handoff_%_$(1).tsv: $(HANDOFF_DIR)/sdc/$(BLOCK)_%.sdc $(HANDOFF_NETLIST) $(HANDOFF_DIR)/spef/$(BLOCK)_$(1).spef \
+$(HANDOFF_WORK)/handoff_%_$(1).tsv: $(HANDOFF_DIR)/sdc/$(DESIGN_TOP)_%.sdc $(HANDOFF_NETLIST) $(HANDOFF_DIR)/spef/$(DESIGN_TOP)_$(1).spef \
   flow/handoff/check_sdc.tcl $(HANDOFF_TCL)
-	BLOCK=$(BLOCK) MODE=$$* CORNER=$(1) NETLIST=$(HANDOFF_NETLIST) SPEF=$(HANDOFF_DIR)/spef/$(BLOCK)_$(1).spef SDC=$$< OUTPUT=$$@ \
+	BLOCK=$(DESIGN_TOP) MODE=$$* CORNER=$(1) NETLIST=$(HANDOFF_NETLIST) SPEF=$(HANDOFF_DIR)/spef/$(DESIGN_TOP)_$(1).spef SDC=$$< OUTPUT=$$@ \
 	  $$(call HANDOFF_STA,handoff_$$*_$(1),flow/handoff/check_sdc.tcl)
 endef
 $(foreach corner,SS FF,$(eval $(call handoff_check,$(corner))))
@@ -118,21 +123,29 @@ $(HANDOFF_DIR)/sdc_slack.rpt: $(HANDOFF_SLACKS) flow/handoff/compare_slack.py
 # TIMING VIEWS
 # One corner a session, because a session with several gives the fast view the slow clock-to-output.
 define handoff_view
-$(HANDOFF_DIR)/lib/$(BLOCK)_%_$(1).lib: $(HANDOFF_WORK)/$(BLOCK)_%_model.sdc $(HANDOFF_NETLIST) \
-  $(HANDOFF_DIR)/spef/$(BLOCK)_$(1).spef flow/handoff/timing_model.tcl flow/handoff/liberty.py $(HANDOFF_TCL)
+$(HANDOFF_DIR)/lib/$(DESIGN_TOP)_%_$(1).lib: $(HANDOFF_WORK)/$(DESIGN_TOP)_%_model.sdc $(HANDOFF_NETLIST) \
+  $(HANDOFF_DIR)/spef/$(DESIGN_TOP)_$(1).spef flow/handoff/timing_model.tcl flow/handoff/liberty.py $(HANDOFF_TCL)
 	mkdir -p $$(@D)
-	BLOCK=$(BLOCK) MODE=$$* CORNER=$(1) NETLIST=$(HANDOFF_NETLIST) SPEF=$(HANDOFF_DIR)/spef/$(BLOCK)_$(1).spef SDC=$$< \
-	  LIBRARY=$(BLOCK)_$$*_$(1) OUTPUT=$(HANDOFF_WORK)/$(BLOCK)_$$*_$(1).lib \
+	BLOCK=$(DESIGN_TOP) MODE=$$* CORNER=$(1) NETLIST=$(HANDOFF_NETLIST) SPEF=$(HANDOFF_DIR)/spef/$(DESIGN_TOP)_$(1).spef SDC=$$< \
+	  LIBRARY=$(DESIGN_TOP)_$$*_$(1) OUTPUT=$(HANDOFF_WORK)/$(DESIGN_TOP)_$$*_$(1).lib \
 	  $$(call HANDOFF_STA,view_$$*_$(1),flow/handoff/timing_model.tcl)
-	python3 flow/handoff/liberty.py $(HANDOFF_WORK)/$(BLOCK)_$$*_$(1).lib $$@
+	python3 flow/handoff/liberty.py $(HANDOFF_WORK)/$(DESIGN_TOP)_$$*_$(1).lib $$@
 endef
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_view,$(corner))))
 
 # The committed views must equal the built ones byte for byte.
-ifeq ($(BLOCK),dessiatine_comp)
+ifeq ($(BLOCK),dessiatine_eco1)
 handoff-compare:
 	status=0; \
-	for file in $(BLOCK).lef $(BLOCK)_pins.tsv; do \
+	for file in $(HANDOFF_COMMITTED); do \
+	  cmp -s handoff/eco1/$$file $(HANDOFF_DIR)/$$file || { echo "HANDOFF DIFFERS eco1/$$file"; status=1; }; \
+	done; \
+	test $$status = 0 && echo "HANDOFF VIEWS EQUAL ($(words $(HANDOFF_COMMITTED)) files)"; \
+	exit $$status
+else ifeq ($(BLOCK),dessiatine_comp)
+handoff-compare:
+	status=0; \
+	for file in $(DESIGN_TOP).lef $(DESIGN_TOP)_pins.tsv; do \
 	  cmp -s handoff/$$file $(HANDOFF_DIR)/$$file || { echo "HANDOFF DIFFERS $$file"; status=1; }; \
 	done; \
 	for file in $(notdir $(HANDOFF_LIBS)); do \
