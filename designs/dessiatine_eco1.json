@@ -79,7 +79,8 @@
       "build/eco1/src/tb"
     ],
     "data": [
-      "tests/cases"
+      "tests/cases",
+      "tests/cases_eco1"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
@@ -94,11 +95,12 @@
       "+test=resets +seed=1",
       "+test=resets +seed=2",
       "+test=zero_and_edges",
-      "+test=test_mode"
+      "+test=test_mode",
+      "+test=clip"
     ]
   },
   "spec": "doc/dessiatine_eco1.rst",
-  "model": "model/dessiatine_model.py",
+  "model": "model/clip.py",
   "macros": [
     "fakeram_256x64",
     "fakeram7_128x64",
