@@ -152,3 +152,58 @@ macro_mw.fakeram7_64x28 = 1.2
 macro_mw.fakeram_256x128 = 1.0
 macro_mw.fakeram7_256x32 = 0.5
 
+# MUTANTS AND COVERAGE
+# Mutants are drawn from the four modules that the ECO patches. Every other module is release 1.0's own file, and a
+# kept module keeps the modules inside it, which therefore have no entry here.
+
+[[mutants.keep]]
+module = "axi_bridge"
+reason = "unchanged from release 1.0, whose own mutants check covers it"
+
+[[mutants.keep]]
+module = "branch_gen"
+reason = "unchanged from release 1.0, whose own mutants check covers it"
+
+[[mutants.keep]]
+module = "capture_unit"
+reason = "unchanged from release 1.0, whose own mutants check covers it"
+
+[[mutants.keep]]
+module = "clock_divider"
+reason = "unchanged from release 1.0, whose own mutants check covers it"
+
+[[mutants.keep]]
+module = "clock_mux"
+reason = "unchanged from release 1.0, whose own mutants check covers it"
+
+[[mutants.keep]]
+module = "clock_switch"
+reason = "unchanged from release 1.0, whose own mutants check covers it"
+
+[[mutants.keep]]
+module = "coef_loader"
+reason = "unchanged from release 1.0, whose own mutants check covers it"
+
+[[mutants.keep]]
+module = "env_power"
+reason = "unchanged from release 1.0, whose own mutants check covers it"
+
+[[mutants.keep]]
+module = "outphase_interp"
+reason = "unchanged from release 1.0, whose own mutants check covers it"
+
+[[mutants.keep]]
+module = "outphase_table"
+reason = "unchanged from release 1.0, whose own mutants check covers it"
+
+[[mutants.keep]]
+module = "predistorter"
+reason = "unchanged from release 1.0, whose own mutants check covers it"
+
+[[mutants.keep]]
+module = "reset_sync"
+reason = "unchanged from release 1.0, whose own mutants check covers it"
+
+[[mutants.keep]]
+module = "sample_in"
+reason = "unchanged from release 1.0, whose own mutants check covers it"
