@@ -61,6 +61,7 @@ RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open
 LEVEL_SOURCES := $(ECO1_COPIES)
 DESIGN_TOP := dessiatine
 FLOW_DIR := build/eco1/flow
+CASE_GENERATOR := tests/cases_eco1/gen_cases.py
 CI_SIGNOFF_DIR := build/signoff/ci-function-eco1
 CI_EARLY_DIR := build/signoff/ci-early-eco1
 HANDOFF_DIR := build/eco1/handoff
