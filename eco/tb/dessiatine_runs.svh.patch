@@ -9,7 +9,43 @@
      reg_write(REG_IRQ_EN, 32'd0);
      reg_write(REG_FB_DELAY, 32'hFFFF_FFFF);
      reg_check(REG_FB_DELAY, 32'hFFFF_FFFF, 32'hFFFF, "FB_DELAY fields");
-@@ -992,6 +992,39 @@
+@@ -678,6 +678,35 @@
+     reg_write(REG_FB_DELAY, 32'd0);
+     reg_write(REG_COEF, 32'd0);
+ 
++    // A READ WRITES NOTHING
++    // Each read-write register is read twice after a SCRATCH write, so a decode that took the read for a write would
++    // load the stale write data and show it in the second read.
++    begin
++      logic [15:0] addresses [6];
++      logic [31:0] values [6];
++      addresses = '{REG_IRQ_EN, REG_FB_DELAY, REG_CORR_N, REG_CORR_D, REG_R0, REG_COEF};
++      values = '{32'h0000_0555, 32'h0000_1234, 32'h0000_0456, 32'h0000_0789, 32'h0000_4321, 32'h0000_00A5};
++      foreach (addresses[index]) begin
++        reg_write(addresses[index], values[index]);
++        reg_write(REG_SCRATCH, ~values[index]);
++        reg_check(addresses[index], 32'hFFFF_FFFF, values[index], "first read after a SCRATCH write");
++        reg_check(addresses[index], 32'hFFFF_FFFF, values[index], "second read after a SCRATCH write");
++      end
++    end
++    reg_write(REG_IRQ_EN, 32'd0);
++    reg_write(REG_CORR_N, 32'h800);
++    reg_write(REG_CORR_D, 32'd0);
++    reg_write(REG_R0, 32'h5A82);
++    reg_write(REG_FB_DELAY, 32'd0);
++
++    // A COEFFICIENT LOAD NEEDS BYTE LANE 1
++    write_expect(REG_COEF, 32'h0000_0123, 4'b0001, OKAY, "COEF write with bit 8 set and byte lane 1 off");
++    wait_steps(40);
++    status_read(status);
++    check(!status[LOAD_BUSY] && !status[COEF_READY], $sformatf("a COEF write without byte lane 1 started a load (STATUS 0x%08h)", status));
++    reg_check(REG_COEF, 32'hFFFF_FFFF, 32'h0000_0023, "COEF after a write without byte lane 1");
++    reg_write(REG_COEF, 32'd0);
++
+     // BYTE STROBES ON REGISTERS
+     reg_write(REG_SCRATCH, 32'h1122_3344);
+     write_expect(REG_SCRATCH, 32'hAABB_CCDD, 4'b0101, OKAY, "SCRATCH partial strobe");
+@@ -992,6 +1021,39 @@
    endtask
  
    // RESETS
@@ -49,7 +85,7 @@
    task automatic run_resets();
      logic [31:0] status;
      logic [31:0] data;
-@@ -1008,6 +1041,7 @@
+@@ -1008,6 +1070,7 @@
      feed_mode = FEED_IDENTITY;
      set_run(1);
      wait_steps(100);
@@ -57,7 +93,7 @@
  
      // rst_n ALONE FROM A RANDOM START
      start_state = $urandom_range(0, 3);
-@@ -1023,7 +1057,7 @@
+@@ -1023,7 +1086,7 @@
        end
        3: begin
          reg_write(REG_SCRATCH, $urandom);
@@ -66,7 +102,7 @@
          reg_write(REG_FB_DELAY, 32'(16'($urandom)));
          reg_write(REG_CORR_N, 32'd1);
          reg_write(REG_CORR_CTRL, 32'd1);
-@@ -1041,6 +1075,7 @@
+@@ -1041,6 +1104,7 @@
        end
      join
      first_access_after_reset("rst_n alone");
@@ -74,7 +110,7 @@
      check(handshakes_in_reset == 0, $sformatf("%0d AXI handshakes while rst_n was low", handshakes_in_reset));
      reg_check(REG_CTRL, 32'hFFFF_FFFF, 32'd0, "CTRL after rst_n");
      reg_check(REG_STATUS, 32'hFFFF_FFFF, 32'h1 << TABLE_FREE, "STATUS after rst_n");
-@@ -1073,6 +1108,7 @@
+@@ -1073,6 +1137,7 @@
      normal_capture("capture after fb_rst_n");
  
      // BOTH TOGETHER
@@ -82,7 +118,7 @@
      clear_status(32'h1FF);
      capture_and_wait(status);
      request_frame(frame);
-@@ -1082,6 +1118,7 @@
+@@ -1082,6 +1147,7 @@
        pulse_fb_rst(16.0);
      join
      first_access_after_reset("rst_n and fb_rst_n together");
@@ -90,7 +126,7 @@
      wait_status(FB_OWNS, 0, 40, "macros after both resets", status);
      reg_check(REG_STATUS, 32'h00FF_0000 & ~(32'h1 << RATE_B), 32'h1 << TABLE_FREE, "live STATUS after both resets");
      reg_write(REG_R0, {16'd0, case_r0});
-@@ -1090,6 +1127,7 @@
+@@ -1090,6 +1156,7 @@
      normal_capture("capture after both resets");
  
      // rst_n IN EACH CYCLE OF A TABLE ACCESS
@@ -98,7 +134,7 @@
      set_run(0);
      wait_status(TABLE_FREE, 1, 20, "table free", status);
      for (int cycle = 0; cycle < 12; cycle++) begin
-@@ -1105,6 +1143,7 @@
+@@ -1105,6 +1172,7 @@
          end
        join
        first_access_after_reset($sformatf("rst_n in cycle %0d of a table write", cycle));
@@ -106,7 +142,7 @@
        reg_read(WIN_TABLE + 16'(index * 4), data);
        check(data == old_word || data == {4'd0, ~case_table[index]},
              $sformatf("table word %0d is 0x%08h after rst_n in cycle %0d of its write", index, data, cycle));
-@@ -1118,6 +1157,7 @@
+@@ -1118,6 +1186,7 @@
          end
        join
        first_access_after_reset($sformatf("rst_n in cycle %0d of a table read", cycle));
@@ -114,7 +150,7 @@
        reg_check(WIN_TABLE + 16'(index * 4), 32'hFFFF_FFFF, old_word, "table word after a read cut by rst_n");
      end
      check(handshakes_in_reset == 0, $sformatf("%0d AXI handshakes while rst_n was low", handshakes_in_reset));
-@@ -1134,6 +1174,7 @@
+@@ -1134,6 +1203,7 @@
          end
        join
        first_access_after_reset($sformatf("rst_n in cycle %0d of a capture start", cycle));
@@ -122,7 +158,7 @@
        reg_check(REG_STATUS, ~(32'h1 << RATE_B), 32'h1 << TABLE_FREE, $sformatf("STATUS after rst_n in cycle %0d of a capture start", cycle));
      end
  
-@@ -1141,6 +1182,7 @@
+@@ -1141,6 +1211,7 @@
      for (int offset = 0; offset < 12; offset++) begin
        reg_write(REG_R0, {16'd0, case_r0});
        set_run(1);
@@ -130,7 +166,7 @@
        clear_status(32'h1FF);
        capture_and_wait(status);
        request_frame(frame);
-@@ -1148,6 +1190,7 @@
+@@ -1148,6 +1219,7 @@
          @(stepped);
        pulse_rst(55.0);
        first_access_after_reset($sformatf("rst_n %0d cycles after the captured frame", 2050 + 5 * offset));
@@ -138,7 +174,7 @@
        reg_check(REG_STATUS, ~(32'h1 << RATE_B), 32'h1 << TABLE_FREE,
                  $sformatf("STATUS after rst_n %0d cycles after the captured frame", 2050 + 5 * offset));
      end
-@@ -1609,3 +1652,484 @@
+@@ -1609,3 +1681,484 @@
        wait_steps(200);
      end
    endtask

@@ -35,7 +35,7 @@
  
    localparam logic [1:0] OKAY   = 2'd0;
    localparam logic [1:0] SLVERR = 2'd2;
-@@ -167,6 +179,18 @@
+@@ -167,6 +179,19 @@
    typedef class Bench;
    Bench bench;
  
@@ -49,12 +49,13 @@
 +  bit          irq_edge [LOG_SIZE];
 +  logic [64:0] port_seen [LOG_SIZE];     // out_valid and the four outputs
 +  logic [3:0]  case_clip [MAX_LINES];
++  int          clip_reads;
 +  longint      step;
 +
    // RESULT BOOKKEEPING
    int    errors;
    bit    error_limit_raised;
-@@ -353,6 +377,7 @@
+@@ -353,6 +378,7 @@
      answer_t answer;
      bit address_sent;
      int cycles;
@@ -62,7 +63,7 @@
      wait (protocol_armed);
      forever begin
        bench.bus_cycle();
-@@ -372,12 +397,15 @@
+@@ -372,12 +398,15 @@
                break;
              if (ar_fired) begin
                address_sent = 1;
@@ -78,7 +79,7 @@
              end
              cycles++;
            end
-@@ -424,9 +452,20 @@
+@@ -424,9 +453,20 @@
    logic [31:0] held_rdata;
    int     reset_low_edges;
    int     handshakes_in_reset;
@@ -99,7 +100,7 @@
      aw_fired = s_axi_awvalid && s_axi_awready;
      w_fired = s_axi_wvalid && s_axi_wready;
      b_fired = s_axi_bvalid && s_axi_bready;
-@@ -445,6 +484,11 @@
+@@ -445,6 +485,11 @@
        held_bvalid = 0;
        held_rvalid = 0;
        pair_taken = 0;
@@ -111,7 +112,7 @@
        // The slices clear on the sixth core edge of reset, so the value sampled on that edge is still the old one.
        if (reset_low_edges >= 7) begin
          if (s_axi_awready || s_axi_wready || s_axi_bvalid || s_axi_arready || s_axi_rvalid)
-@@ -471,6 +515,33 @@
+@@ -471,6 +516,33 @@
        if (ar_fired) begin
          ar_count++;
          last_ar_fire = $realtime;
@@ -145,7 +146,7 @@
        end
        if (b_fired) begin
          if (b_count >= aw_count || b_count >= w_count)
-@@ -497,8 +568,8 @@
+@@ -497,8 +569,8 @@
  
    // CORE EDGES
    // aclk is core_clk divided by two, so every edge of aclk_out marks one core_clk rising edge.
@@ -155,7 +156,7 @@
    realtime stop_start;
    int      stops_seen;
    bit      stop_allowed;
-@@ -531,6 +602,7 @@
+@@ -531,6 +603,7 @@
        end
      end
      last_edge = now;
@@ -163,7 +164,15 @@
      reset_since_edge = !rst_n;
      #(0.1);
      bench.engine_step();
-@@ -699,6 +771,10 @@
+@@ -674,6 +747,7 @@
+   endtask
+ 
+   task automatic finish_run();
++    note($sformatf("%0d STATUS reads checked against the clip reference", clip_reads));
+     note($sformatf("run %s ends with %0d failures", test_name, errors));
+     if (errors == 0)
+       $display("BENCH PASS");
+@@ -699,6 +773,10 @@
      return value;
    endfunction
  
@@ -174,7 +183,7 @@
    function automatic logic [63:0] pack_pair(input longint x1_i, input longint x1_q, input longint x2_i, input longint x2_q);
      return {x2_q[15:0], x2_i[15:0], x1_q[15:0], x1_i[15:0]};
    endfunction
-@@ -750,6 +826,11 @@
+@@ -750,6 +828,11 @@
      $readmemh({folder, "stim.hex"}, case_stim);
      $readmemh({folder, "expect.hex"}, case_expect);
      $readmemh({folder, "sep.hex"}, case_sep);
@@ -186,7 +195,7 @@
      case_r0 = case_params[0];
      case_sets1 = case_params[1][7:0];
      case_sets2 = case_params[2][7:0];
-@@ -1169,6 +1250,7 @@
+@@ -1169,6 +1252,7 @@
      int index;
      step++;
      seen = {out2_q, out2_i, out1_q, out1_i};
@@ -194,7 +203,7 @@
  
      // OUTPUT CHECK
      if (check_armed && step >= LATENCY) begin
-@@ -1211,6 +1293,9 @@
+@@ -1211,6 +1295,9 @@
              fail($sformatf("expect line %0d: frame %b %s, expected frame %b %s", expect_pointer, out_frame, pair_text(seen),
                             case_expect[expect_pointer][64], pair_text(case_expect[expect_pointer][63:0])));
            end
@@ -204,7 +213,7 @@
            log_output_count[expect_pointer % LOG_SIZE] = output_count;
            log_dclk[expect_pointer % LOG_SIZE] = mode_dclk_count();
            expect_pointer++;
-@@ -1252,6 +1337,56 @@
+@@ -1252,6 +1339,57 @@
      -> stepped;
    endtask
  
@@ -249,6 +258,7 @@
 +      fail($sformatf("%s: read with AR at edge %0d and RVALID at edge %0d has no sampling edge", what, address_step, rise_step));
 +      return;
 +    end
++    clip_reads++;
 +    matched = 0;
 +    for (longint target = first; target <= last; target++)
 +      if (sticky_after(target) == data[CLIP2:CLIP1])
@@ -261,7 +271,7 @@
    task automatic wait_steps(input int count);
      repeat (count) @(stepped);
    endtask
-@@ -1333,6 +1468,7 @@
+@@ -1333,6 +1471,7 @@
        bus_cycle();
      if (r_sampled != OKAY || rdata_sampled != ID_VALUE)
        fail($sformatf("%s: first read after reset gave 0x%08h response %0d", what, rdata_sampled, r_sampled));
@@ -269,7 +279,7 @@
    endtask
  
    // COMMON SEQUENCES
-@@ -1586,7 +1722,7 @@
+@@ -1586,7 +1725,7 @@
      note($sformatf("%s: N %0d d %0d, %0d results compared", what, count, delay, PASSES));
    endtask
  
@@ -278,7 +288,7 @@
  
    endclass
  
-@@ -1710,6 +1846,22 @@
+@@ -1710,6 +1849,23 @@
        fb_time[index] = 0;
        step_time[index] = 0;
      end
@@ -289,6 +299,7 @@
 +    rvalid_rise_step = 0;
 +    rvalid_before = 0;
 +    rst_at_last_edge = 0;
++    clip_reads = 0;
 +    for (int index = 0; index < LOG_SIZE; index++) begin
 +      port_clip[index] = '0;
 +      clip_event[index] = '0;
@@ -301,7 +312,7 @@
      foreach (bench_table[index])
        bench_table[index] = '0;
      for (int n = 0; n < CAPTURE_WORDS; n++) begin
-@@ -1748,6 +1900,7 @@
+@@ -1748,6 +1904,7 @@
        "resets":         bench.run_resets();
        "zero_and_edges": bench.run_zero_and_edges();
        "test_mode":      bench.run_test_mode();
