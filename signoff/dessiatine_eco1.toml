@@ -127,15 +127,16 @@ names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[
 reason = "addresses are word aligned, so bits 1 and 0 are ignored, and the protection attributes are ignored, as the interface document states"
 
 # HAND-OFF VIEWS
-# make handoff writes them from the final layout, and make handoff-update copies them here.
+# make handoff writes them from the final layout, and make handoff-update copies them here. The ECO keeps
+# release 1.0's design name, so its views stand in handoff/eco1 under that name.
 
 [[rebuilt]]
-committed = "handoff/dessiatine_eco1.lef"
-built = "build/eco1/handoff/dessiatine_eco1.lef"
+committed = "handoff/eco1/dessiatine.lef"
+built = "build/eco1/handoff/dessiatine.lef"
 
 [[rebuilt]]
-committed = "handoff/dessiatine_eco1_pins.tsv"
-built = "build/eco1/handoff/dessiatine_eco1_pins.tsv"
+committed = "handoff/eco1/dessiatine_pins.tsv"
+built = "build/eco1/handoff/dessiatine_pins.tsv"
 
 [[rebuilt]]
 committed = "handoff/eco1/lib/*.lib"
