@@ -433,9 +433,13 @@ proc unprotect_start {} {
 }
 
 proc check_start_cells {} {
+  check_cells $::inst_before
+}
+
+proc check_cells {reference} {
   set block [ord::get_db_block]
   set changed 0
-  dict for {name before} $::inst_before {
+  dict for {name before} $reference {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
       puts "ECO1 start cell $name was removed"
@@ -448,7 +452,55 @@ proc check_start_cells {} {
   if {$changed > 0} {
     error "$changed start cells changed"
   }
-  puts "ECO1 no start cell changed"
+  puts "ECO1 no start cell changed ([dict size $reference] checked)"
+}
+
+# A later repair stage reads the ECO's start database beside its own, so it
+# knows release 1.0's cells and nets. Those nets stay dont_touch, except a
+# scan link that now ends at a new register's SI pin, which a hold buffer
+# in front of that pin may split.
+proc start_objects {database} {
+  set other [odb::dbDatabase_create]
+  odb::read_db $other $database
+  set ::start_insts [dict create]
+  set ::start_nets [dict create]
+  set start_block [[$other getChip] getBlock]
+  foreach inst [$start_block getInsts] {
+    dict set ::start_insts [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  foreach net [$start_block getNets] {
+    if {![$net isSpecial]} { dict set ::start_nets [$net getName] 1 }
+  }
+  odb::dbDatabase_destroy $other
+}
+
+proc protect_start_objects {registers} {
+  set links [dict create]
+  foreach register $registers {
+    dict set links [[[$register findITerm SI] getNet] getName] 1
+  }
+  set protected 0
+  foreach net [[ord::get_db_block] getNets] {
+    set name [$net getName]
+    if {[dict exists $::start_nets $name] && ![dict exists $links $name]} {
+      set_dont_touch [get_nets $name]
+      incr protected
+    }
+  }
+  puts "ECO1 $protected release 1.0 nets dont_touch, [dict size $links] scan links into new registers free"
+}
+
+proc report_new_paths {registers} {
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+  foreach register $registers {
+    set name [$register getName]
+    foreach delay {max min} {
+      report_checks -path_delay $delay -through [get_pins $name/QN] -format full_clock_expanded -digits 1
+      report_checks -path_delay $delay -to [get_pins [list $name/D $name/SI]] -format full_clock_expanded -digits 1
+    }
+  }
 }
 
 # ROUTE
