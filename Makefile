@@ -160,27 +160,43 @@ gds: $(FINAL_GDS)
 # CI
 # CI runs the function checks beside the flow, and places in its own folder
 # without the timing-driven weighting. The weighting took most of the 25
-# minutes of global placement, and no CI check judges slack. Release 1.0 and
-# the derivative run side by side, each job with a quarter of an 8-core
-# runner. A 16-core runner can take CI_THREADS=4.
+# minutes of global placement, and no CI check judges slack.
+# The three levels run side by side on an 8-core runner. The placement chains of release 1.0 and the
+# derivative are the longest part (about 17 minutes with two threads, on which they keep 1.2 cores busy),
+# so the sign-off runs are sized to end with them. An early run audits the SS corner of each mode on one
+# thread, but at -j 2 or 3 it runs the three audits one after the other, which took 9 of its 12 minutes,
+# so the placed levels give their early check 6 cores. The derivative's function checks are the
+# longest and take 3. The ECO level is not placed, and its checks run on one core while its synthesis
+# takes another.
 CI_FLOW_DIR := build/ci
 CI_COMP_FLOW_DIR := build/ci_comp
+CI_ECO1_FLOW_DIR := build/ci_eco1
 CI_THREADS ?= 2
+CI_FUNCTION_CORES ?= $(THREADS)
+CI_EARLY_CORES ?= $(THREADS)
+
+.PHONY: ci-eco1
 
 ci:
-	$(MAKE) --no-print-directory --keep-going --jobs 2 ci-release ci-derivative
+	$(MAKE) --no-print-directory --keep-going --jobs 3 ci-release ci-derivative ci-eco1
 
 ci-release:
 	$(MAKE) --no-print-directory --keep-going --jobs 3 --output-sync=target \
 	  ci-model ci-function ci-place ci-early \
-	  FLOW_DIR=$(CI_FLOW_DIR) THREADS=$(CI_THREADS) PLACE_TIMING_DRIVEN=0
+	  FLOW_DIR=$(CI_FLOW_DIR) THREADS=$(CI_THREADS) CI_FUNCTION_CORES=2 CI_EARLY_CORES=6 PLACE_TIMING_DRIVEN=0
 
 ci-derivative:
 	$(MAKE) --no-print-directory --keep-going --jobs 3 --output-sync=target \
 	  ci-model ci-function ci-place ci-early \
-	  BLOCK=dessiatine_comp FLOW_DIR=$(CI_COMP_FLOW_DIR) THREADS=$(CI_THREADS) PLACE_TIMING_DRIVEN=0
+	  BLOCK=dessiatine_comp FLOW_DIR=$(CI_COMP_FLOW_DIR) THREADS=$(CI_THREADS) CI_FUNCTION_CORES=3 CI_EARLY_CORES=6 \
+	  PLACE_TIMING_DRIVEN=0
 
-# The model tests cover every level, so the derivative checks its cases alone.
+ci-eco1:
+	$(MAKE) --no-print-directory --keep-going --jobs 3 --output-sync=target \
+	  ci-model ci-function ci-early \
+	  BLOCK=dessiatine_eco1 FLOW_DIR=$(CI_ECO1_FLOW_DIR) THREADS=1 CI_FUNCTION_CORES=1 CI_EARLY_CORES=1
+
+# The model tests cover every level, so the other levels check their cases alone.
 ci-model:
 ifeq ($(BLOCK),dessiatine)
 	python3 -m pytest -q model
@@ -188,14 +204,17 @@ endif
 	python3 $(CASE_GENERATOR) --check
 
 ci-function: | $(LEVEL_SOURCES)
-	signoff run signoff/$(BLOCK).toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(CI_SIGNOFF_DIR)
+	signoff run signoff/$(BLOCK).toml --only lock,design,bench,mutants,coverage -j $(CI_FUNCTION_CORES) --out $(CI_SIGNOFF_DIR)
 
 ci-place: check-floorplan
 
 # The early check reads the global placement and runs beside the placement
 # stage. It waits for the function checks so that the cores stay split.
-ci-early: $(GLOBAL_DB) | ci-function
-	signoff run signoff/$(BLOCK).toml --early $(GLOBAL_DB) -j $(THREADS) --out $(CI_EARLY_DIR)
+# CI cannot rebuild the ECO's routed start database, so the ECO level is not placed and its early
+# check reads the synthesised netlist, on which no taps are judged.
+CI_EARLY_INPUT := $(if $(filter dessiatine_eco1,$(BLOCK)),$(SYNTH_NETLIST),$(GLOBAL_DB))
+ci-early: $(CI_EARLY_INPUT) | ci-function
+	signoff run signoff/$(BLOCK).toml --early $(CI_EARLY_INPUT) -j $(CI_EARLY_CORES) --out $(CI_EARLY_DIR)
 
 # CONTENT HASHES
 # A stage runs again only when the hash of its inputs changes, so touching a
