@@ -109,6 +109,37 @@ figure = "die_height_um"
 min = 168.749
 max = 168.751
 
+# FROZEN LAYOUT
+# The ECO starts from release 1.0's last routed database before fill, which make rebuilds from release
+# 1.0's unchanged inputs. Placement holds every start cell and every clock-tree buffer in its master and
+# place. The clock tree itself is not held, because the six new registers are new sinks of existing
+# leaves; the insertion and skew reports cover it. No start cell is removed or replaced.
+
+[frozen]
+start = "build/flow/8_6_eco_hold_shift_ff.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+reason = "functional ECO on release 1.0's routed layout: the clip monitor adds cells and nets and moves none"
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_added"                   # 6 registers, 95 delta cells, up to 49 repair, scan and hold buffers
+max = 150
+
+[[goal]]
+figure = "nets_rerouted"                 # about 1,220 nets that the ECO stage routes again, and 80 for later stages
+max = 1300
+
 # SCAN
 
 [[inserted]]
