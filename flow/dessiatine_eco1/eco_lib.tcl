@@ -361,12 +361,27 @@ proc splice_scan {registers} {
   if {$::best_cost eq {}} {
     error "no assignment of the new registers to chains"
   }
+  # Most links are a register's functional QN net, so a long scan wire is
+  # kept off it: beyond 10 um a buffer beside the link's driver feeds the new
+  # register, and a buffer beside the new register feeds the next one.
+  set block [ord::get_db_block]
+  set reach [expr {10 * [$block getDbUnitsPerMicron]}]
   foreach register $registers index $::best_assignment {
     lassign [dict get $links $register $index] cost from sink
     set link [$sink getNet]
+    set driver [net_driver $link]
     $sink disconnect
-    [$register findITerm SI] connect $link
-    $sink connect [[$register findITerm QN] getNet]
+    if {[distance $register $driver] > $reach} {
+      set net [scan_buffer eco1_scan_in_$index $driver $link]
+      [$register findITerm SI] connect $net
+    } else {
+      [$register findITerm SI] connect $link
+    }
+    if {[distance $register [$sink getInst]] > $reach} {
+      $sink connect [scan_buffer eco1_scan_out_$index $register [[$register findITerm QN] getNet]]
+    } else {
+      $sink connect [[$register findITerm QN] getNet]
+    }
     lset lengths $index [expr {[lindex $lengths $index] + 1}]
     puts [format "ECO1 scan: %s joins chain %d between %s and %s (%.1f um of detour)" [$register getName] $index \
       [$from getName] [[$sink getInst] getName] [expr {$cost / 1000.0}]]
@@ -378,6 +393,25 @@ proc splice_scan {registers} {
       error "chain $index traces $length registers after the splice, not [lindex $lengths $index]"
     }
   }
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  error "[$net getName] has no driver"
+}
+
+proc scan_buffer {name beside input} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] $name]
+  $buffer setLocation {*}[$beside getLocation]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $input
+  set output [odb::dbNet_create $block $name]
+  [$buffer findITerm Y] connect $output
+  puts "ECO1 scan buffer $name beside [$beside getName]"
+  return $output
 }
 
 proc assign_chains {registers used cost lengths links} {
