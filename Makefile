@@ -164,10 +164,10 @@ gds: $(FINAL_GDS)
 # The three levels run side by side on an 8-core runner. The placement chains of release 1.0 and the
 # derivative are the longest part (about 17 minutes with two threads, on which they keep 1.2 cores busy),
 # so the sign-off runs are sized to end with them. An early run audits the SS corner of each mode on one
-# thread, but at -j 2 or 3 it runs the three audits one after the other, which took 9 of its 12 minutes,
-# so the placed levels give their early check 6 cores. The derivative's function checks are the
-# longest and take 3. The ECO level is not placed, and its checks run on one core while its synthesis
-# takes another.
+# thread, but at -j 2 or 3 it runs the three audits one after the other, which took 9 of its 12 minutes.
+# The placed levels therefore give their early check 6 cores, with which it runs two audits side by side.
+# The derivative's function checks are the longest and take 3. The ECO level is not placed, and its
+# checks run on one core while its synthesis takes another.
 CI_FLOW_DIR := build/ci
 CI_COMP_FLOW_DIR := build/ci_comp
 CI_ECO1_FLOW_DIR := build/ci_eco1
@@ -203,8 +203,21 @@ ifeq ($(BLOCK),dessiatine)
 endif
 	python3 $(CASE_GENERATOR) --check
 
-ci-function: | $(LEVEL_SOURCES)
-	signoff run signoff/$(BLOCK).toml --only lock,design,bench,mutants,coverage -j $(CI_FUNCTION_CORES) --out $(CI_SIGNOFF_DIR)
+# The function checks' exit status is kept in a file and judged last, so that the early check can
+# wait for them to end without needing them to pass, and still runs when they fail.
+CI_FUNCTION_EXIT = $(CI_SIGNOFF_DIR).exit
+
+.PHONY: ci-function-run
+
+ci-function: ci-function-run
+	exit $$(cat $(CI_FUNCTION_EXIT))
+
+ci-function-run: | $(LEVEL_SOURCES)
+	mkdir -p $(dir $(CI_FUNCTION_EXIT))
+	status=0; \
+	signoff run signoff/$(BLOCK).toml --only lock,design,bench,mutants,coverage -j $(CI_FUNCTION_CORES) --out $(CI_SIGNOFF_DIR) \
+	  || status=$$?; \
+	echo $$status > $(CI_FUNCTION_EXIT)
 
 ci-place: check-floorplan
 
@@ -213,7 +226,7 @@ ci-place: check-floorplan
 # CI cannot rebuild the ECO's routed start database, so the ECO level is not placed and its early
 # check reads the synthesised netlist, on which no taps are judged.
 CI_EARLY_INPUT := $(if $(filter dessiatine_eco1,$(BLOCK)),$(SYNTH_NETLIST),$(GLOBAL_DB))
-ci-early: $(CI_EARLY_INPUT) | ci-function
+ci-early: $(CI_EARLY_INPUT) | ci-function-run
 	signoff run signoff/$(BLOCK).toml --early $(CI_EARLY_INPUT) -j $(CI_EARLY_CORES) --out $(CI_EARLY_DIR)
 
 # CONTENT HASHES
