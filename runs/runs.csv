@@ -44,3 +44,5 @@ comp-eco-last-8c41865,eco,6.45,0.0,0.006,,0,,,derivative; last setup stage mode_
 comp-signoff-1ff3241,signoff,6.46,0.0,0.006,,0,12600,96900,derivative; make signoff BLOCK=dessiatine_comp THREADS=12 from a clean clone of 1ff3241 in 4472 s; SIGNOFF PASS 29 passed; every own report passed; IR 2.11/2.23%; power 135.1 mW (estimates); hold column is shift FF
 comp-release-77a38f7,signoff,6.46,0.0,0.006,,0,12600,96900,derivative; signoff run signoff/dessiatine_comp.toml --release on the GDS of 1ff3241 at 77a38f7 in 3478 s; SIGNOFF PASS 30 passed; record 18 of 18 equal to runs/signoff.csv; release 1.0 at 77a38f7: 17 stages current and lock/design/bench/mutants/coverage passed; hold column is shift FF
 switch-sims-1adb274,netlist simulation,,,,,,,,release 1.0 final netlist with the runner of 1adb274 (NETLIST_DIR=build/records/netlist; 3 jobs); switch-sim 16 of 16 offsets (shortest pulse 407 ps; 169 s); switch-sim-fail EXPECTED FAILURE SEEN with 8 of 16 offsets failing (low pulses down to 15 ps; 162 s); the runner of ffc61a4 gave EXPECTED FAILURE MISSING on the same interlock image
+ci-6869724,ci,,,,,,,,three levels; .ci/run on a clean clone of 6869724 with an empty HOME in 1422 s beside other runs (load average 16 to 28 on 15 cores); release 1.0 and the derivative passed every check; ECO cases and bench 18 of 18 and coverage 3 of 3 and mutants 15 of 15 passed but design failed 13 of 14 (its specification is not committed) and its early check was skipped behind it; lock not applicable in the clone
+ci-fbd3aae,ci,,,,,,,,three levels; .ci/run on a clean clone of fbd3aae with an empty HOME in 1292 s beside other runs (load average 14 to 25 on 15 cores); release 1.0 and the derivative passed every check (early checks 345 and 426 s at -j 6); ECO failed design 13 of 14 (its specification is not committed) while its cases and bench 18 of 18 and coverage 3 of 3 and mutants 15 of 15 and early check (614 s) passed; slowest chain the derivative's placement to its floorplan check; lock not applicable in the clone
