@@ -224,3 +224,30 @@ The rows below give each answer and the test or run that now covers it.
    * - DV-02
      - The power record stands where the north pin row and the register bridge keep their places, and no pin stands over a macro except ``dclk_a`` and ``dclk_b``.
      - the pin rule of the derivative's floorplan check, seen failing with a pin moved over a macro (derivative floorplan record)
+
+Answers in the clip monitor ECO
+-------------------------------
+
+The clip monitor is built as the functional ECO ``dessiatine_eco1`` (the ECO's specification), on release 1.0's routed layout.
+A read of its plan found EC-01 to EC-04.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ID
+     - Answer
+     - Covered by
+   * - EC-01
+     - The ECO starts from release 1.0's last routed ECO database before fill (``8_6_eco_hold_shift_ff.odb``), which is also ``[frozen].start``, and release 1.0's final step (blockages removed, net renames, fill) runs after it.
+       That database has its free sites but no longer its blockages, which release 1.0's ECO stages removed, so the ECO stage reads the floorplan's keep-outs from release 1.0's grid database and makes them hard while it legalises.
+     - the ECO stage (the ECO's run record, legalisation and keep-out lines) and the frozen check of the ECO's sign-off run
+   * - EC-02
+     - ``[frozen].keep`` holds ``placement``, which holds every start cell and every tree buffer in its cell and place, and leaves ``clock_tree`` out, because the six new registers are new sinks of existing leaves.
+     - the frozen check of the ECO's sign-off run, and ``make clock-report BLOCK=dessiatine_eco1`` on its final layout
+   * - EC-03
+     - One new register joins each of six chains, shortest chains first, between two ``core_clk`` registers, so the chains hold 998 to 999 registers.
+       Every new scan link is timed for shift hold at FF.
+     - ``make scan-sim BLOCK=dessiatine_eco1`` on the ECO's final netlist (every chain shifted, with the length rule), and shift hold at FF in the ECO's sign-off run
+   * - EC-04
+     - CI runs the ECO level's lock, design, bench, mutants and coverage checks, with mutants drawn from the patched units, and the early check on its synthesised patched netlist, beside the other two levels.
+     - the CI record, with the time of a clean clone
