@@ -273,6 +273,8 @@ eco1_delta_inputs = flow/dessiatine_eco1/clip_delta.sv flow/dessiatine_eco1/delt
   flow/dessiatine/setup.tcl
 eco1_patch_inputs = $(ECO1_START_DB) $(ECO1_KEEP_OUT_DB) $(SYNTH_NETLIST) $(ECO1_DELTA) $(SDC_DIR)/mode_a.sdc \
   flow/dessiatine_eco1/eco.tcl flow/dessiatine_eco1/eco_lib.tcl $(COMMON_TCL)
+# The detailed router gives another database on another thread count, so the ECO's stages hash it.
+eco1_patch_settings = THREADS=$(THREADS)
 final_inputs = $(ECO_LAST_DB) flow/lib/final.tcl $(OPEN_TCL)
 gds_inputs = $(FINAL_DIR)/$(BLOCK).def
 
@@ -331,7 +333,7 @@ $(HASH_DIR)/eco1_delta: FORCE
 	$(call hash_inputs,$(eco1_delta_inputs))
 
 $(HASH_DIR)/eco1_patch: $(SYNTH_NETLIST) $(ECO1_DELTA) release-1.0-eco FORCE
-	$(call hash_inputs,$(eco1_patch_inputs))
+	$(call hash_inputs,$(eco1_patch_inputs),$(eco1_patch_settings))
 
 $(HASH_DIR)/final: $(ECO_LAST_DB) FORCE
 	$(call hash_inputs,$(final_inputs))
