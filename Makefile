@@ -135,8 +135,9 @@ ECO1_KEEP_OUT_DB := build/flow/3_pdn.odb
 ECO1_DELTA_DIR := $(FLOW_DIR)/delta
 ECO1_DELTA := $(ECO1_DELTA_DIR)/clip_detect.json $(ECO1_DELTA_DIR)/clip_status.json
 ECO1_PATCH_DB := $(FLOW_DIR)/9_1_eco1_patch.odb
+ECO1_HOLD_SHIFT_DB := $(FLOW_DIR)/9_2_eco1_hold_shift.odb
 ifeq ($(BLOCK),dessiatine_eco1)
-ECO_LAST_DB := $(ECO1_PATCH_DB)
+ECO_LAST_DB := $(ECO1_HOLD_SHIFT_DB)
 endif
 FINAL_DIR := $(FLOW_DIR)/final
 FINAL_DB := $(FINAL_DIR)/$(BLOCK).odb
@@ -275,6 +276,9 @@ eco1_patch_inputs = $(ECO1_START_DB) $(ECO1_KEEP_OUT_DB) $(SYNTH_NETLIST) $(ECO1
   flow/dessiatine_eco1/eco.tcl flow/dessiatine_eco1/eco_lib.tcl $(COMMON_TCL)
 # The detailed router gives another database on another thread count, so the ECO's stages hash it.
 eco1_patch_settings = THREADS=$(THREADS)
+eco1_hold_shift_inputs = $(ECO1_PATCH_DB) $(ECO1_START_DB) $(SYNTH_NETLIST) $(SDC_DIR)/shift.sdc flow/lib/shift_view.tcl \
+  flow/dessiatine_eco1/repair.tcl flow/dessiatine_eco1/eco_lib.tcl $(COMMON_TCL)
+eco1_hold_shift_settings = FF hold shift 10 THREADS=$(THREADS)
 final_inputs = $(ECO_LAST_DB) flow/lib/final.tcl $(OPEN_TCL)
 gds_inputs = $(FINAL_DIR)/$(BLOCK).def
 
@@ -335,6 +339,9 @@ $(HASH_DIR)/eco1_delta: FORCE
 $(HASH_DIR)/eco1_patch: $(SYNTH_NETLIST) $(ECO1_DELTA) release-1.0-eco FORCE
 	$(call hash_inputs,$(eco1_patch_inputs),$(eco1_patch_settings))
 
+$(HASH_DIR)/eco1_hold_shift: $(ECO1_PATCH_DB) FORCE
+	$(call hash_inputs,$(eco1_hold_shift_inputs),$(eco1_hold_shift_settings))
+
 $(HASH_DIR)/final: $(ECO_LAST_DB) FORCE
 	$(call hash_inputs,$(final_inputs))
 
@@ -349,7 +356,7 @@ $(HASH_DIR)/gds: $(FINAL_DB) FORCE
 FLOW_STAGES := synth floorplan pdn global_place place cts global_route hold detail_route eco_setup \
   eco_hold eco_hold_b eco_hold_shift eco_setup_final eco_hold_shift_ff $(if $(filter dessiatine_comp,$(BLOCK)),eco_setup_last) final gds
 ifeq ($(BLOCK),dessiatine_eco1)
-FLOW_STAGES := synth eco1_delta eco1_patch final gds
+FLOW_STAGES := synth eco1_delta eco1_patch eco1_hold_shift final gds
 endif
 
 flow-current:
@@ -478,6 +485,15 @@ $(ECO1_DELTA) &: $(HASH_DIR)/eco1_delta
 $(ECO1_PATCH_DB): $(HASH_DIR)/eco1_patch
 	INPUT=$(ECO1_START_DB) OUTPUT=$@ SYNTH=$(SYNTH_NETLIST) DELTA_DIR=$(ECO1_DELTA_DIR) KEEP_OUT_DB=$(ECO1_KEEP_OUT_DB) \
 	  ECO_LOG=$(LOG_DIR)/eco1_patch.log $(call OPENROAD,eco1_patch,flow/dessiatine_eco1/eco.tcl)
+
+# The patch stage's own extraction read shift hold at FF +3.6 ps on the new link from sticky[10] to
+# scratch[6] and +6.7 ps on the one into irq_enable[10], where release 1.0's stages held 5 ps and the
+# sign-off extraction read 4.5 ps less. Hold is repaired on the new links to 10 ps, with release 1.0's
+# nets dont_touch.
+$(ECO1_HOLD_SHIFT_DB): $(HASH_DIR)/eco1_hold_shift
+	INPUT=$(ECO1_PATCH_DB) OUTPUT=$@ START_DB=$(ECO1_START_DB) SYNTH=$(SYNTH_NETLIST) ECO_CORNER=FF ECO_MODE=shift \
+	  ECO_REPAIR=hold ECO_MARGIN=10 ECO_LOG=$(LOG_DIR)/eco1_hold_shift.log \
+	  $(call OPENROAD,eco1_hold_shift,flow/dessiatine_eco1/repair.tcl)
 
 $(FINAL_DB): $(HASH_DIR)/final
 	mkdir -p $(FINAL_DIR)

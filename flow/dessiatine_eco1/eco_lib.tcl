@@ -528,11 +528,15 @@ proc report_new_paths {registers} {
   report_worst_slack -max
   report_worst_slack -min
   report_tns
+  report_checks -path_delay min -group_path_count 5 -format end
+  report_checks -path_delay min -format full_clock_expanded -digits 1
   foreach register $registers {
     set name [$register getName]
     foreach delay {max min} {
       report_checks -path_delay $delay -through [get_pins $name/QN] -format full_clock_expanded -digits 1
-      report_checks -path_delay $delay -to [get_pins [list $name/D $name/SI]] -format full_clock_expanded -digits 1
+      foreach pin {D SI} {
+        report_checks -path_delay $delay -to [get_pins $name/$pin] -format full_clock_expanded -digits 1
+      }
     }
   }
 }
