@@ -768,3 +768,46 @@ Software sequence
 
 A driver written for release 1.0 runs unchanged, with a = 1/2, and gets the release 1.0 branches within one LSB for tables that keep x1 below full scale.
 The branch outputs come one cycle later than in release 1.0, 18 cycles after the sample, and ``FB_DELAY`` keeps its meaning.
+
+Clip monitor ECO ``dessiatine_eco1``
+------------------------------------
+
+Release 1.2 (the ECO's specification) is release 1.0 with a sticky clip bit per branch, built as a functional ECO on release 1.0's routed layout.
+It keeps release 1.0's design name, ports, pins, outline, clocks, modes and port budgets, and every placed cell of release 1.0, so it drops into the place of release 1.0 without a change at the top.
+Its hand-off views stand in ``handoff/eco1`` (``dessiatine.lef``, ``dessiatine_pins.tsv`` and the Liberty views in ``lib``), under the design name ``dessiatine``.
+
+Registers
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Use
+   * - 0x00
+     - ``ID``
+     - 0x4450_0T02; ``ID[7:0]`` tells the ECO (0x02) from release 1.0 (0x01)
+   * - 0x0C
+     - ``STATUS[9]`` ``CLIP1``, ``STATUS[10]`` ``CLIP2``
+     - set when a valid sample of branch 1 or 2 has a component at 0x7FFF or 0x8000, two core cycles after it reaches the ports; write 1 to clear
+   * - 0x10
+     - ``IRQ_EN[10:9]``
+     - enables the clip bits onto ``irq``
+
+The core reset clears both bits and both enables, so ``irq`` is low after reset.
+
+Software sequence
+~~~~~~~~~~~~~~~~~
+
+#. After each coefficient update has committed (``STATUS[2]``), write 0x0000_0600 to ``STATUS`` to clear both clip bits.
+#. Set ``IRQ_EN[10:9]`` to take ``irq`` on a clip.
+#. On ``irq`` or a set bit, back off the drive of that branch before the next update, then clear the bit.
+
+A release 1.0 driver runs unchanged, since the new bits read as zero until a branch clips and their enables reset to zero.
+
+Port timing
+~~~~~~~~~~~
+
+``irq`` keeps its source, ``irq_level`` through the bridge's register in ``aclk``, and the budgets of every port are those of release 1.0.
+The event registers tap the output port registers' QN nets beside them, which adds one gate input to each of those 64 nets.

@@ -46,3 +46,5 @@ comp-release-77a38f7,signoff,6.46,0.0,0.006,,0,12600,96900,derivative; signoff r
 switch-sims-1adb274,netlist simulation,,,,,,,,release 1.0 final netlist with the runner of 1adb274 (NETLIST_DIR=build/records/netlist; 3 jobs); switch-sim 16 of 16 offsets (shortest pulse 407 ps; 169 s); switch-sim-fail EXPECTED FAILURE SEEN with 8 of 16 offsets failing (low pulses down to 15 ps; 162 s); the runner of ffc61a4 gave EXPECTED FAILURE MISSING on the same interlock image
 ci-6869724,ci,,,,,,,,three levels; .ci/run on a clean clone of 6869724 with an empty HOME in 1422 s beside other runs (load average 16 to 28 on 15 cores); release 1.0 and the derivative passed every check; ECO cases and bench 18 of 18 and coverage 3 of 3 and mutants 15 of 15 passed but design failed 13 of 14 (its specification is not committed) and its early check was skipped behind it; lock not applicable in the clone
 ci-fbd3aae,ci,,,,,,,,three levels; .ci/run on a clean clone of fbd3aae with an empty HOME in 1292 s beside other runs (load average 14 to 25 on 15 cores); release 1.0 and the derivative passed every check (early checks 345 and 426 s at -j 6); ECO failed design 13 of 14 (its specification is not committed) while its cases and bench 18 of 18 and coverage 3 of 3 and mutants 15 of 15 and early check (614 s) passed; slowest chain the derivative's placement to its floorplan check; lock not applicable in the clone
+eco1-trial1-95847d6,eco patch,-45.8,-353.6,27.8,,0,12228,94255,ECO stage on release 1.0's 8_6 database at 3 threads (4714 s); 109 cells added and 1210 nets routed again; mode_a SS setup at the tap rows of branch 1 after a 65 um scan wire on x_q_history[0][9]'s QN net; carried to fill and GDS in a scratch folder: frozen 5 of 5 (1015 nets rerouted) and equiv and placement and routing and structure passed; scan shift and four-state and zero-delay switch passed
+eco1-trial2-fc0ec33,eco patch,2.2,0,27.8,,0,,,ECO stage with scan buffers on links over 10 um at 3 threads (6231 s); 115 cells added and 1216 nets routed again; flow extraction; shift FF hold +3.6 ps on the new link sticky[10] to scratch[6] and +6.7 ps into irq_enable[10] (report session); functional FF hold of new D pins 28 ps or more

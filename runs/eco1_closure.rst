@@ -1,0 +1,112 @@
+Clip monitor ECO: layout runs
+=============================
+
+The ECO stage (``flow/dessiatine_eco1/eco.tcl``) patches release 1.0's last routed database before fill, ``build/flow/8_6_eco_hold_shift_ff.odb``, which ``make BLOCK=dessiatine_eco1`` first brings up to date with release 1.0's own file list and 12 threads.
+Its timing lines come from its own extraction at SS in ``mode_a``; the sign-off figures come from the sign-off command.
+
+Patched synthesis
+-----------------
+
+The synthesis of the patched RTL gave 87,331 cells against release 1.0's 87,252.
+Its registers are release 1.0's, six new ones, and six bits of ``u_datapath.u_branch_gen.product_sum[1][5:0]`` that release 1.0's synthesis had removed:
+
+.. code-block:: text
+
+   > \u_datapath.u_out_stage.clip1_event$_SDFF_PP0_
+   > \u_datapath.u_out_stage.clip2_event$_SDFF_PP0_
+   > \u_reg_bank.irq_enable[10]$_SDFFE_PP0P_
+   > \u_reg_bank.irq_enable[9]$_SDFFE_PP0P_
+   > \u_reg_bank.sticky[10]$_SDFF_PP0_
+   > \u_reg_bank.sticky[9]$_SDFF_PP0_
+
+The stage adds only the six and lists the others (``ECO1 registers of the patched synthesis not in the layout: 6``).
+The equivalence check of the first trial layout against this synthesis passed (below), so the six history bits need no cell.
+The delta logic maps to 59 cells for detection and 36 for status (``build/eco1/flow/delta``).
+
+First trial
+-----------
+
+The first trial ran on 3 threads beside the derivative's rebuild and took 4,714 s, 78 minutes of it in the route.
+
+.. code-block:: text
+
+   ECO1 legalisation moved 101 new cells by 1.46 um at most
+   ECO1 chain lengths before: 997 998 998 998 997 998 998 998
+   ECO1 scan: u_datapath.u_out_stage.clip1_event$_SDFF_PP0_ joins chain 6 between
+     u_datapath.u_predistorter_1.x_q_history\[0\]\[9\]$_DFF_P_ and ...x_q_history\[0\]\[10\]$_DFF_P_ (131.2 um of detour)
+   ECO1 chain lengths after: 998 999 999 998 998 998 999 999
+   [INFO RSZ-0038] Inserted 8 buffers in 2 nets.
+   ECO1 no start cell changed
+   ECO1 eco1_patch: 109 cells new or changed, 631 cells beside them, 1210 nets to route again
+   [INFO DRT-0199]   Number of violations = 1909.   (then 97, 60, 11, 6 and 0)
+   worst slack max -45.78
+
+Every failing endpoint was a tap register of branch 1's predistorter (``tap_rows[0][130]`` at -45.8 ps, TNS -353.6 ps).
+The path starts at ``x_q_history[0][9]``, whose QN net is both a functional net and the scan link into the next register of chain 6.
+The splice moved that link's far end 65 um away to ``clip1_event``, so the QN pin now drove 14.3 fF at a 188 ps slew (136 ps from clock to QN).
+The event registers' own paths had 242 to 268 ps to spare, and the 8 repair buffers went on the two event nets towards the register bank.
+
+The trial was also carried through release 1.0's final step and the GDS in a scratch folder (``build/eco1_scratch``), and checked there with a scratch copy of the configuration:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - frozen
+     - pass, 5 of 5 items; 109 cells added, 0 removed, resized or moved, 1,015 nets rerouted
+   * - equiv
+     - pass, 6 of 6 items (678 s), compared with ``scan_en`` = 0
+   * - placement, routing, structure
+     - pass (routing 2,387 s)
+   * - scan shift on the final netlist
+     - ``SCAN PASS``, 8 chains of 998 to 999 registers, 7,988 scan registers, 0 wrong bits
+   * - four-state reset, RTL and netlist
+     - ``RESET PASS`` both
+   * - clock switch, zero delay
+     - 16 of 16 offsets
+
+Fix
+---
+
+A scan link longer than 10 um now gets a buffer beside the link's driver, feeding the new register, and one beside the new register, feeding the next register of the chain.
+The functional QN net of the release 1.0 register then carries only a short stub.
+
+Second trial
+------------
+
+The second trial (``fc0ec33``, 3 threads, 6,231 s) made the same placement and the same assignment of chains, with six scan buffers on the three long links (chains 0, 4 and 6):
+
+.. code-block:: text
+
+   ECO1 scan buffer eco1_scan_in_6 beside u_datapath.u_predistorter_1.x_q_history\[0\]\[9\]$_DFF_P_
+   ECO1 scan buffer eco1_scan_out_6 beside u_datapath.u_out_stage.clip1_event$_SDFF_PP0_
+   ...
+   ECO1 eco1_patch: 115 cells added, 0 removed, 115 nets added, 1216 nets routed again
+   worst slack max 2.16
+   worst slack min 27.80
+   tns max 0.00
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``mode_a`` at SS, stage extraction
+     - Release 1.0 (after its last setup stage)
+     - First trial
+     - Second trial
+   * - worst setup slack
+     - +3.36 ps
+     - -45.78 ps
+     - +2.16 ps
+   * - TNS
+     - 0
+     - -353.6 ps
+     - 0
+   * - worst hold slack
+     - +27.80 ps
+     - +27.80 ps
+     - +27.80 ps
+   * - cells added
+     -
+     - 109
+     - 115
