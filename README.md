@@ -15,9 +15,9 @@ Release 1.0 routed with fill (flow `8a31518`).
 | --- | --- | --- | --- |
 | `dessiatine` | 1.0, commit `bc9ff98` | the block as specified, in-phase part fixed at s/2 | signed off, finding SR-1 open |
 | `dessiatine_comp` | 1.1, commit `1ff3241` for its layout and views | compensated outphasing table, power record, 22 macros, 18 cycles, own outline | signed off, SR-1 closed |
-| `dessiatine_eco1` | 1.2 | functional ECO on release 1.0's layout, a sticky clip bit per branch | under way, RTL patches and configuration exist, not signed off |
+| `dessiatine_eco1` | 1.2 | functional ECO on release 1.0's layout, a sticky clip bit per branch | under way, function checks pass, layout being closed, not signed off |
 
-`make TARGET` builds release 1.0 in `build/flow`, and `make TARGET BLOCK=dessiatine_comp` builds the derivative in `build/comp/`.
+`make TARGET` builds release 1.0 in `build/flow`, `make TARGET BLOCK=dessiatine_comp` builds the derivative in `build/comp/`, and `make TARGET BLOCK=dessiatine_eco1` builds the ECO in `build/eco1/`, after bringing release 1.0's layout up to date.
 
 ## Release 1.0
 
@@ -74,6 +74,16 @@ Nothing is open. The integration notes give its IR margin for the chip grid (0.8
 | About 50,000 cells, 22 macros | over: 96,900 placed (89,751 synthesised) | `runs/comp_closure.rst` |
 | Outline as frozen | die 261.522 x 175.770 um, 56.7% utilisation | same |
 
+## Release 1.2, `dessiatine_eco1` (under way)
+
+The ECO gives software a sticky status bit per branch, `STATUS[9]` and `STATUS[10]`, set two core cycles after a valid output sample with a component at full scale reaches the ports, with `IRQ_EN[10:9]` and `ID[7:0]` = 0x02.
+It is specified in "Dessiatine-DPD clip monitor ECO" and answers EC-01 to EC-04 of the "Design review".
+Its RTL and bench are patches in `eco/`, applied to copies under `build/eco1/src`, and its layout is a scripted stage on release 1.0's last routed database before fill, followed by a shift hold stage on the new scan links and release 1.0's final step.
+
+Closed so far: the function checks of its configuration pass (bench 12 runs, lines 98.8%, branches 97.6%, mutants 30 of 30 and 19 of 20, run record "Clip monitor: bench, model and function checks"), and CI runs them with its early check.
+A trial layout passed the frozen, equivalence, placement, routing and structure checks and the scan, four-state and clock-switch simulations in a scratch folder, and a second trial read `mode_a` setup at SS +2.2 ps on the stage's own extraction ("Clip monitor ECO: layout runs").
+Open: the sign-off run of its layout, its hand-off views, its `--release` run, and the run from a clean clone with an empty build folder.
+
 ## Open items
 
 Release 1.0:
@@ -98,7 +108,7 @@ CI runs `.ci/run`, whose test command is:
 make ci
 ```
 
-It runs the model tests, the function checks, an untimed placement with the floorplan check and the early check of both levels, with 2 threads a job (`CI_THREADS`). Run times on clean clones are in the run record "Level support and CI".
+It runs the three levels side by side: for releases 1.0 and 1.1 the model tests or case check, the function checks, an untimed placement with the floorplan check and the early check on that placement; for release 1.2 its case check, its function checks and the early check on the synthesised patched netlist, since CI cannot rebuild its routed start database. Cores are shared as the Makefile's CI section gives. Run times on clean clones are in the run record "Level support and CI".
 
 ## Tools
 
