@@ -110,3 +110,44 @@ The second trial (``fc0ec33``, 3 threads, 6,231 s) made the same placement and t
      -
      - 109
      - 115
+
+Layout of record
+----------------
+
+The stage hashes now hold the thread count, and ``make BLOCK=dessiatine_eco1 THREADS=12 gds`` at ``5b9c13b`` built the layout of record beside the derivative's rebuild.
+The patch stage on 12 threads (2,091 s) made the second trial's placement, chains and cell count, and read the same slacks (``worst slack max 2.16``, ``worst slack min 27.80`` at SS in ``mode_a``).
+
+A report session at FF in ``shift`` on the second trial had read two new scan links below the 5 ps that release 1.0's hold stages held (+3.6 ps from ``sticky[10]`` to ``scratch[6]``, +6.7 ps into ``irq_enable[10]``), where the sign-off extraction read release 1.0's worst link 4.5 ps below the stage's.
+The shift hold stage at FF (``eco1_hold_shift``, 2,065 s) repairs to 10 ps with release 1.0's 95,555 nets dont_touch and the six scan links into new registers free:
+
+.. code-block:: text
+
+   ECO1 95555 release 1.0 nets dont_touch, 6 scan links into new registers free
+   [INFO RSZ-0046] Found 297 endpoints with hold violations.
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   ECO1 no start cell changed (99805 checked)
+   ECO1 eco1_hold_shift_FF: 1 cells new or changed, 8 cells beside them, 30 nets to route again
+   [INFO DRT-0199]   Number of violations = 132.   (then 12, 12, 3, 2, 2 and 0)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Shift hold at FF, stage extraction
+     - Before
+     - After
+   * - worst of the design
+     - +3.63 ps (``sticky[10]`` to ``scratch[6]``)
+     - +5.19 ps (release 1.0's own, ``mem_wdata[1]`` to a feedback macro)
+   * - ``sticky[10]`` to ``scratch[6]``
+     - +3.6 ps
+     - +14.5 ps
+   * - ``g_tap[1].gain_carry[0][7]`` to ``irq_enable[10]``
+     - +6.7 ps
+     - +6.8 ps
+   * - other new links
+     - +12.6 ps or more
+     - +12.6 ps or more
+
+The 297 endpoints under the margin are release 1.0's, which stay as they are.
+The link into ``irq_enable[10]`` stays at +6.8 ps: the repair added one buffer, on the ``scratch[6]`` link, and left this one, which crosses from a predistorter clock leaf to a register bank leaf behind its scan buffer.
+Release 1.0's final step and the GDS followed (``runs/eco1_routed.png``), and ``make flow-current BLOCK=dessiatine_eco1`` prints all five stages current.
