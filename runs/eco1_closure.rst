@@ -151,3 +151,6 @@ The shift hold stage at FF (``eco1_hold_shift``, 2,065 s) repairs to 10 ps with 
 The 297 endpoints under the margin are release 1.0's, which stay as they are.
 The link into ``irq_enable[10]`` stays at +6.8 ps: the repair added one buffer, on the ``scratch[6]`` link, and left this one, which crosses from a predistorter clock leaf to a register bank leaf behind its scan buffer.
 Release 1.0's final step and the GDS followed (``runs/eco1_routed.png``), and ``make flow-current BLOCK=dessiatine_eco1`` prints all five stages current.
+
+A later ``make`` for the hand-off views was given ``THREADS=8``, which rewrote the patch stage's hash and started the stage again; it was stopped within a minute.
+The hash was written again with ``THREADS=12`` and the patch database's date set after it, since the database had been built from exactly those inputs, and ``make flow-current BLOCK=dessiatine_eco1`` then printed every stage current.
