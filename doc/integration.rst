@@ -810,4 +810,32 @@ Port timing
 ~~~~~~~~~~~
 
 ``irq`` keeps its source, ``irq_level`` through the bridge's register in ``aclk``, and the budgets of every port are those of release 1.0.
-The event registers tap the output port registers' QN nets beside them, which adds one gate input to each of those 64 nets.
+The event registers tap the output port registers' QN nets beside them, which adds one gate input to each of those 64 nets, and the nets beside the new cells were routed again.
+The ECO's ``mode_a`` Liberty views therefore give later clock-to-output arcs than release 1.0's at the smallest load:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outputs
+     - SS
+     - TT
+     - FF
+   * - ``out1_i``, ``out1_q``, ``out2_i``, ``out2_q`` (64 bits)
+     - +2.0 to +19.3 ps
+     - +1.6 to +14.2 ps
+     - +1.4 to +10.1 ps
+   * - ``out_valid``
+     - +10.0 ps
+     - +7.9 ps
+     - +6.7 ps
+   * - ``out_frame``
+     - +3.3 ps
+     - +3.1 ps
+     - +3.1 ps
+   * - ``irq``
+     - +3.3 ps
+     - +3.1 ps
+     - +3.1 ps
+
+Every other arc moved by less than 0.5 ps except ``scan_out[7]`` (+1.1 ps at SS), whose chain gained a register.
+A top that timed release 1.0's views with less margin than these at its receiving registers must time the ECO's views again.
