@@ -837,5 +837,5 @@ The ECO's ``mode_a`` Liberty views therefore give later clock-to-output arcs tha
      - +3.1 ps
      - +3.1 ps
 
-Every other arc moved by less than 0.5 ps except ``scan_out[7]`` (+1.1 ps at SS), whose chain gained a register.
+The first entry of every other pin's first table moved by less than 0.5 ps in ``mode_a``, except ``scan_out[7]`` (+1.1 ps at SS), whose chain gained a register; the other tables and modes were not compared.
 A top that timed release 1.0's views with less margin than these at its receiving registers must time the ECO's views again.
