@@ -1,6 +1,28 @@
 --- a/tb/dessiatine_runs.svh
 +++ b/tb/dessiatine_runs.svh
-@@ -649,7 +649,7 @@
+@@ -147,7 +147,10 @@
+   task automatic run_rate_switch();
+     logic [31:0] status;
+     longint stops_before;
++    longint stops_start;
+     power_up();
++    // A switch that comes up in mode B is set to mode A by power_up, with a stop of its own.
++    stops_start = stops_seen;
+     load_case("short");
+     program_table(0);
+     feed_line = 0;
+@@ -199,8 +202,8 @@
+     set_run(1);
+     wait_steps(300);
+     junk_enable = 0;
+-    note($sformatf("rate switch run saw %0d core_clk stops", stops_seen));
+-    check(stops_seen == 5, $sformatf("%0d core_clk stops for five rate changes", stops_seen));
++    note($sformatf("rate switch run saw %0d core_clk stops after power-up", stops_seen - stops_start));
++    check(stops_seen - stops_start == 5, $sformatf("%0d core_clk stops for five rate changes", stops_seen - stops_start));
+   endtask
+ 
+   // CAPTURE AND CORRELATION
+@@ -649,7 +652,7 @@
  
      // UNLISTED FIELDS
      reg_write(REG_IRQ_EN, 32'hFFFF_FFFF);
@@ -9,7 +31,7 @@
      reg_write(REG_IRQ_EN, 32'd0);
      reg_write(REG_FB_DELAY, 32'hFFFF_FFFF);
      reg_check(REG_FB_DELAY, 32'hFFFF_FFFF, 32'hFFFF, "FB_DELAY fields");
-@@ -678,6 +678,35 @@
+@@ -678,6 +681,35 @@
      reg_write(REG_FB_DELAY, 32'd0);
      reg_write(REG_COEF, 32'd0);
  
@@ -45,7 +67,7 @@
      // BYTE STROBES ON REGISTERS
      reg_write(REG_SCRATCH, 32'h1122_3344);
      write_expect(REG_SCRATCH, 32'hAABB_CCDD, 4'b0101, OKAY, "SCRATCH partial strobe");
-@@ -992,6 +1021,39 @@
+@@ -992,6 +1024,39 @@
    endtask
  
    // RESETS
@@ -85,7 +107,7 @@
    task automatic run_resets();
      logic [31:0] status;
      logic [31:0] data;
-@@ -1008,6 +1070,7 @@
+@@ -1008,6 +1073,7 @@
      feed_mode = FEED_IDENTITY;
      set_run(1);
      wait_steps(100);
@@ -93,7 +115,7 @@
  
      // rst_n ALONE FROM A RANDOM START
      start_state = $urandom_range(0, 3);
-@@ -1023,7 +1086,7 @@
+@@ -1023,7 +1089,7 @@
        end
        3: begin
          reg_write(REG_SCRATCH, $urandom);
@@ -102,7 +124,7 @@
          reg_write(REG_FB_DELAY, 32'(16'($urandom)));
          reg_write(REG_CORR_N, 32'd1);
          reg_write(REG_CORR_CTRL, 32'd1);
-@@ -1041,6 +1104,7 @@
+@@ -1041,6 +1107,7 @@
        end
      join
      first_access_after_reset("rst_n alone");
@@ -110,7 +132,7 @@
      check(handshakes_in_reset == 0, $sformatf("%0d AXI handshakes while rst_n was low", handshakes_in_reset));
      reg_check(REG_CTRL, 32'hFFFF_FFFF, 32'd0, "CTRL after rst_n");
      reg_check(REG_STATUS, 32'hFFFF_FFFF, 32'h1 << TABLE_FREE, "STATUS after rst_n");
-@@ -1073,6 +1137,7 @@
+@@ -1073,6 +1140,7 @@
      normal_capture("capture after fb_rst_n");
  
      // BOTH TOGETHER
@@ -118,7 +140,7 @@
      clear_status(32'h1FF);
      capture_and_wait(status);
      request_frame(frame);
-@@ -1082,6 +1147,7 @@
+@@ -1082,6 +1150,7 @@
        pulse_fb_rst(16.0);
      join
      first_access_after_reset("rst_n and fb_rst_n together");
@@ -126,7 +148,7 @@
      wait_status(FB_OWNS, 0, 40, "macros after both resets", status);
      reg_check(REG_STATUS, 32'h00FF_0000 & ~(32'h1 << RATE_B), 32'h1 << TABLE_FREE, "live STATUS after both resets");
      reg_write(REG_R0, {16'd0, case_r0});
-@@ -1090,6 +1156,7 @@
+@@ -1090,6 +1159,7 @@
      normal_capture("capture after both resets");
  
      // rst_n IN EACH CYCLE OF A TABLE ACCESS
@@ -134,7 +156,7 @@
      set_run(0);
      wait_status(TABLE_FREE, 1, 20, "table free", status);
      for (int cycle = 0; cycle < 12; cycle++) begin
-@@ -1105,6 +1172,7 @@
+@@ -1105,6 +1175,7 @@
          end
        join
        first_access_after_reset($sformatf("rst_n in cycle %0d of a table write", cycle));
@@ -142,7 +164,7 @@
        reg_read(WIN_TABLE + 16'(index * 4), data);
        check(data == old_word || data == {4'd0, ~case_table[index]},
              $sformatf("table word %0d is 0x%08h after rst_n in cycle %0d of its write", index, data, cycle));
-@@ -1118,6 +1186,7 @@
+@@ -1118,6 +1189,7 @@
          end
        join
        first_access_after_reset($sformatf("rst_n in cycle %0d of a table read", cycle));
@@ -150,7 +172,7 @@
        reg_check(WIN_TABLE + 16'(index * 4), 32'hFFFF_FFFF, old_word, "table word after a read cut by rst_n");
      end
      check(handshakes_in_reset == 0, $sformatf("%0d AXI handshakes while rst_n was low", handshakes_in_reset));
-@@ -1134,6 +1203,7 @@
+@@ -1134,6 +1206,7 @@
          end
        join
        first_access_after_reset($sformatf("rst_n in cycle %0d of a capture start", cycle));
@@ -158,7 +180,7 @@
        reg_check(REG_STATUS, ~(32'h1 << RATE_B), 32'h1 << TABLE_FREE, $sformatf("STATUS after rst_n in cycle %0d of a capture start", cycle));
      end
  
-@@ -1141,6 +1211,7 @@
+@@ -1141,6 +1214,7 @@
      for (int offset = 0; offset < 12; offset++) begin
        reg_write(REG_R0, {16'd0, case_r0});
        set_run(1);
@@ -166,7 +188,7 @@
        clear_status(32'h1FF);
        capture_and_wait(status);
        request_frame(frame);
-@@ -1148,6 +1219,7 @@
+@@ -1148,6 +1222,7 @@
          @(stepped);
        pulse_rst(55.0);
        first_access_after_reset($sformatf("rst_n %0d cycles after the captured frame", 2050 + 5 * offset));
@@ -174,7 +196,7 @@
        reg_check(REG_STATUS, ~(32'h1 << RATE_B), 32'h1 << TABLE_FREE,
                  $sformatf("STATUS after rst_n %0d cycles after the captured frame", 2050 + 5 * offset));
      end
-@@ -1609,3 +1681,484 @@
+@@ -1609,3 +1684,484 @@
        wait_steps(200);
      end
    endtask
