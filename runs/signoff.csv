@@ -30,3 +30,18 @@ dessiatine_comp,setup_slack_ns,0.006455
 dessiatine_comp,synth_cells,89751
 dessiatine_comp,timed_endpoints,64481
 dessiatine_comp,wire_length_um,641769
+dessiatine_eco1,bench_latency_cycles,17
+dessiatine_eco1,bench_samples_per_cycle,1
+dessiatine_eco1,cell_area_um2,12228.8
+dessiatine_eco1,core_area_um2,40560.3
+dessiatine_eco1,die_area_um2,42354.9
+dessiatine_eco1,excepted_endpoints,3312
+dessiatine_eco1,exceptions,42
+dessiatine_eco1,hold_slack_ns,0.000622
+dessiatine_eco1,max_delays_ns,11.831
+dessiatine_eco1,period_ns,0.8138
+dessiatine_eco1,power_mw,126.84
+dessiatine_eco1,setup_slack_ns,0.002168
+dessiatine_eco1,synth_cells,87311
+dessiatine_eco1,timed_endpoints,60851
+dessiatine_eco1,wire_length_um,610308
