@@ -246,3 +246,15 @@ Left with little margin
 -----------------------
 
 * Hold at FF has little margin: +1.3 ps in the functional modes and +0.006 ps in ``shift``. Both pass; no stage was added to widen them.
+
+Rebuild from an empty build folder
+==================================
+
+``make signoff BLOCK=dessiatine_comp THREADS=12`` was started in a clean clone of ``d06180d`` beside the locked limits, with its build folder linked to an empty folder, so the flow rebuilt the layout from synthesis.
+It shared the machine with the ECO's stages and sign-off run, CI clones and the function checks of the other levels (load average 12 to 19 on 15 cores).
+
+* The flow reached the GDS after about 6.9 hours (03:12 to 10:07); the sign-off part of the target was still building the hand-off views when this record was written, so its verdict is not recorded here.
+* Every file was compared by SHA-256 with the build folder of the signed-off layout.
+  The synthesised netlist and the floorplan, grid, placed and tree databases are byte-identical, and so are the final DEF and the final netlist.
+  The databases from global routing on (global route, hold, detailed route, the seven ECO stages and the final database) differ in bytes.
+  Since the final DEF and netlist, which hold every cell, place and wire, are equal, the difference lies in what a database keeps beside the layout; it was not looked into further, and no stage was changed.

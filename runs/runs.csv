@@ -48,3 +48,5 @@ ci-6869724,ci,,,,,,,,three levels; .ci/run on a clean clone of 6869724 with an e
 ci-fbd3aae,ci,,,,,,,,three levels; .ci/run on a clean clone of fbd3aae with an empty HOME in 1292 s beside other runs (load average 14 to 25 on 15 cores); release 1.0 and the derivative passed every check (early checks 345 and 426 s at -j 6); ECO failed design 13 of 14 (its specification is not committed) while its cases and bench 18 of 18 and coverage 3 of 3 and mutants 15 of 15 and early check (614 s) passed; slowest chain the derivative's placement to its floorplan check; lock not applicable in the clone
 eco1-trial1-95847d6,eco patch,-45.8,-353.6,27.8,,0,12228,94255,ECO stage on release 1.0's 8_6 database at 3 threads (4714 s); 109 cells added and 1210 nets routed again; mode_a SS setup at the tap rows of branch 1 after a 65 um scan wire on x_q_history[0][9]'s QN net; carried to fill and GDS in a scratch folder: frozen 5 of 5 (1015 nets rerouted) and equiv and placement and routing and structure passed; scan shift and four-state and zero-delay switch passed
 eco1-trial2-fc0ec33,eco patch,2.2,0,27.8,,0,,,ECO stage with scan buffers on links over 10 um at 3 threads (6231 s); 115 cells added and 1216 nets routed again; flow extraction; shift FF hold +3.6 ps on the new link sticky[10] to scratch[6] and +6.7 ps into irq_enable[10] (report session); functional FF hold of new D pins 28 ps or more
+eco1-record-979ba75,signoff,2.2,0,0.6,,0,12229,94262,make signoff BLOCK=dessiatine_eco1 at 979ba75 on the layout of record (4775 s); SIGNOFF FAIL with 29 passed and gatesim failed (synth rate_switch seed 2 counted the power-up rate change; bench fixed in 7a1d503 where bench and gatesim passed 24 of 24); frozen and goals and equiv and rtl passed; own reports passed
+comp-rebuild-d06180d,gds,,,,,,,,make signoff BLOCK=dessiatine_comp THREADS=12 in a clean clone of d06180d with an empty build folder beside other runs; flow to GDS in about 6.9 h; synthesis to tree databases and the final DEF and netlist byte-identical to the signed-off build; databases from global route on differ in bytes; sign-off part not finished in this record
