@@ -15,7 +15,7 @@ Release 1.0 routed with fill (flow `8a31518`).
 | --- | --- | --- | --- |
 | `dessiatine` | 1.0, commit `bc9ff98` | the block as specified, in-phase part fixed at s/2 | signed off, finding SR-1 open |
 | `dessiatine_comp` | 1.1, commit `1ff3241` for its layout and views | compensated outphasing table, power record, 22 macros, 18 cycles, own outline | signed off, SR-1 closed |
-| `dessiatine_eco1` | 1.2 | functional ECO on release 1.0's layout, a sticky clip bit per branch | under way, function checks pass, layout being closed, not signed off |
+| `dessiatine_eco1` | 1.2 | functional ECO on release 1.0's layout, a sticky clip bit per branch | layout built and checked, first sign-off run failed on one bench count (corrected), not signed off |
 
 `make TARGET` builds release 1.0 in `build/flow`, `make TARGET BLOCK=dessiatine_comp` builds the derivative in `build/comp/`, and `make TARGET BLOCK=dessiatine_eco1` builds the ECO in `build/eco1/`, after bringing release 1.0's layout up to date.
 
@@ -80,9 +80,20 @@ The ECO gives software a sticky status bit per branch, `STATUS[9]` and `STATUS[1
 It is specified in "Dessiatine-DPD clip monitor ECO" and answers EC-01 to EC-04 of the "Design review".
 Its RTL and bench are patches in `eco/`, applied to copies under `build/eco1/src`, and its layout is a scripted stage on release 1.0's last routed database before fill, followed by a shift hold stage on the new scan links and release 1.0's final step.
 
-Closed so far: the function checks of its configuration pass (bench 12 runs, lines 98.8%, branches 97.6%, mutants 30 of 30 and 19 of 20, run record "Clip monitor: bench, model and function checks"), and CI runs them with its early check.
-A trial layout passed the frozen, equivalence, placement, routing and structure checks and the scan, four-state and clock-switch simulations in a scratch folder, and a second trial read `mode_a` setup at SS +2.2 ps on the stage's own extraction ("Clip monitor ECO: layout runs").
-Open: the sign-off run of its layout, its hand-off views, its `--release` run, and the run from a clean clone with an empty build folder.
+`make signoff BLOCK=dessiatine_eco1` at `979ba75` on the layout of record gave SIGNOFF FAIL with 29 checks passed.
+Its one failure was a gate-level run of the patched synthesis that came up in mode B and counted the power-up rate change as a sixth stop, a bench count that `7a1d503` corrects; bench and gatesim then passed 24 of 24 there. Every own report passed.
+Release 1.2 is therefore not signed off yet. Open: a sign-off run at a commit with the corrected bench, the `--release` run, and the run from a clean clone with an empty build folder.
+
+| Target | Measured | Run |
+| --- | --- | --- |
+| Setup at SS, mode A, mode B, shift | +2.2, +183.5 and +638.7 ps | `runs/eco1_closure.rst` (`979ba75`) |
+| Hold at SS, TT and FF | modes A and B +27.8, +13.8 and +5.3 ps, shift +10.5, +5.9 and +0.6 ps | same |
+| Frozen layout: no cell moved, removed or resized; at most 150 cells added and 1,300 nets rerouted | pass, every start cell and pin kept | same |
+| Clip bit two core cycles after the sample at the ports | bench edge checks pass (12 runs, 26,771 STATUS reads) | `runs/eco1_function.rst` |
+| Insertion and skew | mode A core 339.7 ps (skew 62.0), aclk 346.0, fb_clk 280.1 | `runs/eco1_closure.rst` |
+| Static IR drop, power | 1.64%, 126.8 mW (estimates) | same |
+| Scan shift, clock switch, four-state reset | 8 chains of 998 to 999 registers, 0 wrong bits; 16 of 16 with zero delay and with SDF at SS, TT and FF; pass | same |
+| Line and branch coverage at least 90% | 98.8% and 97.6% | `runs/eco1_function.rst` |
 
 ## Open items
 
@@ -92,7 +103,7 @@ Release 1.0:
 * The cell count is about 80% over the planned 50,000, because each 16 x 16 product maps to about 1,600 cells against the 900 the plan assumed. TAPS = 3 would give about 98,000 at synthesis, so TAPS stays at 2.
 * `make switch-sim-fail` reported `EXPECTED FAILURE MISSING` with Verilator 5.046. This was corrected in `1adb274`, and run `switch-sims-1adb274` ("Clock-switch fault run on the final netlist") shows the expected failure at 8 of 16 offsets.
 
-Release 1.1 has none, but hold at FF passes with little margin (+1.3 ps, and +0.006 ps in `shift`).
+Release 1.1: its rebuild from a clean clone with an empty build folder reached the GDS with the final DEF and netlist byte-identical to the signed-off ones (`runs/comp_closure.rst`); the sign-off part of that run is not recorded. Hold at FF passes with little margin (+1.3 ps, and +0.006 ps in `shift`).
 
 ## Building and testing
 
