@@ -102,7 +102,6 @@ Release 1.0:
 * Finding SR-1: the branch form fixes the in-phase part at s/2, so a compensated table cannot keep a constant envelope. It stays a strict expected failure in the model tests, and the derivative closes it.
 * The cell count is about 80% over the planned 50,000, because each 16 x 16 product maps to about 1,600 cells against the 900 the plan assumed. TAPS = 3 would give about 98,000 at synthesis, so TAPS stays at 2.
 * `make switch-sim-fail` reported `EXPECTED FAILURE MISSING` with Verilator 5.046. This was corrected in `1adb274`, and run `switch-sims-1adb274` ("Clock-switch fault run on the final netlist") shows the expected failure at 8 of 16 offsets.
-
 * The rate switch run of release 1.0's bench counts a rate change made during power-up as one of its five, so it fails when the switch comes up in mode B. Release 1.0's gate-level runs never came up so, and its bench is left as it is; the ECO's copy counts from the end of power-up.
 
 Release 1.1: its rebuild from a clean clone with an empty build folder reached the GDS with the final DEF and netlist byte-identical to the signed-off ones (`runs/comp_closure.rst`); the sign-off part of that run is not recorded. Hold at FF passes with little margin (+1.3 ps, and +0.006 ps in `shift`).
