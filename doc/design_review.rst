@@ -121,7 +121,7 @@ A serious finding breaks the function or a locked limit in normal operation, and
 Review of the proposed compensated table
 ----------------------------------------
 
-We reviewed the proposed change in the plan ("Compensated outphasing table (proposed change)") against the specification, by working concrete cases through its formulas before reading the model sketch.
+The proposed change in the plan ("Compensated outphasing table (proposed change)") was checked against the specification by working concrete cases through its formulas before the model sketch was read.
 The fixes are for the next release, and a minor finding leaves the function and the limits intact but makes a stated figure, claim or check wrong.
 
 .. list-table::

@@ -120,7 +120,7 @@ The early check's own logs show where its 12 minutes went.
 Its nine timing sessions ran two at a time in 202 s, and then the SS audit of each mode ran on one thread, one after the other (189, 185 and 151 s).
 How many audits run side by side follows ``-j``: one at ``-j 2`` and ``-j 3``, two at ``-j 6``, and all three when the command had the whole machine (``e182aa7``).
 
-We measured the new level's parts, and release 1.0's placement chain and function checks, on this machine beside other runs:
+The new level's parts, and release 1.0's placement chain and function checks, were timed on this machine beside other runs:
 
 .. list-table::
    :header-rows: 1
@@ -261,8 +261,11 @@ Each chain ended as follows, in seconds after ``make ci`` started:
      - 1,292
 
 The derivative's placement chain now sets the wall time, as planned.
-Its stages ran slower than on ``77a38f7`` because the machine was busier (synthesis 222 s against 148 s, grid 210 s against 183 s), and the model's 1,175 s assumes a runner of our own.
-The 20 minutes of the specification are not reached on this machine, and a shorter CI now needs a faster placement chain rather than another split of the cores.
+Its stages ran slower than on ``77a38f7`` because the machine was busier (synthesis 222 s against 148 s, grid 210 s against 183 s), and the model's 1,175 s assumes a runner of the project's own.
+The 20 minutes of the specification are not reached on this shared machine, and a shorter CI here needs a faster placement chain rather than another split of the cores.
+
+CI's own runner, which starts from a clean checkout with an empty HOME, ran ``.ci/run`` on the landing of ``1e59abe`` with all three levels and its ECO specification committed: it passed in 917 s (15.3 min), within the specification's 20 minutes.
+That runner keeps no log of a passing run, so its chain times are not known; the figure is the runner's own report of the landing.
 
 Earlier clean clones
 --------------------

@@ -257,4 +257,41 @@ It shared the machine with the ECO's stages and sign-off run, CI clones and the 
 * Every file was compared by SHA-256 with the build folder of the signed-off layout.
   The synthesised netlist and the floorplan, grid, placed and tree databases are byte-identical, and so are the final DEF and the final netlist.
   The databases from global routing on (global route, hold, detailed route, the seven ECO stages and the final database) differ in bytes.
-  Since the final DEF and netlist, which hold every cell, place and wire, are equal, the difference lies in what a database keeps beside the layout; it was not looked into further, and no stage was changed.
+  Since the final DEF and netlist, which hold every cell, place and wire, are equal, the difference lies in what a database keeps beside the layout.
+
+What differs
+------------
+
+``cmp -l`` puts the first differing byte of each such database at about 1.1 MB, in the library part where the master pins keep their pin access patterns, and counts 69,879 differing bytes in the global route database, 540 in the detailed route database and 425 in the last ECO database (sizes equal).
+``flow/diag/odb_access_points.py`` dumps a database's pin access points twice, sorted without object ids and in database order with their ids, together with each instance pin's preferred access points and the global routing guides.
+Run with ``openroad -python`` on the same three databases of both builds, compared with ``cmp``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Access points
+     - Sorted points and preferred points per pin
+     - Guides
+     - Points in another database order
+   * - ``7_global_route``
+     - 12,773 in both
+     - equal
+     - equal
+     - 26
+   * - ``8_detail_route``
+     - 13,415 in both
+     - equal
+     - equal
+     - 18
+   * - ``8_7_eco_setup_last``
+     - 17,351 in both
+     - equal
+     - equal
+     - 16
+
+The same dump of the global route and detailed route databases of one build differs, as it should (the detailed router adds access points).
+Both builds hold the same access points, at the same places and layers and chosen by the same pins, under other object ids.
+The access points are made by the router's pin access step, which the global route stage and the detailed route stage run on 12 threads (``DRT-0165 Start pin access`` in both logs): the order in which the threads finish sets the ids. The bytes at the first differences are lists of 32-bit numbers in the range of these ids (0x319x to 0x31bx), as a master pin's pattern of access points would be; the later differences were not decoded.
+The stages themselves repeat: every cell, place, wire and guide is equal.
+Pin access on one thread would make the bytes repeat too, but it changes the global route stage of releases 1.0 and 1.1 and so every stage after it; it was not done, and both releases stay on their signed-off databases.
