@@ -253,7 +253,7 @@ Rebuild from an empty build folder
 ``make signoff BLOCK=dessiatine_comp THREADS=12`` was started in a clean clone of ``d06180d`` beside the locked limits, with its build folder linked to an empty folder, so the flow rebuilt the layout from synthesis.
 It shared the machine with the ECO's stages and sign-off run, CI clones and the function checks of the other levels (load average 12 to 19 on 15 cores).
 
-* The flow reached the GDS after about 6.9 hours (03:12 to 10:07); the sign-off part of the target was still building the hand-off views when this record was written, so its verdict is not recorded here.
+* The flow reached the GDS after about 6.9 hours (03:12 to 10:07). The session's end stopped the target while it built the hand-off views; see "Sign-off part of the rebuild" below for its verdict.
 * Every file was compared by SHA-256 with the build folder of the signed-off layout.
   The synthesised netlist and the floorplan, grid, placed and tree databases are byte-identical, and so are the final DEF and the final netlist.
   The databases from global routing on (global route, hold, detailed route, the seven ECO stages and the final database) differ in bytes.
@@ -295,3 +295,27 @@ Both builds hold the same access points, at the same places and layers and chose
 The access points are made by the router's pin access step, which the global route stage and the detailed route stage run on 12 threads (``DRT-0165 Start pin access`` in both logs): the order in which the threads finish sets the ids. The bytes at the first differences are lists of 32-bit numbers in the range of these ids (0x319x to 0x31bx), as a master pin's pattern of access points would be; the later differences were not decoded.
 The stages themselves repeat: every cell, place, wire and guide is equal.
 Pin access on one thread would make the bytes repeat too, but it changes the global route stage of releases 1.0 and 1.1 and so every stage after it; it was not done, and both releases stay on their signed-off databases.
+
+Sign-off part of the rebuild
+----------------------------
+
+The same ``make signoff BLOCK=dessiatine_comp THREADS=12`` was started again in the same clone (``d06180d``) and build folder.
+Every flow stage was current by its hash, so make went on from the hand-off views that the stop had cut short (the SS extraction was already there), then ran the sign-off command with ``--record``, the netlist simulations and the own reports.
+It ran at nice 10 beside the ECO's rebuild and release run (load average 10 to 26 on 15 cores) and took 6,853 s (1 h 54 min, peak 13.0 GB), and it exited with 0:
+
+.. code-block:: text
+
+   SIGNOFF PASS dessiatine_comp: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+``--record`` wrote its 16 figures to the clone's ``runs/signoff.csv``, which stayed byte-equal to the committed file: setup +6.455 ps, hold +0.006 ps, 135.1 mW, 89,751 synthesised cells, 64,481 timed endpoints, as in the sign-off and release runs above.
+Own reports, all passing:
+
+* insertion at SS: mode A ``core_clk`` 336.7 ps (skew 59.2), ``aclk`` 374.2 ps (3.6), ``fb_clk`` 284.0 ps (64.2); mode B ``core_clk`` 337.7 ps (``CLOCK INSERTION PASS`` in both);
+* cells: 96,900, SLVT 1,763 (1.8%), utilisation 56.7% (``CELLS PASS``);
+* hand-off views rebuilt from this layout: ``HANDOFF VIEWS EQUAL (11 files)``;
+* scan shift: 8,411 registers on 8 chains of 1,051 to 1,052, 0 wrong bits (``SCAN PASS``);
+* clock switch: zero delay 16 of 16; SDF at SS, TT and FF 16 of 16 each, switching pulses at SS no shorter than 406/407 ps;
+* four-state reset on the RTL and the netlist (``RESET PASS``, netlist control outputs known from 13.431 ns).
+
+The derivative is therefore rebuilt from committed files alone into the signed-off layout, in about 6.9 hours for the flow and 1.9 hours for the sign-off part on this shared machine.
+

@@ -50,3 +50,5 @@ eco1-trial1-95847d6,eco patch,-45.8,-353.6,27.8,,0,12228,94255,ECO stage on rele
 eco1-trial2-fc0ec33,eco patch,2.2,0,27.8,,0,,,ECO stage with scan buffers on links over 10 um at 3 threads (6231 s); 115 cells added and 1216 nets routed again; flow extraction; shift FF hold +3.6 ps on the new link sticky[10] to scratch[6] and +6.7 ps into irq_enable[10] (report session); functional FF hold of new D pins 28 ps or more
 eco1-record-979ba75,signoff,2.2,0,0.6,,0,12229,94262,make signoff BLOCK=dessiatine_eco1 at 979ba75 on the layout of record (4775 s); SIGNOFF FAIL with 29 passed and gatesim failed (synth rate_switch seed 2 counted the power-up rate change; bench fixed in 7a1d503 where bench and gatesim passed 24 of 24); frozen and goals and equiv and rtl passed; own reports passed
 comp-rebuild-d06180d,gds,,,,,,,,make signoff BLOCK=dessiatine_comp THREADS=12 in a clean clone of d06180d with an empty build folder beside other runs; flow to GDS in about 6.9 h; synthesis to tree databases and the final DEF and netlist byte-identical to the signed-off build; databases from global route on differ in bytes; sign-off part not finished in this record
+comp-rebuild-d06180d-signoff,signoff,6.455,0,0.006,,0,12600,96900,sign-off part of make signoff BLOCK=dessiatine_comp THREADS=12 in the clean clone of d06180d resumed after the session stop with every stage current (6853 s at nice 10 beside other runs); SIGNOFF PASS with 29 passed; --record figures byte-equal to the committed rows; own reports passed (insertion and cells and views equal and scan and switch SDF SS TT FF and reset)
+comp-rebuild-odb-diff,gds,,,,,,,,flow/diag/odb_access_points.py on the global route and detailed route and last ECO databases of the rebuild and the signed-off build; access points and preferred pin access points and guides equal; 26 and 18 and 16 access points in another database order from the 12-thread pin access step

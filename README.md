@@ -54,6 +54,7 @@ The RTL and the outline (45,967.7 um^2) are frozen at `a0d8362`, and the RTL is 
 
 `make signoff BLOCK=dessiatine_comp THREADS=12` from a clean clone of `1ff3241` gave SIGNOFF PASS with 29 checks passed in 4,472 s.
 `signoff run --release` at `77a38f7` (records only after `1ff3241`) gave SIGNOFF PASS with 30 checks passed in 3,478 s.
+`make signoff BLOCK=dessiatine_comp THREADS=12` from a clean clone of `d06180d` with an empty build folder rebuilt the layout in about 6.9 hours and gave SIGNOFF PASS with 29 checks passed and the same recorded figures; its final DEF and netlist are byte-identical to the signed-off ones, and its databases hold the same layout with pin access points under other ids (`runs/comp_closure.rst`, "Rebuild from an empty build folder").
 Nothing is open. The integration notes give its IR margin for the chip grid (0.89% on VDD, 0.77% on VSS).
 
 | Target | Measured | Run |
@@ -104,7 +105,7 @@ Release 1.0:
 * `make switch-sim-fail` reported `EXPECTED FAILURE MISSING` with Verilator 5.046. This was corrected in `1adb274`, and run `switch-sims-1adb274` ("Clock-switch fault run on the final netlist") shows the expected failure at 8 of 16 offsets.
 * The rate switch run of release 1.0's bench counts a rate change made during power-up as one of its five, so it fails when the switch comes up in mode B. Release 1.0's gate-level runs never came up so, and its bench is left as it is; the ECO's copy counts from the end of power-up.
 
-Release 1.1: its rebuild from a clean clone with an empty build folder reached the GDS with the final DEF and netlist byte-identical to the signed-off ones (`runs/comp_closure.rst`); the sign-off part of that run is not recorded. Hold at FF passes with little margin (+1.3 ps, and +0.006 ps in `shift`).
+Release 1.1: nothing is open. Hold at FF passes with little margin (+1.3 ps, and +0.006 ps in `shift`). The flow's databases from global route on repeat in layout but not in bytes, since the 12-thread pin access step numbers its access points in the order its threads end; making them repeat in bytes would change the global route stage of both releases, and was not done.
 
 ## Building and testing
 
