@@ -197,3 +197,44 @@ Own reports of the same target, all passing:
 * four-state reset on the RTL and on the netlist (``RESET PASS``, outputs known from 13.431 ns).
 
 The shift hold at FF (+0.6 ps) is release 1.0's own worst path, as in release 1.0's sign-off (+0.7 ps).
+
+Release run
+-----------
+
+``signoff run signoff/dessiatine_eco1.toml --release -j 6 --out build/signoff/eco1-release`` ran from the working checkout beside the locked limits, on the layout of record (``make flow-current BLOCK=dessiatine_eco1``: all stages current).
+
+A first start at ``1e59abe`` read patched bench copies in ``build/eco1/src`` that had been made before ``7a1d503``: the sign-off command reads these copies and does not remake them, and nothing in that checkout had run make on the ECO since.
+Its gatesim check failed as at ``979ba75`` (``synth/test=rate_switch`` from random start 2, 6 stops), and the run was stopped after 45 minutes.
+``make eco1-src`` then remade the two bench copies (the RTL copies and every flow stage stayed current), and the README's building table now says to run it before a bare sign-off run.
+
+The second start, at ``8b60693`` (records and a diagnostic script after ``1e59abe``), ran at nice 5 beside the clean-clone rebuild and the derivative's sign-off part, took 6,954 s and exited with 0:
+
+.. code-block:: text
+
+   SIGNOFF PASS dessiatine_eco1: 31 passed; not applicable: antenna, levels, faults
+
+The record check passed 17 of 17 items against the ``dessiatine_eco1`` rows of ``runs/signoff.csv`` from the first sign-off run.
+The rate switch run on the patched synthesis from random start 2 now counts 5 stops after power-up, and gatesim passed 24 of 24.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+   * - slack, 54 of 54
+     - setup at SS: ``mode_a`` +2.168 ps, ``mode_b`` +183.5 ps, ``shift`` +638.7 ps; hold at SS, TT and FF: functional +27.8, +13.8 and +5.3 ps, ``shift`` +10.5, +5.9 and +0.622 ps (register and output paths)
+   * - frozen, 5 of 5
+     - ports, pins, pin order, outline and placement: 0 changes
+   * - goals, 17 of 17
+     - 0 cells moved, removed or resized; 116 cells added (at most 150); 1,016 nets rerouted (at most 1,300); die 42,355 um^2
+   * - equiv, rtl
+     - pass; rtl 6,930 s, 5 of 25,761 compare points on 20,000 random cycles
+   * - ir, power
+     - VDD 1.578%, VSS 1.644%; 126.8 mW (estimates, typical-only SRAM views)
+   * - electrical
+     - worst slew 286.5 ps at SS (at most 320), worst load 19.1 fF (at most 23.04)
+   * - mutants, bench, coverage, gatesim
+     - 15 of 15 (one survivor listed), 18 of 18, 3 of 3, 24 of 24
+   * - drc, lvs, routing, grid, macros, clocks, sdc, crossings, rebuilt
+     - pass; rebuilt 11 of 11
+

@@ -52,3 +52,5 @@ eco1-record-979ba75,signoff,2.2,0,0.6,,0,12229,94262,make signoff BLOCK=dessiati
 comp-rebuild-d06180d,gds,,,,,,,,make signoff BLOCK=dessiatine_comp THREADS=12 in a clean clone of d06180d with an empty build folder beside other runs; flow to GDS in about 6.9 h; synthesis to tree databases and the final DEF and netlist byte-identical to the signed-off build; databases from global route on differ in bytes; sign-off part not finished in this record
 comp-rebuild-d06180d-signoff,signoff,6.455,0,0.006,,0,12600,96900,sign-off part of make signoff BLOCK=dessiatine_comp THREADS=12 in the clean clone of d06180d resumed after the session stop with every stage current (6853 s at nice 10 beside other runs); SIGNOFF PASS with 29 passed; --record figures byte-equal to the committed rows; own reports passed (insertion and cells and views equal and scan and switch SDF SS TT FF and reset)
 comp-rebuild-odb-diff,gds,,,,,,,,flow/diag/odb_access_points.py on the global route and detailed route and last ECO databases of the rebuild and the signed-off build; access points and preferred pin access points and guides equal; 26 and 18 and 16 access points in another database order from the 12-thread pin access step
+eco1-release-8b60693,signoff,2.168,0,0.622,,0,12229,,signoff run --release for dessiatine_eco1 in the working checkout at 8b60693 on the layout of record (6954 s at nice 5 beside other runs); SIGNOFF PASS with 31 passed; record 17 of 17; frozen 5 of 5 and goals 17 of 17 (116 cells added and 1016 nets rerouted); a first start at 1e59abe read bench copies made before 7a1d503 and was stopped after gatesim failed as at 979ba75
+fn19-21fd364,function,,,,,,,,signoff run --only lock and design and bench and mutants and coverage at 21fd364 for dessiatine (5 passed in 1050 s) and dessiatine_comp (5 passed in 1153 s); bench 17 of 17 and 18 of 18

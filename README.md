@@ -15,7 +15,9 @@ Release 1.0 routed with fill (flow `8a31518`).
 | --- | --- | --- | --- |
 | `dessiatine` | 1.0, commit `bc9ff98` | the block as specified, in-phase part fixed at s/2 | signed off, finding SR-1 open |
 | `dessiatine_comp` | 1.1, commit `1ff3241` for its layout and views | compensated outphasing table, power record, 22 macros, 18 cycles, own outline | signed off, SR-1 closed |
-| `dessiatine_eco1` | 1.2 | functional ECO on release 1.0's layout, a sticky clip bit per branch | layout built and checked, first sign-off run failed on one bench count (corrected), not signed off |
+| `dessiatine_eco1` | 1.2, commit `1e59abe` for its layout, views and bench | functional ECO on release 1.0's layout, a sticky clip bit per branch | `--release` gives SIGNOFF PASS; the run from a clean clone with an empty build folder is open |
+
+At `21fd364`, `make flow-current` shows every stage of each level current, and `signoff run --only lock,design,bench,mutants,coverage` passes all five checks for releases 1.0 and 1.1 (run `fn19-21fd364` in `runs/runs.csv`).
 
 `make TARGET` builds release 1.0 in `build/flow`, `make TARGET BLOCK=dessiatine_comp` builds the derivative in `build/comp/`, and `make TARGET BLOCK=dessiatine_eco1` builds the ECO in `build/eco1/`, after bringing release 1.0's layout up to date.
 
@@ -75,25 +77,26 @@ Nothing is open. The integration notes give its IR margin for the chip grid (0.8
 | About 50,000 cells, 22 macros | over: 96,900 placed (89,751 synthesised) | `runs/comp_closure.rst` |
 | Outline as frozen | die 261.522 x 175.770 um, 56.7% utilisation | same |
 
-## Release 1.2, `dessiatine_eco1` (under way)
+## Release 1.2, `dessiatine_eco1`
 
 The ECO gives software a sticky status bit per branch, `STATUS[9]` and `STATUS[10]`, set two core cycles after a valid output sample with a component at full scale reaches the ports, with `IRQ_EN[10:9]` and `ID[7:0]` = 0x02.
 It is specified in "Dessiatine-DPD clip monitor ECO" and answers EC-01 to EC-04 of the "Design review".
 Its RTL and bench are patches in `eco/`, applied to copies under `build/eco1/src`, and its layout is a scripted stage on release 1.0's last routed database before fill, followed by a shift hold stage on the new scan links and release 1.0's final step.
 
-`make signoff BLOCK=dessiatine_eco1` at `979ba75` on the layout of record gave SIGNOFF FAIL with 29 checks passed.
-Its one failure was a gate-level run of the patched synthesis that came up in mode B and counted the power-up rate change as a sixth stop, a bench count that `7a1d503` corrects; bench and gatesim then passed 24 of 24 there. Every own report passed.
-Release 1.2 is therefore not signed off yet. Open: a sign-off run at a commit with the corrected bench, the `--release` run, and the run from a clean clone with an empty build folder.
+`signoff run signoff/dessiatine_eco1.toml --release` at `8b60693` (records and a diagnostic script after `1e59abe`) on the layout of record gave SIGNOFF PASS with 31 checks passed in 6,954 s, its record check 17 of 17 against the rows of the first sign-off run.
+That first run, `make signoff BLOCK=dessiatine_eco1` at `979ba75`, gave SIGNOFF FAIL on one bench count that `7a1d503` corrects, with every own report passing (`runs/eco1_closure.rst`).
+Closed: the function, the frozen layout and its goals, timing in all three modes at SS, TT and FF, and the hand-off views.
+Open: `make signoff BLOCK=dessiatine_eco1 THREADS=12` from a clean clone with an empty build folder, which rebuilds release 1.0's layout first.
 
 | Target | Measured | Run |
 | --- | --- | --- |
-| Setup at SS, mode A, mode B, shift | +2.2, +183.5 and +638.7 ps | `runs/eco1_closure.rst` (`979ba75`) |
+| Setup at SS, mode A, mode B, shift | +2.2, +183.5 and +638.7 ps | `runs/eco1_closure.rst`, release run (`8b60693`) |
 | Hold at SS, TT and FF | modes A and B +27.8, +13.8 and +5.3 ps, shift +10.5, +5.9 and +0.6 ps | same |
-| Frozen layout: no cell moved, removed or resized; at most 150 cells added and 1,300 nets rerouted | pass, every start cell and pin kept | same |
+| Frozen layout: no cell moved, removed or resized; at most 150 cells added and 1,300 nets rerouted | 0 moved, removed or resized; 116 added, 1,016 rerouted; ports, pins, pin order, outline and placement unchanged | same |
 | Clip bit two core cycles after the sample at the ports | bench edge checks pass (12 runs, 26,771 STATUS reads) | `runs/eco1_function.rst` |
-| Insertion and skew | mode A core 339.7 ps (skew 62.0), aclk 346.0, fb_clk 280.1 | `runs/eco1_closure.rst` |
-| Static IR drop, power | 1.64%, 126.8 mW (estimates) | same |
-| Scan shift, clock switch, four-state reset | 8 chains of 998 to 999 registers, 0 wrong bits; 16 of 16 with zero delay and with SDF at SS, TT and FF; pass | same |
+| Insertion and skew | mode A core 339.7 ps (skew 62.0), aclk 346.0, fb_clk 280.1 | `runs/eco1_closure.rst`, first sign-off run (`979ba75`) |
+| Static IR drop within 3% per rail, power | VDD 1.58%, VSS 1.64%, 126.8 mW (estimates) | release run (`8b60693`) |
+| Scan shift, clock switch, four-state reset | 8 chains of 998 to 999 registers, 0 wrong bits; 16 of 16 with zero delay and with SDF at SS, TT and FF; pass | first sign-off run (`979ba75`) |
 | Line and branch coverage at least 90% | 98.8% and 97.6% | `runs/eco1_function.rst` |
 
 ## Open items
@@ -114,6 +117,7 @@ Release 1.1: nothing is open. Hold at FF passes with little margin (+1.3 ps, and
 | `make gds` | the flow to the GDS in `build/flow/final`, each stage redone when its inputs change, on 12 threads (`THREADS`) because another count gives other databases |
 | `make signoff` | the sign-off command with `--record`, the netlist simulations and own reports |
 | `make handoff`, `make handoff-update` | the hand-off views in `build/handoff`, and their copy into `handoff/` |
+| `make eco1-src` | the ECO's patched RTL and bench copies in `build/eco1/src`; a bare `signoff run signoff/dessiatine_eco1.toml` reads these copies and does not remake them, so run this first after a patch changes |
 
 CI runs `.ci/run`, whose test command is:
 
