@@ -238,3 +238,31 @@ The rate switch run on the patched synthesis from random start 2 now counts 5 st
    * - drc, lvs, routing, grid, macros, clocks, sdc, crossings, rebuilt
      - pass; rebuilt 11 of 11
 
+Release 1.2 from a clean clone
+------------------------------
+
+``make signoff BLOCK=dessiatine_eco1 THREADS=12`` was started in a clean clone of ``1e59abe`` beside the locked limits, with its build folder linked to an empty folder.
+Make applied the patches, synthesised the patched RTL, built release 1.0's layout from synthesis to its last routed database before fill, and then ran the ECO's stages, release 1.0's final step and the GDS.
+It shared the machine with the release run above and the derivative's sign-off part for its first three hours (load average 9 to 26 on 15 cores), and ran alone after that.
+
+The flow reached the GDS after 5 h 09 min (10:46 to 15:55), 18,479 s of it in the stages themselves: release 1.0's chain 15,589 s (detailed route 2,949 s, global place 1,639 s, the six ECO stages 6,656 s) and the ECO's own 2,891 s (patch 1,438 s, shift hold 1,260 s, synthesis 127 s).
+Each file was compared with ``cmp`` against the build folder of the layout of record:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Files
+     - Result
+   * - release 1.0: synthesised netlist, floorplan, grid, global place, place and tree databases
+     - byte-identical
+   * - release 1.0: ``7_global_route``, ``7_1_hold``
+     - differ in bytes: one register (``u_datapath.u_predistorter_1.g_tap[1].c3[30]``) has other preferred pin access points for ``CLK`` and ``QN``; access point order and guides are equal (``flow/diag/odb_access_points.py``)
+   * - release 1.0: detailed route and the six ECO databases to ``8_6_eco_hold_shift_ff``, the ECO's start
+     - byte-identical
+   * - ECO: patched synthesis, delta netlists, ``9_1_eco1_patch``, ``9_2_eco1_hold_shift``, final database, DEF and netlist
+     - byte-identical
+   * - ECO: GDS
+     - same 14,503,880 records; only the date stamps of the library and its 167 cells differ
+
+The detailed router works out its pin access again, so the one register's other choice at global route leaves no trace from detailed routing on.
+
