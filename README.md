@@ -86,7 +86,7 @@ Its RTL and bench are patches in `eco/`, applied to copies under `build/eco1/src
 `signoff run signoff/dessiatine_eco1.toml --release` at `8b60693` (records and a diagnostic script after `1e59abe`) on the layout of record gave SIGNOFF PASS with 31 checks passed in 6,954 s, its record check 17 of 17 against the rows of the first sign-off run.
 That first run, `make signoff BLOCK=dessiatine_eco1` at `979ba75`, gave SIGNOFF FAIL on one bench count that `7a1d503` corrects, with every own report passing (`runs/eco1_closure.rst`).
 Closed: the function, the frozen layout and its goals, timing in all three modes at SS, TT and FF, and the hand-off views.
-Open: `make signoff BLOCK=dessiatine_eco1 THREADS=12` from a clean clone with an empty build folder, which rebuilds release 1.0's layout first.
+Open: the verdict of `make signoff BLOCK=dessiatine_eco1 THREADS=12` from a clean clone of `1e59abe` with an empty build folder. Its flow rebuilt release 1.0's layout and the ECO in 5 h 09 min, with the ECO's start database, every ECO database and the final DEF and netlist byte-identical to the layout of record (`runs/eco1_closure.rst`, "Release 1.2 from a clean clone").
 
 | Target | Measured | Run |
 | --- | --- | --- |
