@@ -266,3 +266,23 @@ Each file was compared with ``cmp`` against the build folder of the layout of re
 
 The detailed router works out its pin access again, so the one register's other choice at global route leaves no trace from detailed routing on.
 
+The sign-off part of the same target then extracted the layout, built the hand-off views from that extraction, and ran the sign-off command with ``--record``, the netlist simulations and the own reports, now alone on the machine.
+The whole target took 24,159 s (6 h 43 min, peak 20.3 GB) and exited with 0:
+
+.. code-block:: text
+
+   SIGNOFF PASS dessiatine_eco1: 30 passed; not applicable: antenna, levels, faults, record
+
+``--record`` wrote its 15 figures to the clone's ``runs/signoff.csv``, which stayed byte-equal to the committed file (setup +2.168 ps, hold +0.622 ps, 126.84 mW, 87,311 synthesised cells, 60,851 timed endpoints), so the rows of record are unchanged.
+The longest checks were rtl (3,698 s), routing (2,246 s) and the SDC and clock checks (1,884 s).
+Own reports, all passing:
+
+* insertion at SS: mode A ``core_clk`` 339.7 ps (skew 62.0), ``aclk`` 346.0 ps (4.3), ``fb_clk`` 280.1 ps (52.1); mode B ``core_clk`` 343.6 ps, ``aclk`` 349.9 ps (``CLOCK INSERTION PASS`` in both);
+* cells: 94,262, SLVT 2,322 (2.5%), utilisation 56.9% (``CELLS PASS``);
+* hand-off views rebuilt from this layout: ``HANDOFF VIEWS EQUAL (11 files)`` against ``handoff/eco1``;
+* scan shift: 7,988 registers on 8 chains of 998 to 999, 1,191 bits compared per chain, 0 wrong (``SCAN PASS``);
+* clock switch: zero delay 16 of 16; SDF 16 of 16 at SS, TT and FF, shortest switching pulses high/low 407/406 ps at SS and 409/404 ps at TT and FF, none under the steady pulses;
+* four-state reset on the RTL and the netlist (``RESET PASS``, netlist control outputs known from 13.431 ns).
+
+Release 1.2 is therefore signed off from committed files alone: the clean clone of ``1e59abe`` rebuilt the layout of record byte for byte and gave SIGNOFF PASS, and the ``--release`` run gave SIGNOFF PASS on that same layout.
+

@@ -55,3 +55,4 @@ comp-rebuild-odb-diff,gds,,,,,,,,flow/diag/odb_access_points.py on the global ro
 eco1-release-8b60693,signoff,2.168,0,0.622,,0,12229,,signoff run --release for dessiatine_eco1 in the working checkout at 8b60693 on the layout of record (6954 s at nice 5 beside other runs); SIGNOFF PASS with 31 passed; record 17 of 17; frozen 5 of 5 and goals 17 of 17 (116 cells added and 1016 nets rerouted); a first start at 1e59abe read bench copies made before 7a1d503 and was stopped after gatesim failed as at 979ba75
 fn19-21fd364,function,,,,,,,,signoff run --only lock and design and bench and mutants and coverage at 21fd364 for dessiatine (5 passed in 1050 s) and dessiatine_comp (5 passed in 1153 s); bench 17 of 17 and 18 of 18
 eco1-clean-1e59abe,gds,,,,,,,,make signoff BLOCK=dessiatine_eco1 THREADS=12 in a clean clone of 1e59abe with an empty build folder; flow to the ECO's GDS in 5 h 09 min (18479 s of stages); release 1.0 databases byte-identical except global route and hold (one register's preferred pin access points); 8_6 start database and every ECO database and the final DEF and netlist byte-identical; GDS differs only in date stamps; sign-off part running when this row was written
+eco1-clean-1e59abe-signoff,signoff,2.168,0,0.622,,0,12229,94262,make signoff BLOCK=dessiatine_eco1 THREADS=12 in the clean clone of 1e59abe with an empty build folder exited 0 after 24159 s; SIGNOFF PASS with 30 passed; --record figures byte-equal to the committed rows; own reports passed (insertion and skew in both modes and cells and SLVT and views equal and scan 8 chains and switch zero delay and SDF SS TT FF and four-state reset)

@@ -15,7 +15,7 @@ Release 1.0 routed with fill (flow `8a31518`).
 | --- | --- | --- | --- |
 | `dessiatine` | 1.0, commit `bc9ff98` | the block as specified, in-phase part fixed at s/2 | signed off, finding SR-1 open |
 | `dessiatine_comp` | 1.1, commit `1ff3241` for its layout and views | compensated outphasing table, power record, 22 macros, 18 cycles, own outline | signed off, SR-1 closed |
-| `dessiatine_eco1` | 1.2, commit `1e59abe` for its layout, views and bench | functional ECO on release 1.0's layout, a sticky clip bit per branch | `--release` gives SIGNOFF PASS; the run from a clean clone with an empty build folder is open |
+| `dessiatine_eco1` | 1.2, commit `1e59abe` | functional ECO on release 1.0's layout, a sticky clip bit per branch | signed off: clean clone and `--release` give SIGNOFF PASS |
 
 At `21fd364`, `make flow-current` shows every stage of each level current, and `signoff run --only lock,design,bench,mutants,coverage` passes all five checks for releases 1.0 and 1.1 (run `fn19-21fd364` in `runs/runs.csv`).
 
@@ -83,20 +83,20 @@ The ECO gives software a sticky status bit per branch, `STATUS[9]` and `STATUS[1
 It is specified in "Dessiatine-DPD clip monitor ECO" and answers EC-01 to EC-04 of the "Design review".
 Its RTL and bench are patches in `eco/`, applied to copies under `build/eco1/src`, and its layout is a scripted stage on release 1.0's last routed database before fill, followed by a shift hold stage on the new scan links and release 1.0's final step.
 
-`signoff run signoff/dessiatine_eco1.toml --release` at `8b60693` (records and a diagnostic script after `1e59abe`) on the layout of record gave SIGNOFF PASS with 31 checks passed in 6,954 s, its record check 17 of 17 against the rows of the first sign-off run.
-That first run, `make signoff BLOCK=dessiatine_eco1` at `979ba75`, gave SIGNOFF FAIL on one bench count that `7a1d503` corrects, with every own report passing (`runs/eco1_closure.rst`).
-Closed: the function, the frozen layout and its goals, timing in all three modes at SS, TT and FF, and the hand-off views.
-Open: the verdict of `make signoff BLOCK=dessiatine_eco1 THREADS=12` from a clean clone of `1e59abe` with an empty build folder. Its flow rebuilt release 1.0's layout and the ECO in 5 h 09 min, with the ECO's start database, every ECO database and the final DEF and netlist byte-identical to the layout of record (`runs/eco1_closure.rst`, "Release 1.2 from a clean clone").
+Release 1.2 is commit `1e59abe`. `make signoff BLOCK=dessiatine_eco1 THREADS=12` from a clean clone of `1e59abe` with an empty build folder rebuilt release 1.0's layout and the ECO byte for byte (final DEF, netlist and every ECO database equal to the layout of record) and gave SIGNOFF PASS with 30 checks passed in 24,159 s, its recorded figures equal to the committed rows and every own report passing.
+`signoff run signoff/dessiatine_eco1.toml --release` at `8b60693` (records and a diagnostic script after `1e59abe`) on the same layout gave SIGNOFF PASS with 31 checks passed in 6,954 s (`runs/eco1_closure.rst`).
+An earlier run at `979ba75` failed on one bench count that `7a1d503` corrects.
+Nothing is open.
 
 | Target | Measured | Run |
 | --- | --- | --- |
-| Setup at SS, mode A, mode B, shift | +2.2, +183.5 and +638.7 ps | `runs/eco1_closure.rst`, release run (`8b60693`) |
+| Setup at SS, mode A, mode B, shift | +2.2, +183.5 and +638.7 ps | `runs/eco1_closure.rst`, clean clone (`1e59abe`) and release run (`8b60693`) |
 | Hold at SS, TT and FF | modes A and B +27.8, +13.8 and +5.3 ps, shift +10.5, +5.9 and +0.6 ps | same |
 | Frozen layout: no cell moved, removed or resized; at most 150 cells added and 1,300 nets rerouted | 0 moved, removed or resized; 116 added, 1,016 rerouted; ports, pins, pin order, outline and placement unchanged | same |
 | Clip bit two core cycles after the sample at the ports | bench edge checks pass (12 runs, 26,771 STATUS reads) | `runs/eco1_function.rst` |
-| Insertion and skew | mode A core 339.7 ps (skew 62.0), aclk 346.0, fb_clk 280.1 | `runs/eco1_closure.rst`, first sign-off run (`979ba75`) |
+| Insertion and skew | mode A core 339.7 ps (skew 62.0), aclk 346.0, fb_clk 280.1; mode B core 343.6 ps | `runs/eco1_closure.rst`, clean clone (`1e59abe`) |
 | Static IR drop within 3% per rail, power | VDD 1.58%, VSS 1.64%, 126.8 mW (estimates) | release run (`8b60693`) |
-| Scan shift, clock switch, four-state reset | 8 chains of 998 to 999 registers, 0 wrong bits; 16 of 16 with zero delay and with SDF at SS, TT and FF; pass | first sign-off run (`979ba75`) |
+| Scan shift, clock switch, four-state reset | 8 chains of 998 to 999 registers, 0 wrong bits; 16 of 16 with zero delay and with SDF at SS, TT and FF; pass | clean clone (`1e59abe`) |
 | Line and branch coverage at least 90% | 98.8% and 97.6% | `runs/eco1_function.rst` |
 
 ## Open items
