@@ -262,7 +262,7 @@ Each chain ended as follows, in seconds after ``make ci`` started:
 
 The derivative's placement chain now sets the wall time, as planned.
 Its stages ran slower than on ``77a38f7`` because the machine was busier (synthesis 222 s against 148 s, grid 210 s against 183 s), and the model's 1,175 s assumes a runner of the project's own.
-The 20 minutes of the specification are not reached on this shared machine, and a shorter CI here needs a faster placement chain rather than another split of the cores.
+The 20 minutes of the specification are not reached on this busy machine, and a shorter CI here needs a faster placement chain rather than another split of the cores.
 
 CI's own runner, which starts from a clean checkout with an empty HOME, ran ``.ci/run`` on the landing of ``1e59abe`` with all three levels and its ECO specification committed: it passed in 917 s (15.3 min), within the specification's 20 minutes.
 That runner keeps no log of a passing run, so its chain times are not known; the figure is the runner's own report of the landing.

@@ -317,5 +317,5 @@ Own reports, all passing:
 * clock switch: zero delay 16 of 16; SDF at SS, TT and FF 16 of 16 each, switching pulses at SS no shorter than 406/407 ps;
 * four-state reset on the RTL and the netlist (``RESET PASS``, netlist control outputs known from 13.431 ns).
 
-The derivative is therefore rebuilt from committed files alone into the signed-off layout, in about 6.9 hours for the flow and 1.9 hours for the sign-off part on this shared machine.
+The derivative is therefore rebuilt from committed files alone into the signed-off layout, in about 6.9 hours for the flow and 1.9 hours for the sign-off part on this busy machine.
 
