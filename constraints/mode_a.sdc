@@ -130,6 +130,12 @@ set_input_delay -clock aclk_out -min 0 $bridge_inputs
 set_output_delay -clock aclk_out -max [expr {0.55 * $aclk_period}] $bridge_outputs
 set_output_delay -clock aclk_out -min 0 $bridge_outputs
 
+# rst_n holds READY and VALID low through one gate each, because the bridge's synchronised reset clears them
+# only some aclk edges after the fall. Its assertion is asynchronous, so bound the port-to-port path with the
+# output delay to one aclk period, so that every aclk_out edge a period after the fall sees them low.
+set_max_delay -ignore_clock_latency $aclk_period -from [get_ports rst_n] \
+  -to [get_ports {s_axi_awready s_axi_wready s_axi_arready s_axi_bvalid s_axi_rvalid}]
+
 # SCAN PORTS
 
 set scan_reference [at_mean_arrival scan_clk]
@@ -177,6 +183,7 @@ if {[llength [get_pins -quiet -of_objects [get_nets -quiet {scan_in[*]}]]]} {
 # ASYNCHRONOUS INPUTS
 
 # rst_n and fb_rst_n enter two-stage synchronisers in every clock that they reset.
+# rst_n also reaches the bridge's aclk registers through its gated READY and VALID, and the bridge's own reset clears them after the fall.
 # Bound them to one core period, so that the release reaches every first stage within a cycle, and cut their hold.
 set_max_delay -ignore_clock_latency $core_period -from [get_ports {rst_n fb_rst_n}]
 set_false_path -hold -from [get_ports {rst_n fb_rst_n}]

@@ -74,6 +74,11 @@ set_input_delay {*}$scan_reference -min 0 $clocked_inputs
 set_output_delay {*}$scan_reference -max [expr {0.20 * $scan_period}] $clocked_outputs
 set_output_delay {*}$scan_reference -min 0 $clocked_outputs
 
+# rst_n holds the AXI READY and VALID outputs low through one gate each. Bound that path with its output
+# delay to one scan_clk period, as the functional modes bound it to one aclk period.
+set_max_delay -ignore_clock_latency $scan_period -from [get_ports rst_n] \
+  -to [get_ports {s_axi_awready s_axi_wready s_axi_arready s_axi_bvalid s_axi_rvalid}]
+
 # ASYNCHRONOUS INPUTS
 
 # rst_n and fb_rst_n enter two-stage synchronisers on scan_clk in this mode.

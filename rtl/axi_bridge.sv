@@ -2,6 +2,7 @@
 module axi_bridge (
   input  logic        clk,
   input  logic        reset,              // core_clk domain reset, sampled here
+  input  logic        rst_n,              // the asynchronous reset port, gating READY and VALID
 
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [15:0] s_axi_awaddr,       // bits [1:0] ignored
@@ -75,6 +76,14 @@ module axi_bridge (
   logic        ar_full_next;
   logic        bvalid_next;
   logic        rvalid_next;
+  logic        b_take;
+  logic        r_take;
+
+  logic        awready_q;
+  logic        wready_q;
+  logic        arready_q;
+  logic        bvalid_q;
+  logic        rvalid_q;
 
   // RESET
 
@@ -82,11 +91,23 @@ module axi_bridge (
     bridge_reset <= reset;
   end
 
+  // HANDSHAKE OUTPUTS
+  // The synchronised reset clears the READY and VALID registers only some aclk edges after rst_n falls,
+  // so rst_n also gates the five outputs, and the handshakes below are taken from the gated outputs.
+
+  assign s_axi_awready = awready_q & rst_n;
+  assign s_axi_wready  = wready_q & rst_n;
+  assign s_axi_arready = arready_q & rst_n;
+  assign s_axi_bvalid  = bvalid_q & rst_n;
+  assign s_axi_rvalid  = rvalid_q & rst_n;
+
   // PORT SLICES
 
   assign aw_take = s_axi_awready & s_axi_awvalid;
   assign w_take  = s_axi_wready & s_axi_wvalid;
   assign ar_take = s_axi_arready & s_axi_arvalid;
+  assign b_take  = s_axi_bvalid & s_axi_bready;
+  assign r_take  = s_axi_rvalid & s_axi_rready;
 
   always_ff @(posedge clk) begin
     if (aw_take)
@@ -125,13 +146,13 @@ module axi_bridge (
           state_next = S_READ_RESPONSE;
       end
       S_WRITE_RESPONSE: begin
-        if (s_axi_bready && rate_pending)
+        if (b_take && rate_pending)
           state_next = S_RATE;
-        else if (s_axi_bready)
+        else if (b_take)
           state_next = S_IDLE;
       end
       S_READ_RESPONSE: begin
-        if (s_axi_rready)
+        if (r_take)
           state_next = S_IDLE;
       end
       S_RATE: begin
@@ -144,23 +165,23 @@ module axi_bridge (
     endcase
   end
 
-  assign bvalid_next = (state == S_REQUEST) ? (response_arrived & req_write) : (s_axi_bvalid & ~s_axi_bready);
-  assign rvalid_next = (state == S_REQUEST) ? (response_arrived & ~req_write) : (s_axi_rvalid & ~s_axi_rready);
+  assign bvalid_next = (state == S_REQUEST) ? (response_arrived & req_write) : (bvalid_q & ~b_take);
+  assign rvalid_next = (state == S_REQUEST) ? (response_arrived & ~req_write) : (rvalid_q & ~r_take);
 
   // CONTROL REGISTERS
 
-  // READY and VALID registers take the raw BREADY, RREADY and VALID inputs in their next state, so no beat is repeated or dropped.
+  // READY and VALID registers take the handshakes in their next state, so no beat is repeated or dropped.
   always_ff @(posedge clk) begin
     if (bridge_reset) begin
       state         <= S_IDLE;
       aw_full       <= 1'b0;
       w_full        <= 1'b0;
       ar_full       <= 1'b0;
-      s_axi_awready <= 1'b0;
-      s_axi_wready  <= 1'b0;
-      s_axi_arready <= 1'b0;
-      s_axi_bvalid  <= 1'b0;
-      s_axi_rvalid  <= 1'b0;
+      awready_q     <= 1'b0;
+      wready_q      <= 1'b0;
+      arready_q     <= 1'b0;
+      bvalid_q      <= 1'b0;
+      rvalid_q      <= 1'b0;
       req_toggle    <= 1'b0;
       response_seen <= 1'b0;
       rate_write    <= 1'b0;
@@ -170,16 +191,16 @@ module axi_bridge (
       aw_full       <= aw_full_next;
       w_full        <= w_full_next;
       ar_full       <= ar_full_next;
-      s_axi_awready <= (state_next == S_IDLE) & ~aw_full_next & ~ar_full_next;
-      s_axi_arready <= (state_next == S_IDLE) & ~aw_full_next & ~ar_full_next;
-      s_axi_wready  <= (state_next != S_RATE) & ~w_full_next;
-      s_axi_bvalid  <= bvalid_next;
-      s_axi_rvalid  <= rvalid_next;
+      awready_q     <= (state_next == S_IDLE) & ~aw_full_next & ~ar_full_next;
+      arready_q     <= (state_next == S_IDLE) & ~aw_full_next & ~ar_full_next;
+      wready_q      <= (state_next != S_RATE) & ~w_full_next;
+      bvalid_q      <= bvalid_next;
+      rvalid_q      <= rvalid_next;
       if (issue_write || issue_read)
         req_toggle <= ~req_toggle;
       if (state == S_REQUEST && response_arrived)
         response_seen <= resp_toggle;
-      rate_write    <= (state == S_WRITE_RESPONSE) & s_axi_bready & rate_pending;
+      rate_write    <= (state == S_WRITE_RESPONSE) & b_take & rate_pending;
       irq           <= irq_level;
     end
   end

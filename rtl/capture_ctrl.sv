@@ -61,6 +61,8 @@ module capture_ctrl (
   logic        timeout;
   logic        fb_in_reset;
   logic        frame_start;
+  logic [1:0]  write_closed_count;
+  logic        write_leg_closed;
 
   // FEEDBACK SIDE SYNCHRONIZERS
   sync_2ff #(.WIDTH(4)) u_feedback_sync (
@@ -99,6 +101,21 @@ module capture_ctrl (
   end
 
   assign timeout = monitoring & ~activity_seen & (idle_count == 8'd255);
+
+  // WRITE LEG CLOSED
+  // A low write_leg_on shows only that the enable register fell. Its clock gate passes the fb_clk pulse of the edge
+  // at which it fell, so its output is known low only once fb_clk has toggled again. Two toggles seen with
+  // write_leg_on low prove that, since the toggle of the edge at which the enable fell can be seen one core
+  // cycle after write_leg_on. An unknown toggle counts here as no toggle.
+  always_ff @(posedge clk) begin
+    if (reset || write_leg_on) begin
+      write_closed_count <= 2'd0;
+    end else if (activity_seen && write_closed_count != 2'd2) begin
+      write_closed_count <= write_closed_count + 2'd1;
+    end
+  end
+
+  assign write_leg_closed = (write_closed_count == 2'd2);
 
   // CAPTURE WRITES
   assign frame_start = (state == S_WAIT_FRAME) & sep_valid & sep_frame & ~reset & ~timeout & ~fb_in_reset;
@@ -177,7 +194,7 @@ module capture_ctrl (
           timeout_reported <= 1'b1;
           write_leg_force_off <= 1'b1;
           state <= S_RETURN;
-        end else if (!read_leg_enable && !write_leg_on) begin
+        end else if (!read_leg_enable && !write_leg_on && write_leg_closed) begin
           write_leg_force_off <= 1'b0;
           fb_select <= 1'b1;
           state <= S_WRITE_ON;
@@ -220,7 +237,10 @@ module capture_ctrl (
       S_RETURN: begin
         read_leg_request <= 1'b0;
         write_leg_request <= 1'b0;
+        // The force gate closes at every hand-back, so a write leg whose fb_clk stopped high after its last
+        // pulse cannot hold the macro clock high.
         if (!read_leg_enable && (!write_leg_on || write_leg_force_off)) begin
+          write_leg_force_off <= 1'b1;
           fb_select <= 1'b0;
           read_leg_request <= 1'b1;
           state <= S_READ_ON;

@@ -57,6 +57,12 @@ to = ["u_clock_switch.u_reset_sync_a.u_sync.meta", "u_clock_switch.u_reset_sync_
 reason = "rst_n is asserted asynchronously and released through a reset synchroniser in each clock it resets"
 
 [[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_axi_bridge.*"]
+reason = "rst_n gates the AXI READY and VALID outputs, and the bridge takes its handshakes from the gated outputs, so a fall starts no beat; whatever the fall leaves in the bridge's registers is cleared by its synchronised reset within three aclk edges, and a release reaches them only through those outputs, which are held low by that reset"
+
+[[crossing]]
 scheme = "reset"
 from = ["fb_rst_n"]
 to = ["u_capture.u_capture_ctrl.u_feedback_sync.meta", "u_capture.u_fb_frontend.u_reset_sync.u_sync.meta"]
@@ -66,7 +72,7 @@ reason = "fb_rst_n is released through a reset synchroniser in fb_clk and report
 scheme = "other"
 from = ["u_capture.u_capture_ctrl.write_leg_force_off"]
 to = ["u_capture.u_fbmem_clock_switch.u_force_and"]
-reason = "the force gate closes the write leg only after fb_clk has been seen stopped for the timeout, so it ends the leg's clock without a new rising edge, and it opens again only while the write leg's gate is closed"
+reason = "the force gate closes at every hand-back, once the write leg's enable is seen low, and at the timeout, when the leg's clock is low or stopped, so it ends that clock without a new rising edge; it opens again at the next capture start only after two fb_clk toggles have been seen with the enable low, so the leg's gate is closed"
 
 [[crossing]]
 scheme = "qualified"

@@ -109,8 +109,8 @@
 +      aw_status.delete();
 +      w_steps.delete();
 +      w_clip_clear.delete();
-       // The slices clear on the sixth core edge of reset, so the value sampled on that edge is still the old one.
-       if (reset_low_edges >= 7) begin
+       // Every READY and VALID output is low at each aclk edge while rst_n is low.
+       if (reset_low_edges >= 1) begin
          if (s_axi_awready || s_axi_wready || s_axi_bvalid || s_axi_arready || s_axi_rvalid)
 @@ -471,6 +516,33 @@
        if (ar_fired) begin

@@ -125,6 +125,7 @@ module dessiatine_comp #(
   axi_bridge u_axi_bridge (
     .clk              (aclk),
     .reset            (reset),
+    .rst_n            (rst_n),
     .s_axi_awaddr     (s_axi_awaddr),
     .s_axi_awvalid    (s_axi_awvalid),
     .s_axi_awready    (s_axi_awready),

@@ -474,13 +474,13 @@ module dessiatine_comp_tb;
       held_bvalid = 0;
       held_rvalid = 0;
       pair_taken = 0;
-      // The slices clear on the sixth core edge of reset, so the value sampled on that edge is still the old one.
-      if (reset_low_edges >= 7) begin
+      // Every READY and VALID output is low at each aclk edge while rst_n is low.
+      if (reset_low_edges >= 1) begin
         if (s_axi_awready || s_axi_wready || s_axi_bvalid || s_axi_arready || s_axi_rvalid)
           bench.fail($sformatf("AXI READY or VALID high while rst_n is low (awready %b wready %b bvalid %b arready %b rvalid %b)",
                          s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid));
       end
-      if (reset_low_edges >= 7 && (aw_fired || w_fired || ar_fired))
+      if (reset_low_edges >= 1 && (aw_fired || w_fired || ar_fired))
         handshakes_in_reset++;
     end else if (protocol_armed) begin
       if (held_bvalid && !(s_axi_bvalid && s_axi_bresp == held_bresp))
