@@ -45,8 +45,8 @@ A serious finding breaks the function or a locked limit in normal operation, and
    * - DR-06
      - If ``fb_clk`` stops while the feedback side owns the macros, the handover back cannot finish. A leg stopped high holds the macro clock high, neither reset clears it, and an AXI read that waits on the feedback memory hangs the bus.
      - serious
-     - An ``fb_clk`` activity monitor with a 256-cycle timeout aborts the capture with ``FB_TIMEOUT``, forces the feedback leg off after its clock gate and returns the macros. Feedback window reads get SLVERR while the feedback side owns the macros.
-     - ``fb_faults`` (``fb_clk`` stopped low and stopped high mid-record, then a correlation and a read of the feedback window)
+     - An ``fb_clk`` activity monitor with a 256-cycle timeout aborts the capture with ``FB_TIMEOUT``, forces the feedback leg off after its clock gate and returns the macros. The force gate is also closed at every normal hand-back, since a leg whose clock stops high on its last pulse holds the macro clock high with its enable already low. Feedback window reads get SLVERR while the feedback side owns the macros.
+     - ``fb_faults`` (``fb_clk`` stopped low and stopped high mid-record, and stopped high at each edge around the record's end, then a correlation and a read of the feedback window)
    * - DR-07
      - ICGx1 opens on ENA or SE. With ``test_mode`` on SE every leg of the core switch is open, so ``core_clk`` is ``dclk_a | dclk_b | scan_clk`` and shifts several bits per ``scan_clk`` cycle while the converter clocks run.
      - moderate

@@ -105,6 +105,9 @@ Each output now sums five rows (two products in carry-save form and the rounding
    * - Coefficient ready flag tested for a frame sample
      - cycle n + 9
      - cycle n + 10
+   * - Feedback start flag toggles
+     - n + 13 + D
+     - n + 14 + D
 
 The table-free flag still looks at the first six stages, and a table access is answered two cycles after ``mem_req``.
 p16 runs one stage further to the predistorters and on to the separator output, where it meets x1 and x2 for the capture.

@@ -476,13 +476,13 @@ Resets
 
 Both resets are asserted asynchronously and released through synchronisers, and either may be asserted at any time, alone or together.
 While ``rst_n`` is low the AXI slave holds every READY and VALID output low and the sample inputs are ignored, and while ``fb_rst_n`` is low the feedback inputs are ignored.
-The READY outputs rise within two ``aclk`` cycles after ``rst_n`` is released.
+``rst_n`` gates the five READY and VALID outputs through one gate each, also in the first reset, and the constraints bound that path with the outputs' delay to one ``aclk`` period, so every ``aclk_out`` edge that comes a period or more after the fall sees them low.
+The READY outputs rise within three ``aclk`` cycles after ``rst_n`` is released.
 
 At power-up the switch comes up through ``rst_n``, opening its ``dclk_a`` leg within the reset, so ``dclk_a`` must run during the first reset.
 A power-up state that already holds one running ``dclk_b`` leg is kept, so software must read ``CLOCK.rate`` after power-up and write it if needed.
 From a random power-up state ``core_clk`` can carry short pulses while ``rst_n`` is still low, down to 101 ps in the zero-delay switch simulation and 51 ps in the SDF runs at TT and FF (53 ps at SS).
 ``aclk_out`` is derived from ``core_clk``, so the register master should not rely on ``aclk_out`` before ``rst_n`` is released.
-In the four-state reset simulation of the final netlist the AXI handshake outputs stay unknown until the sixth clean ``core_clk`` rise of the first reset (13.4 ns), against 3.7 ns on the RTL, so the register master should ignore them until ``rst_n`` is released.
 
 Test mode and scan
 ------------------

@@ -59,7 +59,7 @@ Ports
      - out
      - 1 each
      - ``core_clk``
-     - ``in_valid`` and ``in_frame`` delayed with their sample
+     - ``in_valid`` and ``in_frame`` delayed with their sample; ``out_frame`` is high only with ``out_valid``
    * - ``fb_clk``
      - in
      - 1
@@ -247,7 +247,7 @@ Memory map
 Registers
 ~~~~~~~~~
 
-Fields not listed read as zero and ignore writes.
+Fields not listed and W fields read as zero. A write to a RO field or to an unlisted field gets OKAY and changes nothing.
 
 .. list-table::
    :header-rows: 1
@@ -305,7 +305,7 @@ Fields not listed read as zero and ignore writes.
      - [8] ``load``
      - W
      -
-     - writing 1 starts a load of both sets
+     - writing 1 starts a load of both sets, those written in the same write
    * - 0x14
      - ``COEF``
      - [19:16], [23:20]
@@ -439,11 +439,11 @@ Outcomes where requests meet
      - the load restarts from the first word, ready is cleared, and the earlier sets are never committed
    * - ``in_frame`` while ready is set
      - both branches commit on that sample, ready is cleared and ``COEF_COMMIT`` is set
-   * - ``CAPTURE.start`` while a capture or a correlation runs
+   * - A write of 1 to ``CAPTURE.start`` while a capture or a correlation runs
      - SLVERR, nothing changes
-   * - ``CORR_CTRL.start`` while a capture or a correlation runs
+   * - A write of 1 to ``CORR_CTRL.start`` while a capture or a correlation runs, whatever N and d
      - SLVERR, nothing changes
-   * - ``CORR_CTRL.start`` with N < TAPS, N > 2048, max(TAPS - 1, -d) > N - 1 or N - 1 + d > 2047
+   * - A write of 1 to ``CORR_CTRL.start`` with N < TAPS, N > 2048, max(TAPS - 1, -d) > N - 1 or N - 1 + d > 2047
      - OKAY, ``CORR_ERR`` is set, no pass runs and no result is written
    * - AXI read of the capture or feedback window while a capture or correlation runs
      - SLVERR; in particular the bus never waits on ``fb_clk``
@@ -465,7 +465,7 @@ The clock switch then closes the running leg, waits until its enable is seen off
 ``core_clk`` and ``aclk`` stop for a few cycles in between, and no AXI address is accepted until the switch is done.
 The bridge takes the next address once ``CLOCK.rate`` reads the new rate, so a read that follows the write always returns it.
 ``RATE_DONE`` is set when the new leg runs.
-Samples presented while ``core_clk`` is stopped are lost, and the outputs are correct again within 64 cycles of the new clock.
+Samples presented while ``core_clk`` is stopped are lost. The outputs stay correct until ``core_clk`` stops, are free in the first 64 cycles of the new clock, and are correct from then on.
 Rate changes are made in a TDD transmit-off gap, with both converter clocks running.
 Neither leg of the switch ever gives ``core_clk`` a high or low pulse shorter than the phase of the faster converter clock.
 
@@ -517,7 +517,9 @@ Minimum reset length
 * ``fb_rst_n`` passes its two-stage synchroniser and clears the record state in one more cycle, 3 ``fb_clk`` cycles or 6.1 ns in mode B, doubled and rounded up to 16 ns.
 
 The bridge takes its reset from the ``core_clk`` synchroniser through one ``aclk`` register, because ``aclk`` is synchronous with ``core_clk``.
-Its READY outputs rise within two ``aclk`` cycles after the core reset ends, and a transfer presented from then on is accepted at once.
+That reset reaches the READY and VALID registers some ``aclk`` edges after ``rst_n`` falls, so ``rst_n`` also gates the five outputs directly, and the bridge takes its handshakes from the gated outputs.
+Every ``aclk_out`` edge that comes one ``aclk`` period or more after the fall sees them low.
+The READY outputs rise within three ``aclk`` cycles after ``rst_n`` is released, and a transfer presented from then on is accepted at once.
 
 Test mode
 ---------

@@ -580,7 +580,7 @@ Feedback
 
 The feedback record starts D core cycles after capture word 0, where D is the ``FB_DELAY`` register (the coarse loop delay in samples).
 The core side then toggles a start flag that crosses into ``fb_clk`` through a two-stage synchroniser, and the feedback side writes one 64-bit word per ``fb_clk`` cycle from the next edge on (``fb_i0`` in [15:0], ``fb_q0`` in [31:16], ``fb_i1`` in [47:32], ``fb_q1`` in [63:48]), 1,024 words in all.
-The flag toggles on the ``core_clk`` edge D cycles after the edge that takes capture word 0.
+The flag toggles on ``core_clk`` edge n + 13 + D, where n is the cycle in which the sample of capture word 0 is presented at the ports.
 If the first ``fb_clk`` edge after the toggle is edge k, word 0 is the port sample taken on edge k + 2.
 Word w goes to feedback macro w / 128 at address w mod 128 and holds feedback samples 2w and 2w + 1.
 The write address advances on every ``fb_clk`` cycle once the record has started, whatever ``fb_valid`` does, so a gap cannot shift later samples.
@@ -592,6 +592,8 @@ It hands the macros to the feedback side before a capture and back to the core s
 The select, and the address, data and enable multiplexers, change only while both sides are idle, and each side confirms through a synchronised handshake in its own domain.
 Each leg is a clock gate whose enable passes a two-stage synchroniser in the leg's own clock.
 The core side sees the read leg's enable directly and the write leg's enable through a second synchroniser into ``core_clk``, and it changes the select only after both are seen low.
+A low enable does not show that its gate's output is low, because the gate passes the clock pulse of the edge at which the enable falls.
+The core side therefore closes the force gate described below at every hand-back, and it hands the macros to the feedback side only once the ``fb_clk`` activity toggle has been seen twice with the write leg's enable low, which shows that ``fb_clk`` has run on and closed that gate.
 In test mode the read leg's gate is opened by ``test_mode`` and the write leg's enable is forced low ahead of its gate, so the macros see ``scan_clk`` through one leg only.
 
 Three events end a feedback record early.
@@ -599,11 +601,12 @@ In each case the capture is aborted, the error bit is set, the macros return to 
 
 * ``fb_rst_n`` asserted while the feedback side owns the macros sets ``FB_RESET``.
   The core side sees the reset through its own synchroniser, so it does not wait for a record that the reset has cleared.
+  A capture started while ``fb_rst_n`` is low ends the same way, with ``FB_RESET`` and ``CAP_DONE``.
 * ``fb_clk`` stopped while the feedback side owns the macros sets ``FB_TIMEOUT``.
   An activity monitor (a toggle flop on ``fb_clk``, synchronised into the core, with a timeout of 256 core cycles) detects it, and the feedback leg of the macro clock switch is forced off by a gate after its clock gate, which is safe because that clock is not toggling.
   The toggle flop has no reset, so a long ``fb_rst_n`` with ``fb_clk`` running is never taken for a stopped clock.
   The monitor runs from the capture start until the macros are back on the core side, so a clock that stops during either handover is caught as well.
-  The force gate is released only at the next capture start, once the write leg's enable is seen low.
+  The force gate is also closed at every normal hand-back, so an ``fb_clk`` that stops high on the last pulse of the write leg cannot hold the macro clock high, and it is released only at the next capture start, once the write leg is seen closed.
 * A second capture cannot start while one is running (its start gets SLVERR).
 
 ``FB_RESET`` and ``FB_TIMEOUT`` are each set at most once per capture.
@@ -611,7 +614,7 @@ A capture started while ``fb_clk`` is already stopped never hands the macros ove
 ``fb_rst_n`` with ``fb_clk`` stopped sets ``FB_RESET`` at once, and the macros come back only at the timeout, which also sets ``FB_TIMEOUT``, so both bits are set in that capture.
 Feedback words written before ``fb_clk`` stopped read back correctly while it is still stopped.
 A feedback reset that arrives after both records are complete, while the macros are being returned, sets nothing.
-A core reset during a capture returns the macros through the same handover and sets no status bit.
+A core reset during a capture returns the macros through the same handover and sets no status bit, even where the handover then waits for the ``fb_clk`` timeout.
 With ``fb_clk`` running, the handover back takes at most two ``fb_clk`` cycles and six ``core_clk`` cycles after the synchronised reset (10.2 ns in mode B), so it completes within the minimum ``rst_n`` length.
 With ``fb_clk`` stopped it waits for the monitor's timeout, which counts only outside reset, so ``cap_busy`` stays high for about 260 core cycles after the reset ends.
 In a four-state simulation the toggle flop stays unknown until the testbench deposits a value, and the monitor counts an unknown toggle as activity, so a stopped-clock test must deposit one first.
@@ -1312,7 +1315,7 @@ Testbench runs
    * - ``capture_corr``
      - capture and correlation at short N, captured x1 + x2 against the input on every word, ``CAP_GAP``, d = 0, the largest legal positive and negative d and one beyond each, N = TAPS and the largest legal N, refused starts and ``CORR_ERR``, window reads while busy
    * - ``fb_faults``
-     - ``fb_valid`` gaps and ``FB_GAP``, ``fb_rst_n`` mid-record and ``FB_RESET``, ``fb_clk`` stopped low and stopped high mid-record and ``FB_TIMEOUT``, each followed by a correlation and a read of the feedback window
+     - ``fb_valid`` gaps and ``FB_GAP``, ``fb_rst_n`` mid-record and ``FB_RESET``, ``fb_clk`` stopped low and stopped high mid-record and ``FB_TIMEOUT``, ``fb_clk`` stopped high at each edge around the record's end, each followed by a correlation and a read of the feedback window
    * - ``axi``
      - RREADY and BREADY held high, toggled every cycle and random, a protocol checker on every channel, write and read ordering, byte strobes, DECERR and SLVERR, and every row of "Outcomes where requests meet" in the interface specification
    * - ``coef``
