@@ -29,7 +29,7 @@ The level never reads or writes the ECO's copies in ``build/eco1/src``, because 
 
 The synthesis stage checks its netlist with ``flow/dessiatine_dense/synth_digest.py`` against a committed digest of release 1.2's patched synthesis.
 The digest holds the netlist's SHA-256, its instance count and a SHA-256 of the sorted list of module, instance and cell.
-The count is 87,331, which is the 87,311 cells of release 1.2's record and the 20 macros.
+The count is 87,286, which is the 87,266 cells of release 1.2's patched synthesis and the 20 macros.
 A netlist that differs in any of the three is moved aside and the stage fails, so no layout is built from other cells.
 
 Changed from release 1.2

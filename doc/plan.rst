@@ -610,7 +610,8 @@ In each case the capture is aborted, the error bit is set, the macros return to 
 * A second capture cannot start while one is running (its start gets SLVERR).
 
 ``FB_RESET`` and ``FB_TIMEOUT`` are each set at most once per capture.
-A capture started while ``fb_clk`` is already stopped never hands the macros over, and ends at the timeout with ``FB_TIMEOUT`` and ``CAP_DONE``.
+A capture started while ``fb_clk`` is already stopped ends at the timeout with ``FB_TIMEOUT`` and ``CAP_DONE``.
+It hands the macros over only when the write leg was seen closed before the clock stopped and no core reset has come since, and then gets them back at the timeout.
 ``fb_rst_n`` with ``fb_clk`` stopped sets ``FB_RESET`` at once, and the macros come back only at the timeout, which also sets ``FB_TIMEOUT``, so both bits are set in that capture.
 Feedback words written before ``fb_clk`` stopped read back correctly while it is still stopped.
 A feedback reset that arrives after both records are complete, while the macros are being returned, sets nothing.

@@ -671,8 +671,9 @@
           $sformatf("%s: record starts at fb_clk cycle %0d, the frame was presented in cycle %0d", what, start_cycle, frame_cycle));
   endtask
 
-  // A capture started while fb_clk is stopped with the write leg open can never see that leg close, so it must end in
-  // FB_TIMEOUT without handing the macros over or writing a capture word.
+  // A capture started while fb_clk is stopped can never see the write leg close, whether the leg stopped open or a core
+  // reset cleared the toggles that showed it closed, so it must end in FB_TIMEOUT without handing the macros over or
+  // writing a capture word.
   task automatic capture_with_stopped_clock(input string what);
     logic [31:0] status;
     logic [63:0] earlier [8];
@@ -708,6 +709,85 @@
     note($sformatf("%s: FB_TIMEOUT seen %0d core cycles after the start", what, elapsed));
   endtask
 
+  // Frame on the first valid sample driven after an fb_clk rising edge, so that records with the same FB_DELAY start
+  // the same number of fb_clk cycles after their frames.
+  task automatic request_frame_after_fb_edge(output longint frame, output longint frame_cycle);
+    longint edge_cycle;
+    do begin
+      @(posedge fb_clk);
+      #0.05;  // after fb_cycle has counted the edge
+    end while (!case_stim[feed_line][32]);
+    edge_cycle = fb_cycle;
+    request_frame(frame);
+    frame_cycle = fb_cycle;
+    check(frame_cycle == edge_cycle, $sformatf("frame presented in fb_clk cycle %0d, planned for cycle %0d", frame_cycle, edge_cycle));
+  endtask
+
+  // fb_clk is held high from the rising edge that comes edges_after cycles after the one that sampled the last record
+  // word. The write leg's enable falls on one of these edges, and its clock gate passes the pulse of that edge, so the
+  // macro clock stays high unless the force gate closes at the hand-back.
+  task automatic stop_high_after_record(input int edges_after, input int delay, input longint record_offset);
+    logic [31:0] status;
+    longint frame;
+    longint frame_cycle;
+    longint start_cycle;
+    longint stop_edge;
+    longint stop_step;
+    longint elapsed;
+    int written;
+    string what;
+    string timeout_seen;
+    what = $sformatf("fb_clk stopped high on edge %0d after the last record sample (FB_DELAY %0d)", edges_after, delay);
+    clear_status(32'h1FF);
+    capture_and_wait(status);
+    request_frame_after_fb_edge(frame, frame_cycle);
+    stop_edge = frame_cycle + record_offset + FEEDBACK_WORDS - 1 + edges_after;
+
+    // The stop is set in the time step of the rising edge, so fb_clk stays high from that edge on.
+    wait (fb_cycle >= stop_edge);
+    fb_stop_level = 1'b1;
+    fb_running = 0;
+    stop_step = step;
+
+    // HAND-BACK
+    // STATUS is read once more after the busy bit falls, because CAP_DONE is set one core cycle after cap_busy falls.
+    wait_status(CAP_BUSY, 0, 400, what, status);
+    elapsed = step - stop_step;
+    status_read(status);
+    check(fb_clk && fb_cycle == stop_edge,
+          $sformatf("%s: fb_clk is %b after %0d rising edges, the stop was on edge %0d", what, fb_clk, fb_cycle, stop_edge));
+    check(status[CAP_DONE] && !status[CAP_BUSY] && !status[FB_OWNS],
+          $sformatf("%s: no CAP_DONE, or macros not returned (STATUS 0x%08h)", what, status));
+    check(!status[FB_RESET] && !status[FB_GAP], $sformatf("%s: FB_RESET or FB_GAP set (STATUS 0x%08h)", what, status));
+    if (status[FB_TIMEOUT])
+      check(elapsed > 256 && elapsed < 256 + 128,
+            $sformatf("%s: capture ended with FB_TIMEOUT %0d core cycles after the stop, the timeout is 256", what, elapsed));
+    else
+      check(elapsed < 256, $sformatf("%s: capture ended without FB_TIMEOUT %0d core cycles after the stop", what, elapsed));
+
+    // RECORD AND CORRELATION, CLOCK STILL STOPPED
+    // The last word reaches its macro on the second edge after it was sampled. The start, both words at every macro
+    // boundary and the end of the record are read.
+    written = (edges_after >= 2) ? FEEDBACK_WORDS : FEEDBACK_WORDS - 2 + edges_after;
+    clear_reference_records();
+    read_feedback(0, 16, what);
+    for (int boundary = 128; boundary < FEEDBACK_WORDS; boundary += 128)
+      read_feedback(boundary - 1, 2, what);
+    read_feedback(written - 16, 16, what);
+    check_feedback_words(0, written, what, start_cycle);
+    check(start_cycle == frame_cycle + record_offset,
+          $sformatf("%s: record starts at fb_clk cycle %0d, expected %0d", what, start_cycle, frame_cycle + record_offset));
+    clear_reference_records();
+    correlate(16, 0, what);
+    timeout_seen = status[FB_TIMEOUT] ? "set" : "clear";
+    note($sformatf("%s: FB_TIMEOUT %s, STATUS[16] read 0 %0d core cycles after the stop", what, timeout_seen, elapsed));
+
+    fb_running = 1;
+    wait_steps(20);
+    pulse_fb_rst(16.0);
+    wait_steps(20);
+  endtask
+
   task automatic run_fb_faults();
     logic [31:0] status;
     logic [31:0] data;
@@ -718,6 +798,7 @@
     longint start_cycle;
     longint gap_cycle [3];
     longint stop_step;
+    longint record_offset [4];
     int word;
     int part_filled;
 
@@ -834,9 +915,185 @@
     pulse_fb_rst(16.0);
     wait_steps(20);
     normal_capture("capture after fb_rst_n with fb_clk stopped");
+
+    // fb_clk STOPPED HIGH AROUND THE END OF A RECORD
+    // A capture without a stop gives, for each FB_DELAY, the fb_clk cycle of feedback word 0 after the frame.
+    for (int delay = 0; delay < 4; delay++) begin
+      string what;
+      what = $sformatf("record start with FB_DELAY %0d", delay);
+      reg_write(REG_FB_DELAY, 32'(delay));
+      clear_status(32'h1FF);
+      capture_and_wait(status);
+      request_frame_after_fb_edge(frame, frame_cycle);
+      wait_status(CAP_DONE, 1, 3000, what, status);
+      check(status[FB_TIMEOUT:FB_GAP] == 3'b000, $sformatf("%s: feedback error bits set (STATUS 0x%08h)", what, status));
+      clear_reference_records();
+      read_feedback(0, 4, what);
+      check_feedback_words(0, 4, what, start_cycle);
+      record_offset[delay] = start_cycle - frame_cycle;
+    end
+    for (int edges_after = 1; edges_after <= 8; edges_after++) begin
+      reg_write(REG_FB_DELAY, 32'(edges_after % 4));
+      stop_high_after_record(edges_after, edges_after % 4, record_offset[edges_after % 4]);
+    end
+    reg_write(REG_FB_DELAY, 32'd0);
+    normal_capture("capture after the stops around the record end");
+
+    // CORE RESET WITH fb_clk STOPPED, THEN A CAPTURE
+    // rst_n clears the count of fb_clk toggles that shows the write leg closed, and a stopped clock cannot count it up
+    // again, so the capture must time out with the macros kept on the core side.
+    for (int level = 0; level < 2; level++) begin
+      string what;
+      what = level ? "capture after rst_n with fb_clk stopped high" : "capture after rst_n with fb_clk stopped low";
+      wait_steps(20);
+      fb_stop_level = level[0];
+      fb_running = 0;
+      wait_steps(40);
+      pulse_rst(55.0);
+      first_access_after_reset(what);
+      reg_check(REG_STATUS, 32'hFFFF_FFFF, 32'h1 << TABLE_FREE, {what, ": STATUS after rst_n"});
+      capture_with_stopped_clock(what);
+      fb_running = 1;
+      wait_steps(20);
+      pulse_fb_rst(16.0);
+      wait_steps(20);
+      resume_after_reset(what);
+      wait_steps(100);
+      normal_capture($sformatf("capture after fb_clk restarted, %s", level ? "high" : "low"));
+    end
   endtask
 
   // AXI
+  // The first write's address is taken alone and its data withheld, while a second address is kept valid behind it, a
+  // write to FB_DELAY or a read of SCRATCH. Each write's data follow its address handshake after data_delay cycles.
+  // While any address taken has had no response, AWREADY and ARREADY must be low.
+  task automatic address_ahead_of_data(input bit second_read, input int data_delay, input string what);
+    logic [31:0] first_data;
+    logic [31:0] second_data;
+    logic [31:0] read_data;
+    logic [1:0] first_response;
+    logic [1:0] second_response;
+    longint aw_before;
+    longint w_before;
+    longint b_before;
+    longint ar_before;
+    longint r_before;
+    int cycles;
+    int second_cycle;
+    int taken;
+    int answered;
+    bit first_sent;
+    bit second_sent;
+    bit ready_high;
+
+    first_data = 32'hA5C3_0000 + 32'(data_delay);
+    second_data = 32'h0000_3C00 + 32'(data_delay);
+    reg_write(REG_SCRATCH, ~first_data);
+    reg_write(REG_FB_DELAY, 32'd0);
+    aw_before = aw_count;
+    w_before = w_count;
+    b_before = b_count;
+    ar_before = ar_count;
+    r_before = r_count;
+
+    // FIRST ADDRESS ALONE
+    bus_cycle();
+    s_axi_awaddr = REG_SCRATCH;
+    s_axi_awvalid = 1'b1;
+    cycles = 0;
+    do begin
+      bus_cycle();
+      cycles++;
+    end while (!aw_fired && cycles < 20);
+    if (!aw_fired) begin
+      fail($sformatf("%s: first write address not taken in 20 aclk cycles", what));
+      s_axi_awvalid = 1'b0;
+      return;
+    end
+
+    // SECOND ADDRESS BEHIND IT
+    if (second_read) begin
+      s_axi_awvalid = 1'b0;
+      s_axi_araddr = REG_SCRATCH;
+      s_axi_arvalid = 1'b1;
+    end else begin
+      s_axi_awaddr = REG_FB_DELAY;
+    end
+    taken = 1;
+    answered = 0;
+    first_sent = 0;
+    second_sent = 0;
+    ready_high = 0;
+    second_cycle = -1;
+    cycles = 0;
+    while (answered < 2 && cycles < 200) begin
+      if (taken > answered && (s_axi_awready || s_axi_arready) && !ready_high) begin
+        fail($sformatf("%s: AWREADY %b ARREADY %b with %0d addresses taken and %0d answered", what, s_axi_awready,
+                       s_axi_arready, taken, answered));
+        ready_high = 1;
+      end
+      if (!first_sent && cycles == data_delay) begin
+        s_axi_wdata = first_data;
+        s_axi_wstrb = 4'hF;
+        s_axi_wvalid = 1'b1;
+      end
+      if (first_sent && !second_read && !second_sent && second_cycle >= 0 && cycles >= second_cycle + data_delay) begin
+        s_axi_wdata = second_data;
+        s_axi_wstrb = 4'hF;
+        s_axi_wvalid = 1'b1;
+      end
+      bus_cycle();
+      cycles++;
+
+      if (second_read ? ar_fired : aw_fired) begin
+        check(answered > 0, $sformatf("%s: second address taken before the first write's B handshake", what));
+        taken++;
+        second_cycle = cycles;
+        s_axi_awvalid = 1'b0;
+        s_axi_arvalid = 1'b0;
+      end
+      if (w_fired) begin
+        if (first_sent)
+          second_sent = 1;
+        first_sent = 1;
+        s_axi_wvalid = 1'b0;
+      end
+      if (b_fired && answered == 0)
+        first_response = b_sampled;
+      else if (b_fired || (second_read && r_fired)) begin
+        second_response = second_read ? r_sampled : b_sampled;
+        read_data = rdata_sampled;
+      end
+      if (b_fired || (second_read && r_fired))
+        answered++;
+    end
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_arvalid = 1'b0;
+
+    // RESPONSES AND LANDING
+    check(answered == 2, $sformatf("%s: %0d of 2 transfers answered after %0d aclk cycles", what, answered, cycles));
+    if (answered > 0)
+      check(first_response == OKAY, $sformatf("%s: first write answered %0d", what, first_response));
+    if (answered > 1)
+      check(second_response == OKAY, $sformatf("%s: second transfer answered %0d", what, second_response));
+    if (second_read) begin
+      check(answered < 2 || read_data == first_data,
+            $sformatf("%s: read behind the write returned 0x%08h, expected 0x%08h", what, read_data, first_data));
+      check(aw_count - aw_before == 1 && b_count - b_before == 1 && ar_count - ar_before == 1 && r_count - r_before == 1,
+            $sformatf("%s: %0d AW, %0d B, %0d AR and %0d R beats, expected one each", what, aw_count - aw_before,
+                      b_count - b_before, ar_count - ar_before, r_count - r_before));
+    end else begin
+      check(aw_count - aw_before == 2 && w_count - w_before == 2 && b_count - b_before == 2,
+            $sformatf("%s: %0d AW, %0d W and %0d B beats, expected two each", what, aw_count - aw_before,
+                      w_count - w_before, b_count - b_before));
+      reg_check(REG_FB_DELAY, 32'hFFFF_FFFF, second_data, {what, ": FB_DELAY"});
+    end
+    reg_check(REG_SCRATCH, 32'hFFFF_FFFF, first_data, {what, ": SCRATCH"});
+    reg_write(REG_FB_DELAY, 32'd0);
+    note($sformatf("%s: second address taken %0d aclk cycles after the first, both answered", what, second_cycle));
+  endtask
+
   task automatic run_axi();
     logic [31:0] status;
     logic [31:0] data;
@@ -1002,6 +1259,14 @@
       check(last_ar_fire == last_aw_fire, $sformatf("read address taken at %0.3f ns and write address at %0.3f ns, not on the same edge",
                                                     last_ar_fire, last_aw_fire));
     end
+
+    // WRITE ADDRESS AHEAD OF ITS DATA
+    address_ahead_of_data(0, 8, "write behind a write whose data wait 8 cycles");
+    ready_policy = 2;
+    address_ahead_of_data(0, 1, "write behind a write whose data wait 1 cycle, random BREADY");
+    ready_policy = 1;
+    address_ahead_of_data(1, 8, "read behind a write whose data wait 8 cycles, toggling RREADY");
+    ready_policy = 0;
 
     // STICKY BITS, W1C AND irq
     reg_write(REG_IRQ_EN, 32'h1 << CORR_ERR);

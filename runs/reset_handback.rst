@@ -1,0 +1,110 @@
+Reset handshakes and feedback hand-back
+=======================================
+
+Two faults sat in RTL that every level shares, ``rtl/axi_bridge.sv`` and ``rtl/capture_ctrl.sv``.
+Commit ``f27be88`` mends both in one change, so each level's layout is laid out again once.
+
+AXI handshakes after rst_n falls
+--------------------------------
+
+The bridge took its reset only from the ``core_clk`` synchroniser (two flops) through its ``aclk`` register ``bridge_reset``, and the READY and VALID registers cleared one ``aclk`` edge after that.
+AWREADY, WREADY, ARREADY and a waiting RVALID therefore stayed high for up to three ``aclk_out`` edges after ``rst_n`` fell, and a master could hand over an address and data that the reset then dropped, so its B or R response never came.
+
+The benches of releases 1.0 and 1.1 and the ECO's bench patch now check every READY and VALID output at each ``aclk_out`` edge while ``rst_n`` is low.
+On the RTL before the mend every run of both benches fails that check in the power-up reset:
+
+.. code-block:: text
+
+   fail run/test=zero_and_edges: BENCH FAIL, after: [2.849 ns] FAIL AXI READY or VALID high while rst_n is low
+     (awready 1 wready 1 bvalid 0 arready 1 rvalid 0)
+
+The mend gates the five outputs with ``rst_n`` and takes every handshake (AW, W, AR, B and R) from the gated outputs, so the bridge never counts a beat that the master did not see.
+The new path from ``rst_n`` to the five outputs is bounded with its output delay to one ``aclk`` period in modes A and B and to one ``scan_clk`` period in shift, so every ``aclk_out`` edge that comes a period after the fall sees the outputs low.
+What the fall leaves in the bridge's registers is cleared by ``bridge_reset`` within three ``aclk`` edges, and the crossing is listed with that reason in each level's configuration.
+
+On the synthesised netlist of release 1.0 at SS, before placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Bound
+     - Output delay
+     - Path
+     - Slack
+   * - ``mode_a``
+     - 1,627.6 ps
+     - 895.2 ps
+     - 84.5 ps
+     - +647.9 ps
+   * - ``mode_b``
+     - 2,034.5 ps
+     - 1,119.0 ps
+     - 84.5 ps
+     - +831.0 ps
+   * - ``shift``
+     - 10,000 ps
+     - 2,000 ps
+     - 84.5 ps
+     - +7,915.5 ps
+
+Without its own bound the path fell under the general one-core-period bound of ``rst_n``, which the output delay alone exceeds (-186.3 ps in mode B).
+
+Feedback macro clock stuck high
+-------------------------------
+
+``S_RETURN`` handed the macros back once ``write_leg_on``, the write leg's enable passed into ``core_clk``, read low.
+The leg's clock gate passes the ``fb_clk`` pulse of the edge at which its enable falls, so an ``fb_clk`` that stopped high on that edge held ``fbmem_wclk``, and with it ``fbmem_clk``, high.
+The read leg then never clocked the macros, and every read of the feedback window returned the macros' last output.
+
+The mend closes the force gate at every hand-back, which cuts a leg left high and does nothing to a leg that is already low.
+At the next capture start the force gate opens only after two ``fb_clk`` activity toggles have been seen with ``write_leg_on`` low, so the gate behind it is known to be closed.
+A two-bit counter does this, cleared by the core reset and while ``write_leg_on`` is high.
+Two toggles are needed because the toggle of the edge at which the enable fell can reach the core one cycle after ``write_leg_on``.
+A capture started while ``fb_clk`` is stopped ends at the timeout.
+It hands the macros over only where the count reached 2 before the clock stopped and no core reset has cleared it since, and then both legs are closed while the select changes.
+
+``fb_faults`` in both benches now stops ``fb_clk`` high on each of the edges E + 1 to E + 8 after the edge E that samples the record's last word, with ``FB_DELAY`` = k mod 4, then reads the record and runs a correlation with the clock still stopped.
+In the bench the write leg's enable always falls on E + 4, so that stop is the one that shows the fault:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stop edge
+     - Before the mend
+     - After the mend
+   * - E + 1 to E + 3
+     - ``FB_TIMEOUT``, 269 core cycles after the stop, record correct
+     - the same
+   * - E + 4
+     - ``CAP_DONE`` after 9 cycles, every feedback read 0, two FAIL lines
+     - ``CAP_DONE`` without ``FB_TIMEOUT``, record and correlation correct
+   * - E + 5 to E + 8
+     - ``CAP_DONE``, record correct
+     - the same
+
+.. code-block:: text
+
+   FAIL fb_clk stopped high on edge 4 after the last record sample (FB_DELAY 0): no feedback word matches the driven feedback
+   FAIL fb_clk stopped high on edge 4 after the last record sample (FB_DELAY 0): record starts at fb_clk cycle 0, expected 19883
+
+The correlation alone does not catch the fault, because the bench's reference is built from the same reads.
+The test reads 46 of the 1,024 words for each stop (the first 16, both words at each macro boundary and the last 16), which keeps the run at about 2 s of wall time.
+
+Two more steps were added after the mutation check left two new control survivors:
+
+* ``axi`` presents a write address without its data while a second write or read address is kept valid, and AWREADY and ARREADY must stay low until the first B handshake.
+  An AWREADY that ignores the full write address slice fails it.
+* ``fb_faults`` stops ``fb_clk`` with the macros on the core side, pulses ``rst_n`` and starts a capture, which must never raise ``STATUS[20]``.
+  A toggle count that reaches 2 without toggles fails it.
+
+Both were seen failing on RTL copies with the mutant made by hand, and the bench's tables list the failures.
+
+Function checks after the mend
+------------------------------
+
+With the mended RTL and the new steps, ``signoff run --only bench,mutants`` passed for releases 1.0 and 1.1: bench 17 of 17 and 18 of 18, mutants 30 of 30 over all modules at both levels and 19 of 20 in control logic, where the survivor is the correlation engine's ``S_SETUP`` match for ``order_i`` that no port can show.
+Release 1.2's bench passed 18 of 18, and lock, design and coverage passed at each level on the mended RTL.
+Release 1.2's patched synthesis now has 87,286 instances (87,266 cells and 20 macros), and the area-recovery derivative's synthesis equals it.
+
+Not yet run on the mended RTL: any layout, the netlist simulations and the sign-off runs of every level.
