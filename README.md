@@ -13,12 +13,15 @@ Release 1.0 routed with fill (flow `8a31518`).
 
 | Level | Release | Content | State |
 | --- | --- | --- | --- |
-| `dessiatine` | 1.0, commit `bc9ff98` | the block as specified, in-phase part fixed at s/2 | signed off, finding SR-1 open |
-| `dessiatine_comp` | 1.1, commit `1ff3241` for its layout and views | compensated outphasing table, power record, 22 macros, 18 cycles, own outline | signed off, SR-1 closed |
-| `dessiatine_eco1` | 1.2, commit `1e59abe` | functional ECO on release 1.0's layout, a sticky clip bit per branch | signed off: clean clone and `--release` give SIGNOFF PASS |
-| `dessiatine_dense` | 1.3, in progress | release 1.2's function in a 3:2 outline 18% smaller (die 34,701 um^2) | outline frozen, layout being built; not signed off |
+| `dessiatine` | 1.0, signed off at `bc9ff98` | the block as specified, in-phase part fixed at s/2 | RTL mended at `f27be88`, layout being rebuilt; not signed off at this commit; finding SR-1 open |
+| `dessiatine_comp` | 1.1, signed off at `1ff3241` | compensated outphasing table, power record, 22 macros, 18 cycles, own outline | RTL mended at `f27be88`, layout being rebuilt; not signed off at this commit; SR-1 closed |
+| `dessiatine_eco1` | 1.2, signed off at `1e59abe` | functional ECO on release 1.0's layout, a sticky clip bit per branch | RTL mended at `f27be88`, ECO to be applied again on the rebuilt release 1.0; not signed off at this commit; SR-1 open |
+| `dessiatine_dense` | 1.3, not released | release 1.2's function in a 3:2 outline 18% smaller (die 34,701 um^2) | outline frozen, layout not built; not signed off; SR-1 open |
 
-At `21fd364`, `make flow-current` shows every stage of each level current, and `signoff run --only lock,design,bench,mutants,coverage` passes all five checks for releases 1.0 and 1.1 (run `fn19-21fd364` in `runs/runs.csv`).
+Two faults sat in RTL that every level shares, and `f27be88` mends both (run record "Reset handshakes and feedback hand-back").
+The AXI slave kept AWREADY, WREADY, ARREADY and a waiting RVALID high for up to three `aclk_out` edges after `rst_n` fell, and took transfers that the reset then dropped; `rst_n` now gates the five outputs.
+A feedback hand-back whose `fb_clk` stopped high on the write leg's last pulse left the macro clock high, so the feedback words read back wrong; the force gate now closes at every hand-back.
+The signed-off layouts predate the mend, so every level is being laid out again from `f27be88` and no level is signed off at this commit. The figures in the sections below are those of the signed-off layouts.
 
 `make TARGET` builds release 1.0 in `build/flow`, `make TARGET BLOCK=dessiatine_comp` builds the derivative in `build/comp/`, `make TARGET BLOCK=dessiatine_eco1` builds the ECO in `build/eco1/`, after bringing release 1.0's layout up to date, and `make TARGET BLOCK=dessiatine_dense` builds the area-recovery derivative in `build/dense/`.
 
@@ -58,7 +61,7 @@ The RTL and the outline (45,967.7 um^2) are frozen at `a0d8362`, and the RTL is 
 `make signoff BLOCK=dessiatine_comp THREADS=12` from a clean clone of `1ff3241` gave SIGNOFF PASS with 29 checks passed in 4,472 s.
 `signoff run --release` at `77a38f7` (records only after `1ff3241`) gave SIGNOFF PASS with 30 checks passed in 3,478 s.
 `make signoff BLOCK=dessiatine_comp THREADS=12` from a clean clone of `d06180d` with an empty build folder rebuilt the layout in about 6.9 hours and gave SIGNOFF PASS with 29 checks passed and the same recorded figures; its final DEF and netlist are byte-identical to the signed-off ones, and its databases hold the same layout with pin access points under other ids (`runs/comp_closure.rst`, "Rebuild from an empty build folder").
-Nothing is open. The integration notes give its IR margin for the chip grid (0.89% on VDD, 0.77% on VSS).
+The integration notes give its IR margin for the chip grid (0.89% on VDD, 0.77% on VSS).
 
 | Target | Measured | Run |
 | --- | --- | --- |
@@ -87,7 +90,7 @@ Its RTL and bench are patches in `eco/`, applied to copies under `build/eco1/src
 Release 1.2 is commit `1e59abe`. `make signoff BLOCK=dessiatine_eco1 THREADS=12` from a clean clone of `1e59abe` with an empty build folder rebuilt release 1.0's layout and the ECO byte for byte (final DEF, netlist and every ECO database equal to the layout of record) and gave SIGNOFF PASS with 30 checks passed in 24,159 s, its recorded figures equal to the committed rows and every own report passing.
 `signoff run signoff/dessiatine_eco1.toml --release` at `8b60693` (records and a diagnostic script after `1e59abe`) on the same layout gave SIGNOFF PASS with 31 checks passed in 6,954 s (`runs/eco1_closure.rst`).
 An earlier run at `979ba75` failed on one bench count that `7a1d503` corrects.
-Nothing is open.
+Finding SR-1 is open, as for release 1.0, because the ECO keeps release 1.0's separator.
 
 | Target | Measured | Run |
 | --- | --- | --- |
@@ -106,18 +109,27 @@ The area-recovery derivative builds release 1.2's function (release 1.0's RTL wi
 It is specified in "Dessiatine-DPD area-recovery derivative" and answers DN-01 to DN-05 of the "Design review".
 Its synthesis equals release 1.2's patched synthesis (checked against a committed digest), and its floorplan is new: the capture macros stand as two rows of two facing pairs in the north-east with a street between the rows, and rows stop 2.16 um from every macro pin edge.
 Software sees release 1.2. The chip sees a new outline and new pin positions.
+Finding SR-1 is open, as for release 1.2, because the level builds release 1.2's function.
 
-The outline was frozen after a trial through the trees, the FF hold repair and global route (run record "Dense derivative trial"), and the layout is being built from it with `make gds BLOCK=dessiatine_dense THREADS=12`: its detailed route ended with 0 violations after 3,293 s, and the first routed setup stage read mode A setup at SS at -116.9 ps before its repair, changed 210 cells and then twice stopped its own detailed route with DRT-1231 on one scan-enable pin (`u_datapath.u_predistorter_2.g_tap[0].g_re[14]`, pin `SE`), which its retry, made for a pin on an untouched net, cannot clear. Nothing is signed off yet: the routed repair stages, fill and GDS, the sign-off run, the own reports, the hand-off views, the integration notes and the clean-clone release run are still to come.
+The outline was frozen after a trial through the trees, the FF hold repair and global route (run record "Dense derivative trial").
+A layout of the RTL before `f27be88` reached a detailed route with 0 violations (3,293 s), and its first routed setup stage read mode A setup at SS at -116.9 ps before its repair, changed 210 cells and then twice stopped its own detailed route with DRT-1231 on one scan-enable pin (`u_datapath.u_predistorter_2.g_tap[0].g_re[14]`, pin `SE`), which its retry, made for a pin on an untouched net, cannot clear.
+The level's layout work is deferred behind the mended releases, and no layout of the mended RTL is built yet. Nothing is signed off: the routed repair stages, fill and GDS, the sign-off run, the own reports, the hand-off views, the integration notes and the clean-clone release run are still to come.
 
 | Target | Measured | Run |
 | --- | --- | --- |
 | Die at most 35,400 um^2, core 3:2 (1.49 to 1.51) | die 227.070 x 152.820 um, 34,701 um^2 (42,355 um^2 for release 1.0, 18.1% less); core 222.750 x 148.500 um, 1.500 | floorplan stage at `725ead3` |
-| Function as release 1.2 | synthesis equal to release 1.2's (87,311 cells and 20 macros); lock, design, bench, mutants and coverage pass | `runs/dense_trial.rst` |
+| Function as release 1.2 | synthesis equal to release 1.2's patched synthesis of `f27be88` (87,266 cells and 20 macros) | `make synth BLOCK=dessiatine_dense` at `f27be88` |
 | Trial: no overflow, insertion within 350, 420 and 350 ps, skew within 80 ps, mode A SS within -41 ps | 0 overflow; 294.0, 328.9 and 269.8 ps, skew 34.8, 3.5 and 58.8 ps; -28.2 ps after the FF hold repair | `runs/dense_trial.rst`, trial 4 |
 | CI with four levels within 20 minutes | 1,186 s on a clean clone of `ced015f` on 8 cores of a busy machine; the level's placement chain set the time | `runs/dense_ci.rst` |
 | Sign-off in `mode_a`, `mode_b` and `shift` at SS, TT and FF | not run yet | |
 
 ## Open items
+
+Every level:
+
+* The layout is laid out again from `f27be88` and signed off again (`make signoff` with its netlist simulations and own reports, then the release run). Until then no level is signed off.
+* `STATUS[16]` (capture busy) falls one core cycle before `CAP_DONE` is set at the end of a capture, so a poll that stops at the busy bit can read `CAP_DONE` still clear. The bench reads `STATUS` once more; the RTL is unchanged.
+* The end-of-record stop test in `fb_faults` reads 46 of the 1,024 feedback words for each stop edge (the first 16, both words at each macro boundary, the last 16), to keep the run well inside the bench's time limit.
 
 Release 1.0:
 
@@ -126,9 +138,11 @@ Release 1.0:
 * `make switch-sim-fail` reported `EXPECTED FAILURE MISSING` with Verilator 5.046. This was corrected in `1adb274`, and run `switch-sims-1adb274` ("Clock-switch fault run on the final netlist") shows the expected failure at 8 of 16 offsets.
 * The rate switch run of release 1.0's bench counts a rate change made during power-up as one of its five, so it fails when the switch comes up in mode B. Release 1.0's gate-level runs never came up so, and its bench is left as it is; the ECO's copy counts from the end of power-up.
 
-Release 1.3: the routed stages, sign-off, own reports, hand-off views, integration notes and the clean-clone release run are open. After the shift hold sessions the trial read mode A setup at SS at -99.7 ps at the AXI inputs and the capture bus enables, the same classes as release 1.0 at that stage (-103.3 ps), which its routed setup stages closed.
+Release 1.3: the layout, sign-off, own reports, hand-off views, integration notes and the clean-clone release run are open, and finding SR-1 is open as for release 1.2. After the shift hold sessions the trial read mode A setup at SS at -99.7 ps at the AXI inputs and the capture bus enables, the same classes as release 1.0 at that stage (-103.3 ps), which its routed setup stages closed.
 
-Release 1.1: nothing is open. Hold at FF passes with little margin (+1.3 ps, and +0.006 ps in `shift`). The flow's databases from global route on repeat in layout but not in bytes, since the 12-thread pin access step numbers its access points in the order its threads end; making them repeat in bytes would change the global route stage of both releases, and was not done.
+Release 1.2: finding SR-1 is open, as for release 1.0.
+
+Release 1.1: hold at FF passes with little margin (+1.3 ps, and +0.006 ps in `shift`). The flow's databases from global route on repeat in layout but not in bytes, since the 12-thread pin access step numbers its access points in the order its threads end; making them repeat in bytes would change the global route stage of both releases, and was not done.
 
 ## Building and testing
 
