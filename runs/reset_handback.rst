@@ -108,3 +108,21 @@ Release 1.2's bench passed 18 of 18, and lock, design and coverage passed at eac
 Release 1.2's patched synthesis now has 87,286 instances (87,266 cells and 20 macros), and the area-recovery derivative's synthesis equals it.
 
 Not yet run on the mended RTL: any layout, the netlist simulations and the sign-off runs of every level.
+
+CI with three levels placed
+---------------------------
+
+The mend changes the placement inputs of releases 1.0 and 1.1, so CI places both against their committed digests until they are signed off again, and the area-recovery derivative is placed as before.
+``.ci/run`` on a clean clone of ``7d062ea`` with an empty HOME, on 8 of the 15 cores of this machine (``taskset -c 7-14``) while two layout runs used the others, passed in 1,442 s:
+
+.. code-block:: text
+
+   PLACE dessiatine: inputs differ from flow/ci/dessiatine.digest
+   PLACE dessiatine_comp: inputs differ from flow/ci/dessiatine_comp.digest
+   PLACE dessiatine_dense: no digest of a signed-off placement (flow/ci/dessiatine_dense.digest)
+   FUNCTION PASS dessiatine: lock n/a, design pass, bench pass, mutants pass, coverage pass (sign-off verdict PARTIAL)
+   FUNCTION PASS dessiatine_comp: lock n/a, design pass, bench pass, mutants pass, coverage pass (sign-off verdict PARTIAL)
+   FUNCTION PASS dessiatine_eco1: lock n/a, design pass, bench pass, mutants pass, coverage pass (sign-off verdict PARTIAL)
+
+That is over the specification's 20 minutes while the digests of releases 1.0 and 1.1 are stale, and they are written again at sign-off.
+Coverage there was 98.8% of lines and 97.6% of branches for release 1.0, and 98.9% and 98.1% for release 1.1, with mutants 30 of 30 and 19 of 20 in control logic at every level.

@@ -68,3 +68,5 @@ dense-trial2,hold,2.2,0,,0,,,,trial 2 at 6 threads; trial 1 with the tap halo gi
 dense-trial3-8707dcf,place,,,,,,,,trial 3 at 12 threads; 1.08 um halos and hard pin strips from the floorplan; the placement stage's check failed with DPL-0004 and DPL-0033 on 1595 end caps under the strips
 dense-trial4-725ead3,hold,-99.7,-4696,-2.27,0,,12367,,trial 4 at 12 threads; rows cut 2.16 um from macro east and west edges and 1.08 um from north and south edges; 0 overflow with 26.83% usage (M2 48.85%); insertion mode A 294.0 and 328.9 and 269.8 ps with skew 34.8 and 3.5 and 58.8 ps; mode A SS +6.9 ps after global route and -28.2 ps after the mode_a FF hold session and -99.7 ps after the shift sessions (WNS column); hold column is the last session (shift FF) on its own routes; outline frozen
 dense-trial4-guarded,hold,-28.2,,10.02,0,,,,trial 4's global route with release 1.1's guarded hold stage; the mode_a FF session added 1875 cells and reached +10.02 ps hold in three rounds; its guard then read mode A SS -28.24 ps with no hold buffer on a failing path and stopped the stage
+fn-f27be88,function,,,,,,,,lock design bench coverage pass at all four levels on the mended RTL; bench 17/17 18/18 18/18 18/18; mutants 30/30 and 19/20 control (survivor S_SETUP order_i) after the two directed steps of c152dc5
+ci-7d062ea,function,,,,,,,,clean clone .ci/run with empty HOME on 8 pinned cores of a busy machine: pass in 1442 s with releases 1.0 and 1.1 and the dense level placed (digests of 1.0 and 1.1 stale after the mend)
