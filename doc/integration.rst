@@ -3,8 +3,9 @@ Dessiatine-DPD integration notes
 
 Dessiatine-DPD is a flat ASAP7 hard block, placed four times on the chip, once per antenna path of the 4T4R transmit front end.
 Samples from the crest-factor reduction (CFR) block enter on the west edge, the two predistorted branches leave on the east edge toward the DAC transport link, the observation receiver delivers feedback on the south edge, and the register master reaches the AXI4-Lite slave on the north edge.
-The block is signed off on the layout described below.
 These notes give what chip integration needs to place, supply and time the four instances.
+The measured figures and the committed hand-off views come from the layouts signed off before commit ``f27be88``, whose RTL mend (READY and VALID gated by ``rst_n``, and the feedback force gate closed at every hand-back) every layout is being rebuilt for.
+They stand until the rebuilt layouts are signed off, and the ``rst_n`` to READY and VALID arc is not in the committed views yet.
 
 Every measured figure below comes from one layout, and each table of them names it in its title:
 
