@@ -71,10 +71,11 @@ proc snapshot_layout {} {
 # The reset synchroniser's q register holds reset_n, so its QN is reset and
 # a net behind an odd number of inverters from it is reset_n. The net is
 # taken from the D-cone of a register of the same unit, where the reset
-# tree already has a branch.
+# tree already has a branch. Release 1.0's shift hold stage can put ten hold
+# buffers behind the synchroniser, so the walk allows 32 cells.
 proc reset_root {net} {
   set inverters 0
-  for {set step 0} {$step < 12} {incr step} {
+  for {set step 0} {$step < 32} {incr step} {
     set driver NULL
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} { set driver $iterm }
