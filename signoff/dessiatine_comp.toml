@@ -59,8 +59,8 @@ reason = "rst_n is asserted asynchronously and released through a reset synchron
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
-to = ["u_axi_bridge.*"]
-reason = "rst_n gates the AXI READY and VALID outputs, and the bridge takes its handshakes from the gated outputs, so a fall starts no beat; whatever the fall leaves in the bridge's registers is cleared by its synchronised reset within three aclk edges, and a release reaches them only through those outputs, which are held low by that reset"
+to = ["u_axi_bridge.*", "_083062_", "_083063_"]
+reason = "rst_n gates the AXI READY and VALID outputs, and the bridge takes its handshakes from the gated outputs, so a fall starts no beat; _083062_ and _083063_ are two of the bridge's aclk state registers, which the synthesis of this level left without a name when it recoded the bridge's state machine (their D inputs are the bridge's next-state logic, and they are found again by that name in the synthesised netlist); whatever the fall leaves in the bridge's registers is cleared by its synchronised reset within three aclk edges, and a release reaches them only through those outputs, which are held low by that reset"
 
 [[crossing]]
 scheme = "reset"
