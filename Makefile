@@ -338,10 +338,12 @@ ci-placement-plan: | $(LEVEL_SOURCES)
 # A stage runs again only when the hash of its inputs changes, so touching a
 # file or rebuilding an identical netlist costs nothing. Each stage's inputs
 # and settings are named once, for its hash rule and for make flow-current.
+# The functional ECO's make brings release 1.0's stages up to date with a make of its own, so two makes
+# may hash the same stage at once; the lock keeps one from comparing the other's half-written file.
 define hash_inputs
 	@mkdir -p $(HASH_DIR) $(LOG_DIR)
-	@{ sha256sum $(1); echo "$(2)"; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@flock $(HASH_DIR)/.lock sh -c '{ sha256sum $(1); echo "$(2)"; } > $@.new; \
+	  if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi'
 endef
 
 synth_inputs = $(RTL_FILES) flow/lib/synth.tcl $(COMMON_TCL)
@@ -648,6 +650,8 @@ cell-report:
 # committed views with them. The netlist simulations run beside the full run, and they and the
 # clock report read the SPEF of that same extraction.
 SIGNOFF_DIR := build/signoff/$(BLOCK)
+# SIGNOFF_FLAGS adds to the full run, for example --release, or -j to share the machine with another run.
+SIGNOFF_FLAGS ?=
 HANDOFF_PARASITICS := build/signoff/$(BLOCK)-parasitics
 $(HANDOFF_PARASITICS)/parasitics/SS.spef: $(FINAL_GDS)
 	signoff run signoff/$(BLOCK).toml --only parasitics --out $(HANDOFF_PARASITICS)
@@ -660,7 +664,7 @@ signoff: $(FINAL_GDS)
 	mkdir -p $(LOG_DIR); \
 	{ $(MAKE) --no-print-directory netlist-sims SDF_SPEF=$(HANDOFF_PARASITICS)/parasitics/SS.spef > $(LOG_DIR)/netlist_sims.log 2>&1 \
 	  && echo 0 > $(LOG_DIR)/netlist_sims.status || echo 1 > $(LOG_DIR)/netlist_sims.status; } & \
-	signoff run signoff/$(BLOCK).toml --record || status=1; \
+	signoff run signoff/$(BLOCK).toml --record $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory clock-report CLOCK_DB=$(FINAL_DB) SPEF=$(HANDOFF_PARASITICS)/parasitics/SS.spef || status=1; \
 	$(MAKE) --no-print-directory cell-report || status=1; \
 	$(MAKE) --no-print-directory handoff-compare || status=1; \
