@@ -348,7 +348,7 @@ endef
 
 synth_inputs = $(RTL_FILES) flow/lib/synth.tcl $(COMMON_TCL)
 synth_settings = TAPS=$(TAPS)
-floorplan_inputs = $(SYNTH_NETLIST) $(SDC_FILES) $(FLOORPLAN_STAGE_TCL) flow/$(BLOCK)/floorplan.tcl \
+floorplan_inputs = $(SYNTH_NETLIST) $(SDC_FILES) $(FLOORPLAN_STAGE_TCL) flow/$(BLOCK)/floorplan.tcl flow/$(BLOCK)/outline.tcl \
   $(CLOCK_TCL) $(OPEN_TCL)
 pdn_inputs = $(FLOORPLAN_DB) flow/lib/pdn.tcl $(PDN_TCL) $(OPEN_TCL)
 global_place_inputs = $(PDN_DB) $(SDC_FILES) flow/lib/global_place.tcl flow/scan/swap.tcl $(OPEN_TCL)

@@ -28,6 +28,12 @@ set core_rows [expr {round(sqrt($core_area / $aspect) / $row_height)}]
 set core_height [expr {$row_height * $core_rows}]
 set core_sites [expr {round($core_height * $aspect / $site_width)}]
 set core_width [expr {$site_width * $core_sites}]
+# The outline is frozen, so the sizing above is only printed and the level's frozen core is used.
+puts [format "OUTLINE at the planned utilisation: core %d sites x %d rows" $core_sites $core_rows]
+source flow/dessiatine_dense/outline.tcl
+lassign $frozen_core core_width core_height
+set core_rows [expr {round($core_height / $row_height)}]
+set core_sites [expr {round($core_width / $site_width)}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "OUTLINE cells %.0f um2, macros %.0f um2, core %d sites x %d rows, %.3f x %.3f um, die %.3f x %.3f um (%.0f um2), starting utilisation %.1f%%" \

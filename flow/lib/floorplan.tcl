@@ -22,8 +22,13 @@ set row_height 0.270
 set core_area [expr {($cell_area + $macro_area) / $utilisation}]
 set core_height [expr {$row_height * round(sqrt($core_area / $aspect) / $row_height)}]
 set core_width [expr {$site_width * round($core_height * $aspect / $site_width)}]
-puts [format "OUTLINE cells %.0f um2, macros %.0f um2, core %.3f x %.3f um" \
+puts [format "OUTLINE cells %.0f um2, macros %.0f um2, core %.3f x %.3f um at the planned utilisation" \
   $cell_area $macro_area $core_width $core_height]
+# The level's outline is frozen, so it keeps it whatever the cells now need.
+source flow/$design/outline.tcl
+lassign $frozen_core core_width core_height
+puts [format "OUTLINE frozen core %.3f x %.3f um, starting utilisation %.1f%%" $core_width $core_height \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 [expr {$core_width + 2 * $core_margin}] [expr {$core_height + 2 * $core_margin}]] \
