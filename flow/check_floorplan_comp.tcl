@@ -25,6 +25,14 @@ set core [$block getCoreArea]
 set die [$block getDieArea]
 set core_width [microns [$core dx]]
 set core_height [microns [$core dy]]
+# The outline froze with the derivative's RTL at a0d8362: die 261.522 x 175.770 um, core 257.202 x 171.450 um 2.16 um inside it.
+set frozen {261.522 175.770 257.202 171.450 2.160}
+set built [list [microns [$die dx]] [microns [$die dy]] $core_width $core_height [microns [$core xMin]]]
+if {[$die xMin] != 0 || [$die yMin] != 0 || [microns [$core yMin]] != [microns [$core xMin]] ||
+    [join [lmap value $built {format %.3f $value}]] ne [join [lmap value $frozen {format %.3f $value}]]} {
+  fail [format "die is %.3f x %.3f um and core %.3f x %.3f um at %.3f um, frozen die %.3f x %.3f um and core %.3f x %.3f um at %.3f um" \
+    {*}$built {*}$frozen]
+}
 if {abs($core_width / $core_height - $aspect) > 0.02} {
   fail [format "core is %.1f x %.1f um, aspect %.3f, planned %.2f with the long side east-west" \
     $core_width $core_height [expr {$core_width / $core_height}] $aspect]
