@@ -107,7 +107,7 @@ With the mended RTL and the new steps, ``signoff run --only bench,mutants`` pass
 Release 1.2's bench passed 18 of 18, and lock, design and coverage passed at each level on the mended RTL.
 Release 1.2's patched synthesis now has 87,286 instances (87,266 cells and 20 macros), and the area-recovery derivative's synthesis equals it.
 
-Not yet run on the mended RTL: any layout, the netlist simulations and the sign-off runs of every level.
+Not yet run on the mended RTL at that point: any layout, the netlist simulations and the sign-off runs of every level.
 
 CI with three levels placed
 ---------------------------
@@ -126,3 +126,46 @@ The mend changes the placement inputs of releases 1.0 and 1.1, so CI places both
 
 That is over the specification's 20 minutes while the digests of releases 1.0 and 1.1 are stale, and they are written again at sign-off.
 Coverage there was 98.8% of lines and 97.6% of branches for release 1.0, and 98.9% and 98.1% for release 1.1, with mutants 30 of 30 and 19 of 20 in control logic at every level.
+
+Layouts of the mended RTL
+-------------------------
+
+The first layouts of the mended RTL, release 1.0 and release 1.1 from ``f27be88`` and release 1.2's ECO on that release 1.0, reached their GDS with the flow as it was.
+``signoff run --only timing,crossings`` on release 1.0 passed slack on 54 of 54 items and failed crossings: ``rst_n`` now reaches two ``aclk`` registers of the bridge that the synthesis left unnamed when it recoded the bridge's state machine (``_081333_`` and ``_081334_``, ``_083062_`` and ``_083063_`` in release 1.1).
+Their D inputs are the bridge's next-state logic, so they belong to the listed crossing ``rst_n`` to ``u_axi_bridge.*``.
+``76ceeb0`` names them in that crossing in each configuration, with the names of each level's synthesis, and ``signoff run --only crossings`` then passed on all three layouts.
+
+The hand-off views built from those layouts then showed that both outlines had moved.
+The floorplan stage sized the core from the synthesised cell area at the planned utilisation, and the mend changed the cell area, so the rounded core changed with it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Frozen die (um)
+     - Die of the first layouts of ``f27be88`` (um)
+   * - release 1.0
+     - 250.992 x 168.750 (42,354.9 um^2)
+     - 251.370 x 169.020 (42,486.6 um^2)
+   * - release 1.1
+     - 261.522 x 175.770 (45,967.7 um^2)
+     - 261.090 x 175.500 (45,821.3 um^2)
+
+Both are outside the locked die-area goals, and a moved outline moves every pin the chip sees.
+The partial run did not judge goals, and the floorplan checks only judged the aspect ratio, so neither had shown it.
+``f7e31c6`` gives each level its frozen outline in ``flow/LEVEL/outline.tcl``; the stage still prints the size that the cells would now give (release 1.0 247.050 x 164.700 um of core, release 1.1 256.770 x 171.180 um) and then uses the frozen core.
+The area-recovery derivative reads its frozen outline the same way.
+``04657ad`` makes the floorplan checks of releases 1.0 and 1.1 compare the die and core with the frozen outline, written in each check on its own.
+On the placements of the first layouts both checks fail on that item alone:
+
+.. code-block:: text
+
+   FAIL die is 251.370 x 169.020 um and core 247.050 x 164.700 um at 2.160 um, frozen die 250.992 x 168.750 um and core 246.672 x 164.430 um at 2.160 um
+   FAIL die is 261.090 x 175.500 um and core 256.770 x 171.180 um at 2.160 um, frozen die 261.522 x 175.770 um and core 257.202 x 171.450 um at 2.160 um
+
+On the placements of the second layouts, built from the frozen outlines, both checks pass (utilisation 55.3% and 55.1%).
+The first layouts were set aside, and both levels were laid out again from the floorplan on 12 threads each, side by side.
+
+While the views were being built, release 1.2's make and release 1.0's make hashed release 1.0's hold stage at the same time, and one read the other's half-written hash file as a changed input and started the stage again.
+The stage was stopped before it wrote a database, and the hash, recomputed from unchanged inputs, was equal to the one it had replaced.
+``cef5c0f`` writes every stage hash under a lock.

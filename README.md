@@ -128,7 +128,7 @@ The level's layout work is deferred behind the mended releases, and no layout of
 Every level:
 
 * The layout is laid out again from `f27be88` and signed off again (`make signoff` with its netlist simulations and own reports, then the release run). Until then no level is signed off.
-* Release 1.0's layout was rebuilt from `f27be88` to the GDS (detailed route 0 violations). `signoff run --only timing,crossings` on it passed slack 54 of 54 items, electrical, parasitics and corners, and failed crossings on two bridge state registers that Yosys's FSM recoding left unnamed (`_081333_`, `_081334_`), which `rst_n` now reaches; they are still to be listed or named. The full sign-off has not run.
+* The first layouts of `f27be88` moved the frozen outlines of releases 1.0 and 1.1, because the floorplan stage sized the core from the cell area. Each level now reads its frozen outline (`f7e31c6`), the floorplan checks compare it (`04657ad`), and both levels are being laid out again from the floorplan (run record "Reset handshakes and feedback hand-back"). The crossing `rst_n` to the bridge names the two registers that each level's synthesis left unnamed (`76ceeb0`).
 * `STATUS[16]` (capture busy) falls one core cycle before `CAP_DONE` is set at the end of a capture, so a poll that stops at the busy bit can read `CAP_DONE` still clear. The bench reads `STATUS` once more; the RTL is unchanged.
 * The end-of-record stop test in `fb_faults` reads 46 of the 1,024 feedback words for each stop edge (the first 16, both words at each macro boundary, the last 16), to keep the run well inside the bench's time limit.
 
