@@ -258,6 +258,11 @@ global_route -end_incremental -allow_congestion -congestion_report_file $report_
 # wire blocks its only access point once new cells stand beside it. The pin
 # is read from this session's log, its net's wire is destroyed, and the
 # route runs again.
+# It can also stop with DRT-0206 after its first round, when its connectivity
+# walk finds a net whose routed shapes do not reach one of its pins (release
+# 1.0's first setup stage at f7e31c6: s_axi_wdata[13], from its north port to
+# a hold buffer). That net's wire is destroyed the same way, so the route
+# draws it again from its guides.
 # With nothing changed, the router is not run.
 set attempts 0
 while {$rerouted > 0 && [catch {detailed_route -output_drc $report_dir/eco_${tag}_drc.rpt -droute_end_iter 16 -or_seed 1 -verbose 1} message]} {
@@ -266,8 +271,25 @@ while {$rerouted > 0 && [catch {detailed_route -output_drc $report_dir/eco_${tag
   set log [read $channel]
   close $channel
   set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log]
-  if {$attempts > 4 || [llength $pins] == 0} {
+  set breaks [regexp -all -inline {checkConnectivity break, net (\S+)} $log]
+  if {$attempts > 4 || ([llength $pins] == 0 && [llength $breaks] == 0)} {
     error "ECO detailed route failed: $message"
+  }
+  # The last stop in the log is this attempt's.
+  if {[string last "checkConnectivity break" $log] > [string last "DRT-1231\] Pin" $log]} {
+    set net_name [lindex $breaks end]
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $net_name]]
+    }
+    if {$net eq "NULL"} {
+      error "ECO detailed route failed on net $net_name, which is not in the database"
+    }
+    puts "ECO route attempt $attempts stopped with a connectivity break on [$net getName], destroying its wire"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    continue
   }
   # The log escapes the brackets of a name, which the database may or may not keep.
   set pin [lindex $pins end]
