@@ -136,12 +136,37 @@ if {$repair eq "setup"} {
       insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net $port -location [list $x $y] -buffer_name ${port}_port_buffer
     }
   }
+  # A port's net that this stage reroutes can lose its port pin: the router
+  # left s_axi_wdata[30] unconnected in the run after 3e34754, and in release
+  # 1.0's first setup stage at 4f3981b it stopped with DRT-0206 on 13 north
+  # AXI ports after the repair had resized the hold buffers on them, again at
+  # each attempt. The setup repair therefore leaves every signal port's net
+  # and the cells on it as they are (dont_touch while it runs); scan_en and
+  # test_mode are buffered above and stay free. Hold repair is not limited.
+  set port_locked {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$bterm getName] in {scan_en test_mode}} { continue }
+    if {[$bterm getSigType] ne "SIGNAL"} { continue }
+    foreach object [concat [list $net] [lmap iterm [$net getITerms] {$iterm getInst}]] {
+      if {![$object isDoNotTouch] && $object ni $port_locked} {
+        lappend port_locked $object
+      }
+    }
+  }
+  foreach object $port_locked {
+    $object setDoNotTouch 1
+  }
+  puts "ECO [llength $port_locked] port nets and cells on them left as they are"
   # The repair leaves a net that a case analysis holds constant alone, so the
   # two ports are released while it runs and held again for the setup repair.
   unset_case_analysis [get_ports {scan_en test_mode}]
   repair_design -slew_margin 10 -cap_margin 10
   set_case_analysis 0 [get_ports {scan_en test_mode}]
   repair_timing -setup -setup_margin 3 -repair_tns 100 -max_utilization 80 -skip_last_gasp
+  foreach object $port_locked {
+    $object setDoNotTouch 0
+  }
 } else {
   # One call can stop with misses left (RSZ-0064) that a second call repairs,
   # as in the shift SS hold session of the run after 3e34754, so it runs up
