@@ -169,3 +169,29 @@ The first layouts were set aside, and both levels were laid out again from the f
 While the views were being built, release 1.2's make and release 1.0's make hashed release 1.0's hold stage at the same time, and one read the other's half-written hash file as a changed input and started the stage again.
 The stage was stopped before it wrote a database, and the hash, recomputed from unchanged inputs, was equal to the one it had replaced.
 ``cef5c0f`` writes every stage hash under a lock.
+
+Release 1.0's first routed setup stage on the frozen outline
+------------------------------------------------------------
+
+Release 1.0's layout of ``f7e31c6`` reached its detailed route with 0 violations.
+Its first routed setup stage read mode A setup at SS at -83.8 ps before the repair, at ``u_axi_bridge.aw_address[6]``, an AXI input path, and then could not route its changes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage script
+     - Repair
+     - Route
+   * - ``f7e31c6``
+     - 84 cells changed, 23 added, 1,266 nets to route again
+     - 2,533 markers after the first round, then DRT-0206 on ``s_axi_wdata[13]``: the route did not reach its north port pin
+   * - ``4f3981b`` (a connectivity break destroys that net's wire and routes again)
+     - the same
+     - second attempt: 5,419 markers after the first round and DRT-0206 on 13 north AXI port nets; stopped
+   * - ``eb10533`` (signal port nets and the cells on them left out of the setup repair)
+     - 83 cells changed, 23 added, 1,256 nets to route again; mode A SS +2.2 ps
+     - after one more DRT-0206 (``s_axi_wstrb[2]``), 16 rounds ended with 163 markers (58 shorts), 90 of them in x 30 to 60 um, y 150 to 169 um, the north-west corner beside the AXI pins
+
+The cells that the repair changed in that corner are hold buffers on the AXI input paths: it swaps them to SLVT or sizes them up, and the legaliser moves the larger ones by up to 13.8 um among the bridge's cells and the AXI pins' routes.
+So the routed setup repair undoes hold buffers that the hold sessions placed on the same paths, in the most crowded corner of the block.
+The stage was stopped, its database was removed so that make builds it again, and release 1.0's layout and release 1.2's ECO on it were not built further.

@@ -13,9 +13,9 @@ Release 1.0 routed with fill (flow `8a31518`).
 
 | Level | Release | Content | State |
 | --- | --- | --- | --- |
-| `dessiatine` | 1.0, signed off at `bc9ff98` | the block as specified, in-phase part fixed at s/2 | RTL mended at `f27be88`, layout being rebuilt; not signed off at this commit; finding SR-1 open |
-| `dessiatine_comp` | 1.1, signed off at `1ff3241` | compensated outphasing table, power record, 22 macros, 18 cycles, own outline | RTL mended at `f27be88`, layout being rebuilt; not signed off at this commit; SR-1 closed |
-| `dessiatine_eco1` | 1.2, signed off at `1e59abe` | functional ECO on release 1.0's layout, a sticky clip bit per branch | RTL mended at `f27be88`, ECO to be applied again on the rebuilt release 1.0; not signed off at this commit; SR-1 open |
+| `dessiatine` | 1.0, signed off at `bc9ff98` | the block as specified, in-phase part fixed at s/2 | RTL mended at `f27be88`; layout on the frozen outline routed, its first routed setup stage does not route yet; not signed off at this commit; finding SR-1 open |
+| `dessiatine_comp` | 1.1, signed off at `1ff3241` | compensated outphasing table, power record, 22 macros, 18 cycles, own outline | RTL mended at `f27be88`; layout on the frozen outline built to the GDS and in sign-off; not signed off at this commit; SR-1 closed |
+| `dessiatine_eco1` | 1.2, signed off at `1e59abe` | functional ECO on release 1.0's layout, a sticky clip bit per branch | RTL mended at `f27be88`; ECO waits for the rebuilt release 1.0; not signed off at this commit; SR-1 open |
 | `dessiatine_dense` | 1.3, not released | release 1.2's function in a 3:2 outline 18% smaller (die 34,701 um^2) | outline frozen, layout not built; not signed off; SR-1 open |
 
 Two faults sat in RTL that every level shares, and `f27be88` mends both (run record "Reset handshakes and feedback hand-back").
@@ -128,6 +128,7 @@ The level's layout work is deferred behind the mended releases, and no layout of
 Every level:
 
 * The layout is laid out again from `f27be88` and signed off again (`make signoff` with its netlist simulations and own reports, then the release run). Until then no level is signed off.
+* Release 1.0's first routed setup stage on the frozen outline does not route: its repair swaps and sizes up hold buffers on the AXI input paths, the legaliser moves them by up to 13.8 um in the crowded north-west corner, and the route either lost north port pins (DRT-0206) or, with port nets left out of the repair (`eb10533`), ended with 163 markers. The stage was stopped and release 1.2's ECO was not applied (run record "Reset handshakes and feedback hand-back").
 * The first layouts of `f27be88` moved the frozen outlines of releases 1.0 and 1.1, because the floorplan stage sized the core from the cell area. Each level now reads its frozen outline (`f7e31c6`), the floorplan checks compare it (`04657ad`), and both levels are being laid out again from the floorplan (run record "Reset handshakes and feedback hand-back"). The crossing `rst_n` to the bridge names the two registers that each level's synthesis left unnamed (`76ceeb0`).
 * `STATUS[16]` (capture busy) falls one core cycle before `CAP_DONE` is set at the end of a capture, so a poll that stops at the busy bit can read `CAP_DONE` still clear. The bench reads `STATUS` once more; the RTL is unchanged.
 * The end-of-record stop test in `fb_faults` reads 46 of the 1,024 feedback words for each stop edge (the first 16, both words at each macro boundary, the last 16), to keep the run well inside the bench's time limit.
