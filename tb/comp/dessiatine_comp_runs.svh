@@ -276,7 +276,10 @@
   task automatic run_rate_switch();
     logic [31:0] status;
     longint stops_before;
+    longint stops_start;
     power_up();
+    // A switch that comes up in mode B is set to mode A by power_up, with a stop of its own.
+    stops_start = stops_seen;
     load_case("law");
     program_table(0);
     feed_line = 0;
@@ -330,8 +333,8 @@
     set_run(1);
     wait_steps(300);
     junk_enable = 0;
-    note($sformatf("rate switch run saw %0d core_clk stops", stops_seen));
-    check(stops_seen == 5, $sformatf("%0d core_clk stops for five rate changes", stops_seen));
+    note($sformatf("rate switch run saw %0d core_clk stops after power-up", stops_seen - stops_start));
+    check(stops_seen - stops_start == 5, $sformatf("%0d core_clk stops for five rate changes", stops_seen - stops_start));
   endtask
 
   // CAPTURE AND CORRELATION
