@@ -138,7 +138,7 @@ Release 1.0:
 * Finding SR-1: the branch form fixes the in-phase part at s/2, so a compensated table cannot keep a constant envelope. It stays a strict expected failure in the model tests, and the derivative closes it.
 * The cell count is about 80% over the planned 50,000, because each 16 x 16 product maps to about 1,600 cells against the 900 the plan assumed. TAPS = 3 would give about 98,000 at synthesis, so TAPS stays at 2.
 * `make switch-sim-fail` reported `EXPECTED FAILURE MISSING` with Verilator 5.046. This was corrected in `1adb274`, and run `switch-sims-1adb274` ("Clock-switch fault run on the final netlist") shows the expected failure at 8 of 16 offsets.
-* The rate switch run of release 1.0's bench counts a rate change made during power-up as one of its five, so it fails when the switch comes up in mode B. Release 1.0's gate-level runs never came up so, and its bench is left as it is; the ECO's copy counts from the end of power-up.
+* The rate switch run of release 1.0's bench counts a rate change made during power-up as one of its five, so it fails when the switch comes up in mode B. Release 1.0's gate-level runs never came up so, and its bench is left as it is; the ECO's copy counts from the end of power-up, and so does release 1.1's since `079ab7f`, whose gate-level run of seed 2 on the rebuilt layout came up in mode B and counted 6 stops.
 
 Release 1.3: the layout, sign-off, own reports, hand-off views, integration notes and the clean-clone release run are open, and finding SR-1 is open as for release 1.2. After the shift hold sessions the trial read mode A setup at SS at -99.7 ps at the AXI inputs and the capture bus enables, the same classes as release 1.0 at that stage (-103.3 ps), which its routed setup stages closed.
 
