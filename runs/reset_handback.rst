@@ -195,3 +195,45 @@ Its first routed setup stage read mode A setup at SS at -83.8 ps before the repa
 The cells that the repair changed in that corner are hold buffers on the AXI input paths: it swaps them to SLVT or sizes them up, and the legaliser moves the larger ones by up to 13.8 um among the bridge's cells and the AXI pins' routes.
 So the routed setup repair undoes hold buffers that the hold sessions placed on the same paths, in the most crowded corner of the block.
 The stage was stopped, its database was removed so that make builds it again, and release 1.0's layout and release 1.2's ECO on it were not built further.
+
+Release 1.1 signed off again
+----------------------------
+
+Release 1.1's layout of ``f7e31c6`` routed with 0 violations, and its routed repair stages ran without a route stop (mode A SS +3.5 ps after the last one).
+Its hand-off views were written again (``cd3d538``): the pin file is unchanged, the LEF's obstructions follow the new routes, and each Liberty view gains the ``rst_n`` arcs to the five READY and VALID outputs. The SDC slack comparison passed.
+``signoff run --only timing --record`` renewed its timing rows (``8fb8ecb``): 45 exceptions, since the ``rst_n`` bound adds three.
+
+The first full run at ``8fb8ecb`` failed ``gatesim`` on one item.
+The gate-level rate switch run of seed 2 came up in mode B, and the bench counted the power-up change to mode A as one of its five rate changes:
+
+.. code-block:: text
+
+   [125.831 ns] the switch came up in mode B
+   [4456.217 ns] FAIL 6 core_clk stops for five rate changes
+
+Release 1.0's bench has the same count, listed in the README, and release 1.2's copy counts from the end of power-up.
+``079ab7f`` makes release 1.1's run file count the same way.
+Every other item of that run that had finished had passed.
+
+At ``079ab7f``, side by side with ``-j 7`` each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+     - Time
+   * - ``make signoff BLOCK=dessiatine_comp THREADS=12 SIGNOFF_FLAGS="-j 7"`` (``--record``)
+     - SIGNOFF PASS, 29 passed; netlist simulations and own reports pass
+     - 3,709 s
+   * - ``signoff run signoff/dessiatine_comp.toml --release -j 7 --out build/signoff/dessiatine_comp-release``
+     - SIGNOFF PASS, 30 passed
+     - 3,496 s
+
+Figures of the full run: setup at SS +3.5, +200.9 and +325.5 ps (mode A, mode B, shift); hold at SS, TT and FF +25.2, +13.9 and +3.6 ps in modes A and B, +5.2, +4.1 and +3.6 ps in shift.
+The worst slew is 286.2 ps against 320 ps, and clock pins see 46.9 ps.
+Static IR drop is 2.12% on VDD and 2.23% on VSS, and the power is 135.1 mW. Both are estimates, since the SRAM views are typical only.
+It has 96,728 placed cells (89,655 synthesised), 2.1% of them SLVT, at 56.6% utilisation in the frozen outline. Lines are 98.9% covered and branches 98.1%. Mutants: 100%, and 95% in control logic.
+Insertion at SS in mode A is 325.9 ps for ``core_clk`` (skew 54.6 ps), 350.9 ps for ``aclk`` (8.5) and 278.7 ps for ``fb_clk`` (69.1); mode B is 333.0 and 357.9 ps.
+The scan runs show 8 chains of 1,051 to 1,052 registers with 0 wrong bits. The clock switch passes 16 of 16 offsets with zero delay and with SDF at SS, TT and FF. The four-state reset passes on RTL and netlist, and the 11 hand-off files are equal.
+``--record`` renewed the rows for cell area, power, synthesised cells and wire length, each within 2% of the rows that the release run compared.

@@ -70,3 +70,4 @@ dense-trial4-725ead3,hold,-99.7,-4696,-2.27,0,,12367,,trial 4 at 12 threads; row
 dense-trial4-guarded,hold,-28.2,,10.02,0,,,,trial 4's global route with release 1.1's guarded hold stage; the mode_a FF session added 1875 cells and reached +10.02 ps hold in three rounds; its guard then read mode A SS -28.24 ps with no hold buffer on a failing path and stopped the stage
 fn-f27be88,function,,,,,,,,lock design bench coverage pass at all four levels on the mended RTL; bench 17/17 18/18 18/18 18/18; mutants 30/30 and 19/20 control (survivor S_SETUP order_i) after the two directed steps of c152dc5
 ci-7d062ea,function,,,,,,,,clean clone .ci/run with empty HOME on 8 pinned cores of a busy machine: pass in 1442 s with releases 1.0 and 1.1 and the dense level placed (digests of 1.0 and 1.1 stale after the mend)
+signoff-comp-079ab7f,signoff,3.5,,3.6,0,0,12585.4,96728,make signoff BLOCK=dessiatine_comp at 079ab7f on the layout of f7e31c6 (frozen outline; mended RTL): SIGNOFF PASS 29 passed in 3709 s; --release beside it SIGNOFF PASS 30 passed in 3496 s; IR 2.12/2.23% and 135.1 mW (estimates)

@@ -17,7 +17,7 @@ dessiatine,wire_length_um,608287
 dessiatine_comp,bench_envelope_error_pct,0.278
 dessiatine_comp,bench_latency_cycles,18
 dessiatine_comp,bench_samples_per_cycle,1
-dessiatine_comp,cell_area_um2,12600.4
+dessiatine_comp,cell_area_um2,12585.4
 dessiatine_comp,core_area_um2,44097.3
 dessiatine_comp,die_area_um2,45967.7
 dessiatine_comp,excepted_endpoints,3859
@@ -25,11 +25,11 @@ dessiatine_comp,exceptions,45
 dessiatine_comp,hold_slack_ns,0.003609
 dessiatine_comp,max_delays_ns,15.4931
 dessiatine_comp,period_ns,0.8138
-dessiatine_comp,power_mw,135.096
+dessiatine_comp,power_mw,135.086
 dessiatine_comp,setup_slack_ns,0.003533
-dessiatine_comp,synth_cells,89751
+dessiatine_comp,synth_cells,89655
 dessiatine_comp,timed_endpoints,64453
-dessiatine_comp,wire_length_um,641769
+dessiatine_comp,wire_length_um,642964
 dessiatine_eco1,bench_latency_cycles,17
 dessiatine_eco1,bench_samples_per_cycle,1
 dessiatine_eco1,cell_area_um2,12228.8

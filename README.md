@@ -14,14 +14,14 @@ Release 1.0 routed with fill (flow `8a31518`).
 | Level | Release | Content | State |
 | --- | --- | --- | --- |
 | `dessiatine` | 1.0, signed off at `bc9ff98` | the block as specified, in-phase part fixed at s/2 | RTL mended at `f27be88`; layout on the frozen outline routed, its first routed setup stage does not route yet; not signed off at this commit; finding SR-1 open |
-| `dessiatine_comp` | 1.1, signed off at `1ff3241` | compensated outphasing table, power record, 22 macros, 18 cycles, own outline | RTL mended at `f27be88`; layout on the frozen outline built to the GDS and in sign-off; not signed off at this commit; SR-1 closed |
+| `dessiatine_comp` | 1.1, signed off at `079ab7f` | compensated outphasing table, power record, 22 macros, 18 cycles, own outline | RTL mended at `f27be88`; layout on the frozen outline signed off (`make signoff` and `--release`); SR-1 closed |
 | `dessiatine_eco1` | 1.2, signed off at `1e59abe` | functional ECO on release 1.0's layout, a sticky clip bit per branch | RTL mended at `f27be88`; ECO waits for the rebuilt release 1.0; not signed off at this commit; SR-1 open |
 | `dessiatine_dense` | 1.3, not released | release 1.2's function in a 3:2 outline 18% smaller (die 34,701 um^2) | outline frozen, layout not built; not signed off; SR-1 open |
 
 Two faults sat in RTL that every level shares, and `f27be88` mends both (run record "Reset handshakes and feedback hand-back").
 The AXI slave kept AWREADY, WREADY, ARREADY and a waiting RVALID high for up to three `aclk_out` edges after `rst_n` fell, and took transfers that the reset then dropped; `rst_n` now gates the five outputs.
 A feedback hand-back whose `fb_clk` stopped high on the write leg's last pulse left the macro clock high, so the feedback words read back wrong; the force gate now closes at every hand-back.
-The signed-off layouts predate the mend, so every level is being laid out again from `f27be88` and no level is signed off at this commit. The figures in the sections below are those of the signed-off layouts.
+Release 1.1 is laid out again from the mended RTL and signed off at `079ab7f`. Releases 1.0 and 1.2 are not signed off at this commit: release 1.0's new layout stops in its first routed setup stage, and release 1.2's ECO waits for it. The figures in their sections are those of their layouts signed off before the mend.
 
 `make TARGET` builds release 1.0 in `build/flow`, `make TARGET BLOCK=dessiatine_comp` builds the derivative in `build/comp/`, `make TARGET BLOCK=dessiatine_eco1` builds the ECO in `build/eco1/`, after bringing release 1.0's layout up to date, and `make TARGET BLOCK=dessiatine_dense` builds the area-recovery derivative in `build/dense/`.
 
@@ -58,28 +58,28 @@ It also records the predistorter's own p16 beside each captured sample.
 It is specified in "Dessiatine-DPD compensated derivative" and answers the "Design review" (CR-1 to CR-6, DV-01 to DV-03).
 The RTL and the outline (45,967.7 um^2) are frozen at `a0d8362`, and the RTL is unchanged since `115f4c4`.
 
-`make signoff BLOCK=dessiatine_comp THREADS=12` from a clean clone of `1ff3241` gave SIGNOFF PASS with 29 checks passed in 4,472 s.
-`signoff run --release` at `77a38f7` (records only after `1ff3241`) gave SIGNOFF PASS with 30 checks passed in 3,478 s.
-`make signoff BLOCK=dessiatine_comp THREADS=12` from a clean clone of `d06180d` with an empty build folder rebuilt the layout in about 6.9 hours and gave SIGNOFF PASS with 29 checks passed and the same recorded figures; its final DEF and netlist are byte-identical to the signed-off ones, and its databases hold the same layout with pin access points under other ids (`runs/comp_closure.rst`, "Rebuild from an empty build folder").
+Release 1.1 is signed off again on its layout of `f7e31c6` (mended RTL of `f27be88`, frozen outline), with the bench of `079ab7f`.
+`make signoff BLOCK=dessiatine_comp THREADS=12 SIGNOFF_FLAGS="-j 7"` at `079ab7f` gave SIGNOFF PASS with 29 checks passed in 3,709 s, with the netlist simulations and own reports passing, and `signoff run --release` beside it at the same commit gave SIGNOFF PASS with 30 checks passed in 3,496 s (run record "Reset handshakes and feedback hand-back").
+Its earlier sign-off at `1ff3241` is in the run record "Compensated derivative closure".
 The integration notes give its IR margin for the chip grid (0.89% on VDD, 0.77% on VSS).
 
 | Target | Measured | Run |
 | --- | --- | --- |
 | One sample per core cycle, latency at most 20 cycles | 1.000 samples per cycle, 18 cycles | `runs/comp_closure.rst` |
 | Branch envelope at most 0.6% of r0 | 0.278% (address 3), 0.252% elsewhere, angle within 0.120 degrees | `tb/comp/README.rst` (`bedf808`) |
-| Setup at SS, mode A, mode B, shift | +6.5, +200.2 and +646.7 ps | `runs/comp_closure.rst` |
-| Hold at SS, TT and FF | modes A and B +23.0, +14.0 and +1.3 ps, shift +25.6, +10.0 and +0.006 ps | same |
-| Slew limits, clock-pin slew | worst slew 287.2 ps at SS against 320, clock pins 47.8 ps | same |
-| Insertion and skew | mode A 336.7, 374.2 and 284.0 ps, mode B 337.7, 375.2 and 284.0 ps; skew 59.2, 3.6 and 64.2 ps | same |
-| SLVT at most 28% of cells | 1.8% (1,763 of 96,900 cells) | same |
-| Static IR drop within 3% per rail | VDD 2.11%, VSS 2.23% (estimates) | same |
+| Setup at SS, mode A, mode B, shift | +3.5, +200.9 and +325.5 ps | `make signoff` and `--release` at `079ab7f` |
+| Hold at SS, TT and FF | modes A and B +25.2, +13.9 and +3.6 ps, shift +5.2, +4.1 and +3.6 ps | same |
+| Slew limits, clock-pin slew | worst slew 286.2 ps at SS against 320, clock pins 46.9 ps | same |
+| Insertion and skew | mode A 325.9, 350.9 and 278.7 ps, mode B 333.0, 357.9 and 278.7 ps; skew 54.6, 8.5 and 69.1 ps | same |
+| SLVT at most 28% of cells | 2.1% (2,000 of 96,728 cells) | same |
+| Static IR drop within 3% per rail | VDD 2.12%, VSS 2.23% (estimates) | same |
 | Power on the sustained mode A workload | 135.1 mW (estimate) | same |
-| DRC, LVS, routing, RTL against netlist, hand-off views | clean, 0 markers, equivalence and rtl pass, views 11 of 11 | same |
-| Clock switch | zero delay 16 of 16; SDF 16 of 16, switching pulses high/low SS 406/407, TT 409/404, FF 408/405 ps | same |
-| Scan shift, four-state reset | 8 chains of 1,051 to 1,052 registers (8,411), 0 wrong bits; outputs known from 13.431 ns | same |
-| Line and branch coverage at least 90% | 98.9% and 98.1% | `tb/comp/README.rst` (`bedf808`) |
-| About 50,000 cells, 22 macros | over: 96,900 placed (89,751 synthesised) | `runs/comp_closure.rst` |
-| Outline as frozen | die 261.522 x 175.770 um, 56.7% utilisation | same |
+| DRC, LVS, routing, RTL against netlist, hand-off views | clean, 0 markers, equivalence and rtl pass, views 11 of 11 equal | same |
+| Clock switch | zero delay 16 of 16; SDF 16 of 16 at SS, TT and FF, no switching pulse under the steady pulses of its run | same |
+| Scan shift, four-state reset | 8 chains of 1,051 to 1,052 registers (8,413), 0 wrong bits; pass on RTL and netlist | same |
+| Line and branch coverage at least 90% | 98.9% and 98.1% | `make signoff` at `079ab7f` |
+| About 50,000 cells, 22 macros | over: 96,728 placed (89,655 synthesised) | `make signoff` at `079ab7f` |
+| Outline as frozen | die 261.522 x 175.770 um, 56.6% utilisation | same |
 
 ## Release 1.2, `dessiatine_eco1`
 
@@ -127,7 +127,7 @@ The level's layout work is deferred behind the mended releases, and no layout of
 
 Every level:
 
-* The layout is laid out again from `f27be88` and signed off again (`make signoff` with its netlist simulations and own reports, then the release run). Until then no level is signed off.
+* Releases 1.0 and 1.2 are to be laid out again from `f27be88` and signed off again (`make signoff` with its netlist simulations and own reports, then the release run). Release 1.1 is.
 * Release 1.0's first routed setup stage on the frozen outline does not route: its repair swaps and sizes up hold buffers on the AXI input paths, the legaliser moves them by up to 13.8 um in the crowded north-west corner, and the route either lost north port pins (DRT-0206) or, with port nets left out of the repair (`eb10533`), ended with 163 markers. The stage was stopped and release 1.2's ECO was not applied (run record "Reset handshakes and feedback hand-back").
 * The first layouts of `f27be88` moved the frozen outlines of releases 1.0 and 1.1, because the floorplan stage sized the core from the cell area. Each level now reads its frozen outline (`f7e31c6`), the floorplan checks compare it (`04657ad`), and both levels are being laid out again from the floorplan (run record "Reset handshakes and feedback hand-back"). The crossing `rst_n` to the bridge names the two registers that each level's synthesis left unnamed (`76ceeb0`).
 * `STATUS[16]` (capture busy) falls one core cycle before `CAP_DONE` is set at the end of a capture, so a poll that stops at the busy bit can read `CAP_DONE` still clear. The bench reads `STATUS` once more; the RTL is unchanged.
@@ -144,7 +144,7 @@ Release 1.3: the layout, sign-off, own reports, hand-off views, integration note
 
 Release 1.2: finding SR-1 is open, as for release 1.0.
 
-Release 1.1: hold at FF passes with little margin (+1.3 ps, and +0.006 ps in `shift`). The flow's databases from global route on repeat in layout but not in bytes, since the 12-thread pin access step numbers its access points in the order its threads end; making them repeat in bytes would change the global route stage of both releases, and was not done.
+Release 1.1: hold at FF passes with little margin (+3.6 ps in every mode). The flow's databases from global route on repeat in layout but not in bytes, since the 12-thread pin access step numbers its access points in the order its threads end; making them repeat in bytes would change the global route stage of both releases, and was not done.
 
 ## Building and testing
 
