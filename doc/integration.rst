@@ -4,12 +4,13 @@ Dessiatine-DPD integration notes
 Dessiatine-DPD is a flat ASAP7 hard block, placed four times on the chip, once per antenna path of the 4T4R transmit front end.
 Samples from the crest-factor reduction (CFR) block enter on the west edge, the two predistorted branches leave on the east edge toward the DAC transport link, the observation receiver delivers feedback on the south edge, and the register master reaches the AXI4-Lite slave on the north edge.
 These notes give what chip integration needs to place, supply and time the four instances.
-The measured figures and the committed hand-off views come from the layouts signed off before commit ``f27be88``, whose RTL mend (READY and VALID gated by ``rst_n``, and the feedback force gate closed at every hand-back) every layout is being rebuilt for.
-They stand until the rebuilt layouts are signed off, and the ``rst_n`` to READY and VALID arc is not in the committed views yet.
+Commit ``f27be88`` mends the RTL of every level (READY and VALID gated by ``rst_n``, and the feedback force gate closed at every hand-back).
+The derivative's figures and committed views come from its layout of that RTL, which carries the ``rst_n`` to READY and VALID arcs.
+The figures and views of the block and of the clip monitor ECO come from their layouts signed off before that commit, which have no such arc, and they stand until those levels are laid out again and signed off.
 
 Every measured figure below comes from one layout, and each table of them names it in its title:
 
-* the routed layout of flow ``8a31518`` (run record Restart from placement), rebuilt from placement on the floorplan and power grid (``e58c2ac``) of the closure run, with the ``scan_en`` and ``test_mode`` trees cut into groups of nearby loads and ECO stages for setup and shift hold at the end of the chain to the GDS;
+* for the block and the clip monitor ECO, the routed layout of flow ``8a31518`` (run record Restart from placement), rebuilt from placement on the floorplan and power grid (``e58c2ac``) of the closure run, with the ``scan_en`` and ``test_mode`` trees cut into groups of nearby loads and ECO stages for setup and shift hold at the end of the chain to the GDS;
 * its ``make signoff`` run at commit ``2eceb4e``, in which the sign-off command gave SIGNOFF PASS with 29 checks passed (frozen, antenna, levels, faults and record not applicable), followed by the project's clock report, cell report and netlist simulations on the same layout.
 
 Hand-off views
@@ -585,7 +586,7 @@ Compensated derivative ``dessiatine_comp``
 ------------------------------------------
 
 The derivative (release 1.1, specified in the derivative's plan and interface specification) has the ports, clocks, modes and port budgets of the block above, two more macros and its own outline.
-Its drop, clock and timing figures below come from the routed layout of flow ``1ff3241`` and the ``make signoff BLOCK=dessiatine_comp`` run on it from a clean clone of that commit (the derivative's closure record); outline and pins are those of its frozen floorplan.
+Its drop, clock and timing figures below come from its layout of flow ``f7e31c6`` (the mended RTL of ``f27be88`` in the frozen outline) and the ``make signoff BLOCK=dessiatine_comp`` run on it at ``079ab7f`` (run record "Reset handshakes and feedback hand-back"); outline and pins are those of its frozen floorplan, which that layout keeps.
 
 .. list-table:: Outline of the derivative (frozen floorplan, ``make floorplan BLOCK=dessiatine_comp``)
    :header-rows: 1
@@ -643,7 +644,7 @@ The macros draw 33.4 mW by the kit's figures against 31.2 mW for the block above
 
 Its static drop, from the sign-off ir check with ideal supplies at those 96 points of each net and the power of the mode A workload (135.1 mW at TT, an estimate), leaves less to the chip grid than the block above, because the second table sits beside the first at the west edge:
 
-.. list-table:: Static IR drop of the derivative, an estimate (layout of flow ``1ff3241``, sign-off ir check)
+.. list-table:: Static IR drop of the derivative, an estimate (layout of flow ``f7e31c6``, sign-off ir check)
    :header-rows: 1
 
    * - Rail
@@ -651,9 +652,9 @@ Its static drop, from the sign-off ir check with ideal supplies at those 96 poin
      - Worst point
      - Left for the chip grid
    * - VDD
-     - 2.11% (14.8 mV)
+     - 2.12% (14.8 mV)
      - in-phase table macro
-     - 0.89% (6.2 mV)
+     - 0.88% (6.2 mV)
    * - VSS
      - 2.23% (15.6 mV)
      - quadrature table macro
@@ -667,7 +668,7 @@ Clocks and port timing
 The derivative has the clocks, modes and constraint files of the block above, so the port budgets in Port timing apply unchanged.
 The table gives the mean clock arrival at its port registers and, in brackets, the arrival at the register farthest from it, as for the block above.
 
-.. list-table:: Clock arrival at the port registers of the derivative in ps (layout of flow ``1ff3241``, sign-off clocks check)
+.. list-table:: Clock arrival at the port registers of the derivative in ps (layout of flow ``f7e31c6``, sign-off clocks check)
    :header-rows: 1
 
    * - Clock (port registers)
@@ -678,42 +679,42 @@ The table gives the mean clock arrival at its port registers and, in brackets, t
      - Spread and limit (ps)
    * - ``core_clk`` (100)
      - A
-     - 275.5 (292.8)
-     - 220.4 (236.4)
-     - 192.8 (208.1)
-     - 17.4 against 40.7
+     - 270.0 (286.9)
+     - 215.3 (231.3)
+     - 187.8 (203.6)
+     - 16.8 against 40.7
    * - ``core_clk`` (100)
      - B
-     - 278.2 (295.5)
-     - 222.7 (238.8)
-     - 195.0 (210.3)
-     - 17.4 against 50.9
+     - 278.4 (295.2)
+     - 223.0 (239.0)
+     - 195.3 (211.0)
+     - 16.8 against 50.9
    * - ``aclk`` (116)
      - A
-     - 342.9 (339.1)
-     - 267.2 (264.1)
-     - 227.1 (224.4)
-     - 3.9 against 81.4
+     - 316.6 (312.4)
+     - 245.0 (241.5)
+     - 207.0 (203.6)
+     - 4.2 against 81.4
    * - ``aclk`` (116)
      - B
-     - 345.6 (341.8)
-     - 269.5 (266.5)
-     - 229.3 (226.6)
-     - 3.9 against 101.7
+     - 325.0 (320.8)
+     - 252.7 (249.2)
+     - 214.5 (211.1)
+     - 4.2 against 101.7
    * - ``fb_clk`` (65)
      - A and B
-     - 215.1 (203.9)
-     - 170.7 (161.2)
-     - 148.2 (138.6)
-     - 11.2 against 81.4
-   * - ``scan_clk`` (8411)
+     - 201.2 (195.4)
+     - 155.3 (150.9)
+     - 131.1 (127.4)
+     - 5.8 against 81.4
+   * - ``scan_clk`` (8413)
      - shift
-     - 324.8 (158.9)
-     - 262.8 (126.5)
-     - 231.0 (109.4)
-     - 165.9 against 500.0
+     - 319.7 (156.3)
+     - 258.0 (124.0)
+     - 226.2 (106.9)
+     - 163.4 against 500.0
 
-.. list-table:: Insertion of the derivative at SS in ps, skew in brackets (layout of flow ``1ff3241``, ``make clock-report`` with the sign-off extraction)
+.. list-table:: Insertion of the derivative at SS in ps, skew in brackets (layout of flow ``f7e31c6``, ``make clock-report`` with the sign-off extraction)
    :header-rows: 1
 
    * - Domain
@@ -721,19 +722,19 @@ The table gives the mean clock arrival at its port registers and, in brackets, t
      - Mode A
      - Mode B
    * - ``core_clk``
-     - 8,144
-     - 277.5 to 336.7 (59.2)
-     - 278.5 to 337.7 (59.2)
+     - 8,139
+     - 271.4 to 325.9 (54.6)
+     - 278.4 to 333.0 (54.6)
    * - ``aclk``
-     - 203
-     - 370.6 to 374.2 (3.6)
-     - 371.6 to 375.2 (3.6)
+     - 195
+     - 342.4 to 350.9 (8.5)
+     - 349.4 to 357.9 (8.5)
    * - ``fb_clk``
-     - 210
-     - 219.8 to 284.0 (64.2)
-     - 219.8 to 284.0 (64.2)
+     - 208
+     - 209.6 to 278.7 (69.1)
+     - 209.6 to 278.7 (69.1)
 
-Core insertion stays within the 350 ps cap with 12.3 ps to spare in mode B, and ``aclk`` 44.8 ps within its 420 ps cap.
+Core insertion stays within the 350 ps cap with 17.0 ps to spare in mode B, and ``aclk`` 62.1 ps within its 420 ps cap.
 
 Its hand-off views (``handoff/dessiatine_comp.lef``, ``handoff/dessiatine_comp_pins.tsv`` and ``handoff/comp/lib``, one Liberty view per mode and corner, each written in a session with one corner loaded) carry the port arcs for chip-level timing, and ``make handoff BLOCK=dessiatine_comp`` builds the rest of the views in ``build/comp/handoff``.
 

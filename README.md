@@ -60,7 +60,7 @@ The RTL and the outline (45,967.7 um^2) are frozen at `a0d8362`, and the RTL is 
 
 Release 1.1 is signed off again on its layout of `f7e31c6` (mended RTL of `f27be88`, frozen outline), with the bench of `079ab7f`.
 `make signoff BLOCK=dessiatine_comp THREADS=12 SIGNOFF_FLAGS="-j 7"` at `079ab7f` gave SIGNOFF PASS with 29 checks passed in 3,709 s, with the netlist simulations and own reports passing, and `signoff run --release` beside it at the same commit gave SIGNOFF PASS with 30 checks passed in 3,496 s (run record "Reset handshakes and feedback hand-back").
-Its earlier sign-off at `1ff3241` is in the run record "Compensated derivative closure".
+Its earlier sign-off at `1ff3241` is in the run record "Derivative closure: the shift hold stage under the north pins".
 The integration notes give its IR margin for the chip grid (0.89% on VDD, 0.77% on VSS).
 
 | Target | Measured | Run |
