@@ -154,10 +154,20 @@ if {$repair eq "setup"} {
       }
     }
   }
+  # The repair also swapped and sized up the hold buffers of the AXI input
+  # paths, whose larger cells the legaliser then moved by up to 13.8 um in the
+  # crowded north-west corner, and the route ended with 163 markers there
+  # (eb10533). Hold buffers are therefore left as they are as well, so the
+  # repair works on the paths' other cells and does not undo hold repair.
+  foreach inst [$block getInsts] {
+    if {[string match hold* [$inst getName]] && ![$inst isDoNotTouch] && $inst ni $port_locked} {
+      lappend port_locked $inst
+    }
+  }
   foreach object $port_locked {
     $object setDoNotTouch 1
   }
-  puts "ECO [llength $port_locked] port nets and cells on them left as they are"
+  puts "ECO [llength $port_locked] port nets, cells on them and hold buffers left as they are"
   # The repair leaves a net that a case analysis holds constant alone, so the
   # two ports are released while it runs and held again for the setup repair.
   unset_case_analysis [get_ports {scan_en test_mode}]
