@@ -194,7 +194,13 @@ Its first routed setup stage read mode A setup at SS at -83.8 ps before the repa
 
 The cells that the repair changed in that corner are hold buffers on the AXI input paths: it swaps them to SLVT or sizes them up, and the legaliser moves the larger ones by up to 13.8 um among the bridge's cells and the AXI pins' routes.
 So the routed setup repair undoes hold buffers that the hold sessions placed on the same paths, in the most crowded corner of the block.
-The stage was stopped, its database was removed so that make builds it again, and release 1.0's layout and release 1.2's ECO on it were not built further.
+The stage was stopped, and its database was removed so that make builds it again.
+
+``1f14c36`` leaves the hold buffers out of the setup repair as well, so that it does not undo hold repair.
+With 4,771 port nets, cells on them and hold buffers left as they are, the repair changed 69 cells, added 26 and rerouted 1,117 nets.
+The route fell from 2,418 markers after the first round to 0 after the sixth, and mode A setup at SS read -16.05 ps on the stage's own extraction: one AXI input endpoint, ``u_axi_bridge.w_data[13]``, is left, whose path runs through the locked port net and hold buffers.
+The chain to the GDS was started on it, and its later setup stage repairs with the same limits.
+Release 1.2's ECO has not been applied to it.
 
 Release 1.1 signed off again
 ----------------------------
