@@ -199,7 +199,9 @@ The stage was stopped, and its database was removed so that make builds it again
 ``1f14c36`` leaves the hold buffers out of the setup repair as well, so that it does not undo hold repair.
 With 4,771 port nets, cells on them and hold buffers left as they are, the repair changed 69 cells, added 26 and rerouted 1,117 nets.
 The route fell from 2,418 markers after the first round to 0 after the sixth, and mode A setup at SS read -16.05 ps on the stage's own extraction: one AXI input endpoint, ``u_axi_bridge.w_data[13]``, is left, whose path runs through the locked port net and hold buffers.
-The chain to the GDS was started on it, and its later setup stage repairs with the same limits.
+The chain to the GDS was started on it.
+Its later setup stage, which repairs with the same limits, changed 5 cells and read -14.62 ps, so this layout will not pass the slack check, and it is not taken to sign-off.
+The miss sits on AXI input paths whose port nets and hold buffers the repair may no longer change. The next attempt has to give those paths their setup at the hold stage, before the route, rather than in the routed repair.
 Release 1.2's ECO has not been applied to it.
 
 Release 1.1 signed off again

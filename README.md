@@ -128,7 +128,7 @@ The level's layout work is deferred behind the mended releases, and no layout of
 Every level:
 
 * Releases 1.0 and 1.2 are to be laid out again from `f27be88` and signed off again (`make signoff` with its netlist simulations and own reports, then the release run). Release 1.1 is.
-* Release 1.0's first routed setup stage on the frozen outline does not route: its repair swaps and sizes up hold buffers on the AXI input paths, the legaliser moves them by up to 13.8 um in the crowded north-west corner, and the route either lost north port pins (DRT-0206) or, with port nets left out of the repair (`eb10533`), ended with 163 markers. With hold buffers left out of the repair as well (`1f14c36`), the stage routed to 0 markers and left mode A setup at SS at -16.05 ps on one AXI input endpoint; the chain to the GDS was started on it and is not signed off, and release 1.2's ECO was not applied (run record "Reset handshakes and feedback hand-back").
+* Release 1.0's first routed setup stage on the frozen outline does not route: its repair swaps and sizes up hold buffers on the AXI input paths, the legaliser moves them by up to 13.8 um in the crowded north-west corner, and the route either lost north port pins (DRT-0206) or, with port nets left out of the repair (`eb10533`), ended with 163 markers. With hold buffers left out of the repair as well (`1f14c36`), the stage routed to 0 markers and left mode A setup at SS at -16.05 ps on one AXI input endpoint, and the later setup stage left -14.62 ps; that layout is not taken to sign-off, and release 1.2's ECO was not applied (run record "Reset handshakes and feedback hand-back").
 * The first layouts of `f27be88` moved the frozen outlines of releases 1.0 and 1.1, because the floorplan stage sized the core from the cell area. Each level now reads its frozen outline (`f7e31c6`), the floorplan checks compare it (`04657ad`), and both levels are being laid out again from the floorplan (run record "Reset handshakes and feedback hand-back"). The crossing `rst_n` to the bridge names the two registers that each level's synthesis left unnamed (`76ceeb0`).
 * `STATUS[16]` (capture busy) falls one core cycle before `CAP_DONE` is set at the end of a capture, so a poll that stops at the busy bit can read `CAP_DONE` still clear. The bench reads `STATUS` once more; the RTL is unchanged.
 * The end-of-record stop test in `fb_faults` reads 46 of the 1,024 feedback words for each stop edge (the first 16, both words at each macro boundary, the last 16), to keep the run well inside the bench's time limit.
