@@ -11,7 +11,9 @@ SDC_DIR ?= constraints
 FLOW_DIR := build/flow
 CLOCK_TCL := flow/$(BLOCK)/clock.tcl
 TREE_TCL := flow/$(BLOCK)/clock_tree.tcl
-HOLD_TCL := flow/lib/hold.tcl
+# Every level repairs hold with mode_a setup at SS guarded after each session. Release 1.0's
+# flow/lib/hold.tcl, which did not guard it, is no longer built (see the README).
+HOLD_TCL := flow/lib/hold_guarded.tcl
 ECO_TCL := flow/lib/eco.tcl
 ECO_SHIFT_TCL = $(ECO_TCL)
 CHECK_FLOORPLAN_TCL := flow/check_floorplan.tcl
@@ -33,7 +35,6 @@ RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open
 FLOW_DIR := build/comp/flow
 CLOCK_TCL := flow/dessiatine/clock.tcl flow/$(BLOCK)/clock.tcl
 TREE_TCL := flow/dessiatine/clock_tree.tcl flow/$(BLOCK)/clock_tree.tcl
-HOLD_TCL := flow/lib/hold_guarded.tcl
 ECO_TCL := flow/lib/eco_comp.tcl
 ECO_SHIFT_TCL := flow/lib/eco_comp_shift.tcl flow/lib/eco_comp.tcl
 ECO_SETUP_LAST_TCL := flow/lib/eco_comp.tcl
@@ -157,6 +158,14 @@ CTS_TRIAL_DB := $(FLOW_DIR)/6_cts_trial.odb
 CTS_DB := $(FLOW_DIR)/6_cts.odb
 GLOBAL_ROUTE_DB := $(FLOW_DIR)/7_global_route.odb
 HOLD_DB := $(FLOW_DIR)/7_1_hold.odb
+# Every level but the derivative routes every net again after the hold sessions (flow/lib/hold_route.tcl).
+# The derivative's layout, signed off at 079ab7f, was routed in detail from its hold database.
+HOLD_ROUTE_DB := $(FLOW_DIR)/7_2_hold_route.odb
+ifeq ($(BLOCK),dessiatine_comp)
+ROUTE_START_DB := $(HOLD_DB)
+else
+ROUTE_START_DB := $(HOLD_ROUTE_DB)
+endif
 DETAIL_ROUTE_DB := $(FLOW_DIR)/8_detail_route.odb
 ECO_SETUP_DB := $(FLOW_DIR)/8_1_eco_setup.odb
 ECO_HOLD_DB := $(FLOW_DIR)/8_2_eco_hold.odb
@@ -361,7 +370,8 @@ global_route_inputs = $(CTS_DB) $(SDC_FILES) flow/lib/global_route.tcl $(OPEN_TC
 hold_inputs = $(GLOBAL_ROUTE_DB) $(SDC_FILES) $(SDC_DIR)/shift.sdc $(HOLD_TCL) flow/lib/shift_view.tcl \
   flow/lib/asap7.tcl flow/$(BLOCK)/setup.tcl
 hold_settings = $(HOLD_SESSIONS)
-detail_route_inputs = $(HOLD_DB) flow/lib/detail_route.tcl $(OPEN_TCL)
+hold_route_inputs = $(HOLD_DB) $(SDC_FILES) flow/lib/hold_route.tcl $(OPEN_TCL)
+detail_route_inputs = $(ROUTE_START_DB) flow/lib/detail_route.tcl $(OPEN_TCL)
 eco_setup_inputs = $(DETAIL_ROUTE_DB) $(SDC_FILES) $(ECO_TCL) $(COMMON_TCL)
 eco_setup_settings = SS setup
 eco_hold_inputs = $(ECO_SETUP_DB) $(SDC_FILES) $(ECO_TCL) $(COMMON_TCL)
@@ -415,7 +425,10 @@ $(HASH_DIR)/global_route: $(CTS_DB) FORCE
 $(HASH_DIR)/hold: $(GLOBAL_ROUTE_DB) FORCE
 	$(call hash_inputs,$(hold_inputs),$(hold_settings))
 
-$(HASH_DIR)/detail_route: $(HOLD_DB) FORCE
+$(HASH_DIR)/hold_route: $(HOLD_DB) FORCE
+	$(call hash_inputs,$(hold_route_inputs))
+
+$(HASH_DIR)/detail_route: $(ROUTE_START_DB) FORCE
 	$(call hash_inputs,$(detail_route_inputs))
 
 $(HASH_DIR)/eco_setup: $(DETAIL_ROUTE_DB) FORCE
@@ -459,7 +472,8 @@ $(HASH_DIR)/gds: $(FINAL_DB) FORCE
 # into a scratch folder, and the result is compared with the hash that the
 # last build wrote. No stage runs. A difference means that make would run
 # that stage and every one after it again.
-FLOW_STAGES := synth floorplan pdn global_place place cts global_route hold detail_route eco_setup \
+FLOW_STAGES := synth floorplan pdn global_place place cts global_route hold \
+  $(if $(filter dessiatine_comp,$(BLOCK)),,hold_route) detail_route eco_setup \
   eco_hold eco_hold_b eco_hold_shift eco_setup_final eco_hold_shift_ff $(if $(filter dessiatine_comp,$(BLOCK)),eco_setup_last) final gds
 ifeq ($(BLOCK),dessiatine_eco1)
 FLOW_STAGES := synth eco1_delta eco1_patch eco1_hold_shift final gds
@@ -526,6 +540,14 @@ $(GLOBAL_ROUTE_DB): $(HASH_DIR)/global_route
 # Hold is repaired one mode and one corner a session, each session starting
 # from the last one's database. A session is mode:corner:margin in ps.
 HOLD_SESSIONS := mode_a:FF:10 mode_b:FF:5 mode_b:SS:5 shift:SS:10 shift:FF:10
+# Release 1.0's shift FF session keeps 5 ps, as the mode_b sessions do. With 10 ps its route after the
+# repair stopped with GRT-0183 on a hold buffer's net in the north-west corner, the full route that
+# follows moved unbuffered core paths, and the guard stopped the stage at -5.46 ps of mode_a setup.
+# With 5 ps the session adds 662 cells instead of 844 there, and the guard ends at -0.09 ps.
+# Shift hold at FF is repaired again on the routed layout.
+ifeq ($(BLOCK),dessiatine)
+HOLD_SESSIONS := mode_a:FF:10 mode_b:FF:5 mode_b:SS:5 shift:SS:10 shift:FF:5
+endif
 
 $(HOLD_DB): $(HASH_DIR)/hold
 	input=$(GLOBAL_ROUTE_DB); first=1; \
@@ -538,8 +560,12 @@ $(HOLD_DB): $(HASH_DIR)/hold
 	done; \
 	cp $$input $@
 
-$(DETAIL_ROUTE_DB): $(HASH_DIR)/detail_route
+$(HOLD_ROUTE_DB): $(HASH_DIR)/hold_route
 	INPUT=$(HOLD_DB) OUTPUT=$@ \
+	  $(call OPENROAD,hold_route,flow/lib/hold_route.tcl)
+
+$(DETAIL_ROUTE_DB): $(HASH_DIR)/detail_route
+	INPUT=$(ROUTE_START_DB) OUTPUT=$@ \
 	  $(call OPENROAD,detail_route,flow/lib/detail_route.tcl)
 
 # Setup is repaired at SS and hold at FF on the routed wires, one corner and mode a session.

@@ -1,3 +1,7 @@
+# NOT BUILT
+# Release 1.0's hold stage up to ec59c2b, and the one of its layout signed off before the RTL mend
+# (release commit bc9ff98). No level builds it now: every level's hold stage is
+# flow/lib/hold_guarded.tcl, which also guards mode_a setup at SS after each session.
 # HOLD BY MODE AND CORNER
 # One mode and one corner are loaded per session. With SS and FF in one
 # session the generated clocks take the slow corner's latency at the fast
