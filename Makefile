@@ -16,6 +16,7 @@ TREE_TCL := flow/$(BLOCK)/clock_tree.tcl
 HOLD_TCL := flow/lib/hold_guarded.tcl
 ECO_TCL := flow/lib/eco.tcl
 ECO_SHIFT_TCL = $(ECO_TCL)
+ECO_SETUP_LAST_TCL = $(ECO_TCL)
 CHECK_FLOORPLAN_TCL := flow/check_floorplan.tcl
 CASE_GENERATOR := tests/cases/gen_cases.py
 CI_SIGNOFF_DIR := build/signoff/ci-function
@@ -174,15 +175,13 @@ ECO_HOLD_SHIFT_DB := $(FLOW_DIR)/8_4_eco_hold_shift.odb
 ECO_SETUP_FINAL_DB := $(FLOW_DIR)/8_5_eco_setup_final.odb
 ECO_HOLD_SHIFT_FF_DB := $(FLOW_DIR)/8_6_eco_hold_shift_ff.odb
 ECO_SETUP_LAST_DB := $(FLOW_DIR)/8_7_eco_setup_last.odb
-# The derivative ends its chain with one more setup stage, after its shift FF hold stage.
-ifeq ($(BLOCK),dessiatine_comp)
+# Each level ends its chain with one more setup stage, after its shift FF hold stage. On release 1.0's
+# layout of e66bb92 that stage put five hold buffers on the core reset synchroniser's output, and
+# sign-off read mode_a setup at SS at -12.8 ps from it to u_capture.u_capture_memory.bus_ce[4].
 ECO_LAST_DB := $(ECO_SETUP_LAST_DB)
-else
-ECO_LAST_DB := $(ECO_HOLD_SHIFT_FF_DB)
-endif
 # The functional ECO starts from release 1.0's last routed database before fill, and reads the
 # floorplan's keep-outs from release 1.0's grid database.
-ECO1_START_DB := build/flow/8_6_eco_hold_shift_ff.odb
+ECO1_START_DB := build/flow/8_7_eco_setup_last.odb
 ECO1_KEEP_OUT_DB := build/flow/3_pdn.odb
 ECO1_DELTA_DIR := $(FLOW_DIR)/delta
 ECO1_DELTA := $(ECO1_DELTA_DIR)/clip_detect.json $(ECO1_DELTA_DIR)/clip_status.json
@@ -474,7 +473,7 @@ $(HASH_DIR)/gds: $(FINAL_DB) FORCE
 # that stage and every one after it again.
 FLOW_STAGES := synth floorplan pdn global_place place cts global_route hold \
   $(if $(filter dessiatine_comp,$(BLOCK)),,hold_route) detail_route eco_setup \
-  eco_hold eco_hold_b eco_hold_shift eco_setup_final eco_hold_shift_ff $(if $(filter dessiatine_comp,$(BLOCK)),eco_setup_last) final gds
+  eco_hold eco_hold_b eco_hold_shift eco_setup_final eco_hold_shift_ff eco_setup_last final gds
 ifeq ($(BLOCK),dessiatine_eco1)
 FLOW_STAGES := synth eco1_delta eco1_patch eco1_hold_shift final gds
 endif
