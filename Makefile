@@ -178,10 +178,18 @@ ECO_SETUP_LAST_DB := $(FLOW_DIR)/8_7_eco_setup_last.odb
 # Each level ends its chain with one more setup stage, after its shift FF hold stage. On release 1.0's
 # layout of e66bb92 that stage put five hold buffers on the core reset synchroniser's output, and
 # sign-off read mode_a setup at SS at -12.8 ps from it to u_capture.u_capture_memory.bus_ce[4].
+# That stage then made the reset synchroniser's inverters SLVT, and shift hold at FF missed by 0.46 ps
+# into u_axi_bridge.bridge_reset on the same net, so every level but the derivative, which was signed off
+# before, repairs shift hold at FF once more last. With one endpoint left, the buffer goes on its branch.
+ECO_HOLD_LAST_DB := $(FLOW_DIR)/8_8_eco_hold_last.odb
+ifeq ($(BLOCK),dessiatine_comp)
 ECO_LAST_DB := $(ECO_SETUP_LAST_DB)
+else
+ECO_LAST_DB := $(ECO_HOLD_LAST_DB)
+endif
 # The functional ECO starts from release 1.0's last routed database before fill, and reads the
 # floorplan's keep-outs from release 1.0's grid database.
-ECO1_START_DB := build/flow/8_7_eco_setup_last.odb
+ECO1_START_DB := build/flow/8_8_eco_hold_last.odb
 ECO1_KEEP_OUT_DB := build/flow/3_pdn.odb
 ECO1_DELTA_DIR := $(FLOW_DIR)/delta
 ECO1_DELTA := $(ECO1_DELTA_DIR)/clip_detect.json $(ECO1_DELTA_DIR)/clip_status.json
@@ -385,6 +393,8 @@ eco_hold_shift_ff_inputs = $(ECO_SETUP_FINAL_DB) $(SDC_DIR)/shift.sdc flow/lib/s
 eco_hold_shift_ff_settings = FF hold shift
 eco_setup_last_inputs = $(ECO_HOLD_SHIFT_FF_DB) $(SDC_FILES) $(ECO_SETUP_LAST_TCL) $(COMMON_TCL)
 eco_setup_last_settings = SS setup last
+eco_hold_last_inputs = $(ECO_SETUP_LAST_DB) $(SDC_DIR)/shift.sdc flow/lib/shift_view.tcl $(ECO_SHIFT_TCL) $(COMMON_TCL)
+eco_hold_last_settings = FF hold shift last
 eco1_delta_inputs = flow/dessiatine_eco1/clip_delta.sv flow/dessiatine_eco1/delta_synth.tcl flow/lib/asap7.tcl \
   flow/dessiatine/setup.tcl
 eco1_patch_inputs = $(ECO1_START_DB) $(ECO1_KEEP_OUT_DB) $(SYNTH_NETLIST) $(ECO1_DELTA) $(SDC_DIR)/mode_a.sdc \
@@ -451,6 +461,9 @@ $(HASH_DIR)/eco_hold_shift_ff: $(ECO_SETUP_FINAL_DB) FORCE
 $(HASH_DIR)/eco_setup_last: $(ECO_HOLD_SHIFT_FF_DB) FORCE
 	$(call hash_inputs,$(eco_setup_last_inputs),$(eco_setup_last_settings))
 
+$(HASH_DIR)/eco_hold_last: $(ECO_SETUP_LAST_DB) FORCE
+	$(call hash_inputs,$(eco_hold_last_inputs),$(eco_hold_last_settings))
+
 $(HASH_DIR)/eco1_delta: FORCE
 	$(call hash_inputs,$(eco1_delta_inputs))
 
@@ -473,7 +486,8 @@ $(HASH_DIR)/gds: $(FINAL_DB) FORCE
 # that stage and every one after it again.
 FLOW_STAGES := synth floorplan pdn global_place place cts global_route hold \
   $(if $(filter dessiatine_comp,$(BLOCK)),,hold_route) detail_route eco_setup \
-  eco_hold eco_hold_b eco_hold_shift eco_setup_final eco_hold_shift_ff eco_setup_last final gds
+  eco_hold eco_hold_b eco_hold_shift eco_setup_final eco_hold_shift_ff eco_setup_last \
+  $(if $(filter dessiatine_comp,$(BLOCK)),,eco_hold_last) final gds
 ifeq ($(BLOCK),dessiatine_eco1)
 FLOW_STAGES := synth eco1_delta eco1_patch eco1_hold_shift final gds
 endif
@@ -604,6 +618,10 @@ $(ECO_HOLD_SHIFT_FF_DB): $(HASH_DIR)/eco_hold_shift_ff
 $(ECO_SETUP_LAST_DB): $(HASH_DIR)/eco_setup_last
 	INPUT=$(ECO_HOLD_SHIFT_FF_DB) OUTPUT=$@ ECO_CORNER=SS ECO_REPAIR=setup ECO_MODE=mode_a ECO_LOG=$(LOG_DIR)/eco_setup_last.log \
 	  $(call OPENROAD,eco_setup_last,$(firstword $(ECO_SETUP_LAST_TCL)))
+
+$(ECO_HOLD_LAST_DB): $(HASH_DIR)/eco_hold_last
+	INPUT=$(ECO_SETUP_LAST_DB) OUTPUT=$@ ECO_CORNER=FF ECO_REPAIR=hold ECO_MODE=shift ECO_LOG=$(LOG_DIR)/eco_hold_last.log \
+	  $(call OPENROAD,eco_hold_last,$(firstword $(ECO_SHIFT_TCL)))
 
 # FUNCTIONAL ECO
 # The start database is release 1.0's, which make brings up to date with that level's own rules, its
