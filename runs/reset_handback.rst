@@ -204,6 +204,87 @@ Its later setup stage, which repairs with the same limits, changed 5 cells and r
 The miss sits on AXI input paths whose port nets and hold buffers the repair may no longer change. The next attempt has to give those paths their setup at the hold stage, before the route, rather than in the routed repair.
 Release 1.2's ECO has not been applied to it.
 
+Release 1.0 laid out again with the guarded hold stage
+------------------------------------------------------
+
+Release 1.0's hold stage ran ``flow/lib/hold.tcl``, which repairs hold one mode and one corner a session and never times ``mode_a`` setup at SS.
+The derivative's stage, ``flow/lib/hold_guarded.tcl``, times ``mode_a`` at SS after each session and removes the session's hold buffers from paths below the floor (run record "Guarded hold sessions").
+``e66bb92`` gives release 1.0 that stage, from the same global route (``mode_a`` setup at SS +11.06 ps on global routes).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Hold repair
+     - ``mode_a`` setup at SS after the guard (global routes)
+   * - ``mode_a`` FF, 10 ps
+     - -24.4 to +10.0 ps in two rounds
+     - -4.46 ps, 3 buffers removed, -1.99 ps
+   * - ``mode_b`` FF and SS, 5 ps
+     - met
+     - -1.99 ps
+   * - ``shift`` SS, 10 ps
+     - +10.1 ps in two rounds
+     - -15.13 ps, 3 buffers removed, +2.59 ps
+   * - ``shift`` FF, 10 ps (first run)
+     - 844 cells; the route after the repair stopped with GRT-0183 on ``net16258``, between two hold buffers at x 36 um, y 160 um, and every net was routed again
+     - -81.70 ps, 196 buffers removed, -5.46 ps on ``u_datapath.u_predistorter_2.tap_rows[1][124]``, a path with no hold buffer; the guard stopped the stage (5 ps below the floor of 0)
+   * - ``shift`` FF, 5 ps
+     - 662 cells; the same GRT-0183 and full route
+     - -83.98 ps, 77 buffers removed, -0.09 ps
+
+The first run's miss came from the full route that follows GRT-0183, which moved the wires of paths that the session had not buffered.
+A trial of the ``shift`` FF session alone with 5 ps, on the ``shift`` SS database and 12 threads, ended at -0.09 ps, and release 1.0's session list now gives that session 5 ps, as the ``mode_b`` sessions have. Shift hold at FF is repaired again on the routed layout.
+
+The detailed route of that hold database stopped before its first round:
+
+.. code-block:: text
+
+   [ERROR DRT-0218] Guide is not connected to design for net net11023
+
+``net11023`` runs from the AXI input buffer ``input11023`` to ``_080938_``. Its guides began at the place of a hold buffer that the guard had removed and had none from the driver, so the incremental route that follows ``remove_buffers`` had not routed the joined net again.
+The derivative's guard had removed one buffer and routed cleanly; this one removed 83.
+A new stage, ``flow/lib/hold_route.tcl``, routes every net again after the sessions with the global route stage's layer adjustment: ``mode_a`` setup at SS -0.09 ps before and +1.40 ps after, on global routes.
+The derivative's chain does not include it, and its stages stay current.
+
+The detailed route then ended with 0 violations (1,310 s). The routed stages on the stage's own extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Before
+     - Changes
+     - After
+   * - setup, ``mode_a`` SS
+     - -2.90 ps (5 endpoints)
+     - 36 cells changed, 24 added, 512 nets rerouted, 0 markers
+     - -11.23 ps on ``u_datapath.u_predistorter_2.tap_rows[1][91]``; the AXI inputs +14.5 ps
+   * - hold, ``mode_a`` and ``mode_b`` FF
+     - +2.07 ps
+     - 3 cells added
+     - +5.09 ps
+   * - hold, ``shift`` SS
+     - -135.71 ps
+     - 30 cells added, 585 nets rerouted
+     - +5.38 ps
+   * - setup, ``mode_a`` SS
+     - -11.23 ps
+     - 3 cells changed
+     - +0.30 ps
+   * - hold, ``shift`` FF
+     - -42.21 ps
+     - 103 cells added, 1,117 nets rerouted
+     - +2.17 ps
+
+``signoff run --only timing`` on that layout passed 53 of 54 slack items. ``mode_a`` setup at SS missed by 12.78 ps on one endpoint, ``u_reset_sync_core.u_sync.q`` to ``u_capture.u_capture_memory.bus_ce[4]``, and five of the path's cells were hold buffers that the last stage, the ``shift`` FF hold stage, had put on the reset synchroniser's output.
+The derivative ends its chain with a setup stage after that one, and ``9ef2ce0`` gives every level that stage, and starts release 1.2's ECO from its database.
+On release 1.0 it read the same -12.78 ps on its own extraction, changed 10 cells, rerouted 168 nets to 0 markers and left +1.66 ps.
+
+The next ``signoff run --only timing`` passed that path and failed ``shift`` hold at FF by 0.46 ps on one endpoint, ``u_axi_bridge.bridge_reset``, fed from the same synchroniser: the setup stage had made two of the net's inverters SLVT.
+``6e54348`` repairs ``shift`` hold at FF once more after the last setup stage, in every level but the derivative, whose chain was signed off without it.
+On release 1.0 the stage found 2 endpoints below its 5 ps margin, added 2 buffers on their own branches, rerouted 28 nets to 0 markers and left +5.01 ps.
+
 Release 1.1 signed off again
 ----------------------------
 

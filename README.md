@@ -13,7 +13,7 @@ Release 1.0 routed with fill (flow `8a31518`).
 
 | Level | Release | Content | State |
 | --- | --- | --- | --- |
-| `dessiatine` | 1.0, signed off at `bc9ff98` | the block as specified, in-phase part fixed at s/2 | RTL mended at `f27be88`; layout on the frozen outline routed, its first routed setup stage does not route yet; not signed off at this commit; finding SR-1 open |
+| `dessiatine` | 1.0, signed off at `bc9ff98` | the block as specified, in-phase part fixed at s/2 | RTL mended at `f27be88`; laid out again on the frozen outline with the guarded hold stage (`e66bb92` to `6e54348`); sign-off of that layout in progress, not signed off at this commit; finding SR-1 open |
 | `dessiatine_comp` | 1.1, signed off at `079ab7f` | compensated outphasing table, power record, 22 macros, 18 cycles, own outline | RTL mended at `f27be88`; layout on the frozen outline signed off (`make signoff` and `--release`); SR-1 closed |
 | `dessiatine_eco1` | 1.2, signed off at `1e59abe` | functional ECO on release 1.0's layout, a sticky clip bit per branch | RTL mended at `f27be88`; ECO waits for the rebuilt release 1.0; not signed off at this commit; SR-1 open |
 | `dessiatine_dense` | 1.3, not released | release 1.2's function in a 3:2 outline 18% smaller (die 34,701 um^2) | outline frozen, layout not built; not signed off; SR-1 open |
@@ -21,7 +21,7 @@ Release 1.0 routed with fill (flow `8a31518`).
 Two faults sat in RTL that every level shares, and `f27be88` mends both (run record "Reset handshakes and feedback hand-back").
 The AXI slave kept AWREADY, WREADY, ARREADY and a waiting RVALID high for up to three `aclk_out` edges after `rst_n` fell, and took transfers that the reset then dropped; `rst_n` now gates the five outputs.
 A feedback hand-back whose `fb_clk` stopped high on the write leg's last pulse left the macro clock high, so the feedback words read back wrong; the force gate now closes at every hand-back.
-Release 1.1 is laid out again from the mended RTL and signed off at `079ab7f`. Releases 1.0 and 1.2 are not signed off at this commit: release 1.0's new layout stops in its first routed setup stage, and release 1.2's ECO waits for it. The figures in their sections are those of their layouts signed off before the mend.
+Release 1.1 is laid out again from the mended RTL and signed off at `079ab7f`. Release 1.0 is laid out again with the derivative's guarded hold stage, and its layout passes `signoff run --only timing` (54 of 54 slack items); release 1.2's ECO is applied to it again. Neither is signed off at this commit, and the figures in their sections are those of their layouts signed off before the mend.
 
 `make TARGET` builds release 1.0 in `build/flow`, `make TARGET BLOCK=dessiatine_comp` builds the derivative in `build/comp/`, `make TARGET BLOCK=dessiatine_eco1` builds the ECO in `build/eco1/`, after bringing release 1.0's layout up to date, and `make TARGET BLOCK=dessiatine_dense` builds the area-recovery derivative in `build/dense/`.
 
@@ -128,7 +128,8 @@ The level's layout work is deferred behind the mended releases, and no layout of
 Every level:
 
 * Releases 1.0 and 1.2 are to be laid out again from `f27be88` and signed off again (`make signoff` with its netlist simulations and own reports, then the release run). Release 1.1 is.
-* Release 1.0's first routed setup stage on the frozen outline does not route: its repair swaps and sizes up hold buffers on the AXI input paths, the legaliser moves them by up to 13.8 um in the crowded north-west corner, and the route either lost north port pins (DRT-0206) or, with port nets left out of the repair (`eb10533`), ended with 163 markers. With hold buffers left out of the repair as well (`1f14c36`), the stage routed to 0 markers and left mode A setup at SS at -16.05 ps on one AXI input endpoint, and the later setup stage left -14.62 ps; that layout is not taken to sign-off, and release 1.2's ECO was not applied (run record "Reset handshakes and feedback hand-back").
+* Release 1.0's first layout on the frozen outline, whose hold stage was `flow/lib/hold.tcl`, left mode A setup at SS at -14.62 ps on AXI input paths after its routed setup stages, and was not taken to sign-off. The level now repairs hold with the derivative's guarded stage (`e66bb92`), routes every net again after it, and ends its routed chain with a setup stage and one more shift FF hold stage (`9ef2ce0`, `6e54348`); that layout passed `signoff run --only timing` (run record "Reset handshakes and feedback hand-back").
+* `flow/lib/hold.tcl` is no longer built. It is release 1.0's hold stage up to `ec59c2b` and in its layout signed off at `bc9ff98`.
 * The first layouts of `f27be88` moved the frozen outlines of releases 1.0 and 1.1, because the floorplan stage sized the core from the cell area. Each level now reads its frozen outline (`f7e31c6`), the floorplan checks compare it (`04657ad`), and both levels are being laid out again from the floorplan (run record "Reset handshakes and feedback hand-back"). The crossing `rst_n` to the bridge names the two registers that each level's synthesis left unnamed (`76ceeb0`).
 * `STATUS[16]` (capture busy) falls one core cycle before `CAP_DONE` is set at the end of a capture, so a poll that stops at the busy bit can read `CAP_DONE` still clear. The bench reads `STATUS` once more; the RTL is unchanged.
 * The end-of-record stop test in `fb_faults` reads 46 of the 1,024 feedback words for each stop edge (the first 16, both words at each macro boundary, the last 16), to keep the run well inside the bench's time limit.
