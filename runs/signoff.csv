@@ -1,7 +1,7 @@
 name,figure,value
 dessiatine,bench_latency_cycles,17
 dessiatine,bench_samples_per_cycle,1
-dessiatine,cell_area_um2,12215.9
+dessiatine,cell_area_um2,12206.4
 dessiatine,core_area_um2,40560.3
 dessiatine,die_area_um2,42354.9
 dessiatine,excepted_endpoints,3923
@@ -9,11 +9,11 @@ dessiatine,exceptions,45
 dessiatine,hold_slack_ns,0.005091
 dessiatine,max_delays_ns,15.4931
 dessiatine,period_ns,0.8138
-dessiatine,power_mw,126.824
+dessiatine,power_mw,126.656
 dessiatine,setup_slack_ns,0.001665
-dessiatine,synth_cells,87232
+dessiatine,synth_cells,87373
 dessiatine,timed_endpoints,60858
-dessiatine,wire_length_um,608287
+dessiatine,wire_length_um,608424
 dessiatine_comp,bench_envelope_error_pct,0.278
 dessiatine_comp,bench_latency_cycles,18
 dessiatine_comp,bench_samples_per_cycle,1
@@ -35,13 +35,13 @@ dessiatine_eco1,bench_samples_per_cycle,1
 dessiatine_eco1,cell_area_um2,12228.8
 dessiatine_eco1,core_area_um2,40560.3
 dessiatine_eco1,die_area_um2,42354.9
-dessiatine_eco1,excepted_endpoints,3312
-dessiatine_eco1,exceptions,42
-dessiatine_eco1,hold_slack_ns,0.000622
-dessiatine_eco1,max_delays_ns,11.831
+dessiatine_eco1,excepted_endpoints,3923
+dessiatine_eco1,exceptions,45
+dessiatine_eco1,hold_slack_ns,0.004
+dessiatine_eco1,max_delays_ns,15.4931
 dessiatine_eco1,period_ns,0.8138
 dessiatine_eco1,power_mw,126.84
-dessiatine_eco1,setup_slack_ns,0.002168
+dessiatine_eco1,setup_slack_ns,0.001664
 dessiatine_eco1,synth_cells,87311
-dessiatine_eco1,timed_endpoints,60851
+dessiatine_eco1,timed_endpoints,60900
 dessiatine_eco1,wire_length_um,610308
