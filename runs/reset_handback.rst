@@ -285,6 +285,35 @@ The next ``signoff run --only timing`` passed that path and failed ``shift`` hol
 ``6e54348`` repairs ``shift`` hold at FF once more after the last setup stage, in every level but the derivative, whose chain was signed off without it.
 On release 1.0 the stage found 2 endpoints below its 5 ps margin, added 2 buffers on their own branches, rerouted 28 nets to 0 markers and left +5.01 ps.
 
+Release 1.0 signed off again
+----------------------------
+
+The hand-off views of that layout were written again (``b1bd810``): the SDC slack comparison passed, the pin file is unchanged, the LEF's obstructions follow the new routes, and each Liberty view gains the ``rst_n`` arcs to the five READY and VALID outputs.
+``signoff run --only timing --record`` renewed its timing rows (``966c4cf``): setup +1.665 ps, hold +5.091 ps, 45 exceptions.
+
+At ``966c4cf``, side by side with ``-j 7`` each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+     - Time
+   * - ``make signoff THREADS=12 SIGNOFF_FLAGS="-j 7"`` (``--record``)
+     - SIGNOFF PASS, 29 passed; netlist simulations and own reports pass
+     - 2,790 s
+   * - ``signoff run signoff/dessiatine.toml --release -j 7 --out build/signoff/dessiatine-release``
+     - SIGNOFF PASS, 30 passed
+     - 2,585 s
+
+Figures of the full run: setup at SS +1.7, +176.6 and +222.7 ps (mode A, mode B, shift); hold at SS, TT and FF +28.3, +13.8 and +5.1 ps in modes A and B, +22.3, +13.6 and +5.1 ps in shift.
+The worst slew is 283.1 ps against 320 ps, and clock pins see 49.4 ps.
+Static IR drop is 1.58% on VDD and 1.64% on VSS, and the power is 126.7 mW. Both are estimates, since the SRAM views are typical only.
+It has 94,032 placed cells (87,373 synthesised), 2.2% of them SLVT, at 56.9% utilisation in the frozen outline. Lines are 98.8% covered and branches 97.6%. Mutants: 100%, and 95% in control logic.
+Insertion at SS in mode A is 300.2 ps for ``core_clk`` (skew 43.0 ps), 355.0 ps for ``aclk`` (5.4) and 263.5 ps for ``fb_clk`` (51.0); mode B is 305.3 and 360.2 ps.
+The scan runs show 8 chains of 997 to 998 registers with 0 wrong bits. The clock switch passes 16 of 16 offsets with zero delay and with SDF at SS, TT and FF (shortest switching low pulse 409, 407 and 407 ps). The four-state reset passes on RTL and netlist, and the 11 hand-off files are equal.
+``--record`` renewed the rows for cell area, power, synthesised cells and wire length (``b8c8b42``), and ``make ci-digest`` wrote release 1.0's placement digest.
+
 Release 1.1 signed off again
 ----------------------------
 

@@ -7,13 +7,13 @@ The block is built on ASAP7 at 1,228.8 MHz (mode A) and 983.04 MHz (mode B) with
 
 <img src="runs/routed.png" width="320" alt="routed layout of release 1.0 with fill">
 
-Release 1.0 routed with fill (flow `8a31518`).
+Release 1.0 routed with fill (layout of `6e54348`, signed off again at `966c4cf`).
 
 ## Levels
 
 | Level | Release | Content | State |
 | --- | --- | --- | --- |
-| `dessiatine` | 1.0, signed off at `bc9ff98` | the block as specified, in-phase part fixed at s/2 | RTL mended at `f27be88`; laid out again on the frozen outline with the guarded hold stage (`e66bb92` to `6e54348`); sign-off of that layout in progress, not signed off at this commit; finding SR-1 open |
+| `dessiatine` | 1.0, signed off at `bc9ff98` | the block as specified, in-phase part fixed at s/2 | RTL mended at `f27be88`; laid out again on the frozen outline with the guarded hold stage (`6e54348`), signed off again at `966c4cf` (`make signoff` and `--release`); finding SR-1 open |
 | `dessiatine_comp` | 1.1, signed off at `079ab7f` | compensated outphasing table, power record, 22 macros, 18 cycles, own outline | RTL mended at `f27be88`; layout on the frozen outline signed off (`make signoff` and `--release`); SR-1 closed |
 | `dessiatine_eco1` | 1.2, signed off at `1e59abe` | functional ECO on release 1.0's layout, a sticky clip bit per branch | RTL mended at `f27be88`; ECO waits for the rebuilt release 1.0; not signed off at this commit; SR-1 open |
 | `dessiatine_dense` | 1.3, not released | release 1.2's function in a 3:2 outline 18% smaller (die 34,701 um^2) | outline frozen, layout not built; not signed off; SR-1 open |
@@ -21,34 +21,35 @@ Release 1.0 routed with fill (flow `8a31518`).
 Two faults sat in RTL that every level shares, and `f27be88` mends both (run record "Reset handshakes and feedback hand-back").
 The AXI slave kept AWREADY, WREADY, ARREADY and a waiting RVALID high for up to three `aclk_out` edges after `rst_n` fell, and took transfers that the reset then dropped; `rst_n` now gates the five outputs.
 A feedback hand-back whose `fb_clk` stopped high on the write leg's last pulse left the macro clock high, so the feedback words read back wrong; the force gate now closes at every hand-back.
-Release 1.1 is laid out again from the mended RTL and signed off at `079ab7f`. Release 1.0 is laid out again with the derivative's guarded hold stage, and its layout passes `signoff run --only timing` (54 of 54 slack items); release 1.2's ECO is applied to it again. Neither is signed off at this commit, and the figures in their sections are those of their layouts signed off before the mend.
+Release 1.1 is laid out again from the mended RTL and signed off at `079ab7f`, and release 1.0, laid out again with the derivative's guarded hold stage, at `966c4cf`. Release 1.2's ECO is applied again to that layout, and its sign-off runs follow; until they pass, the figures in its section are those of its layout signed off before the mend.
 
 `make TARGET` builds release 1.0 in `build/flow`, `make TARGET BLOCK=dessiatine_comp` builds the derivative in `build/comp/`, `make TARGET BLOCK=dessiatine_eco1` builds the ECO in `build/eco1/`, after bringing release 1.0's layout up to date, and `make TARGET BLOCK=dessiatine_dense` builds the area-recovery derivative in `build/dense/`.
 
 ## Release 1.0
 
-Release 1.0 is commit `bc9ff98`. Its figures come from `make signoff` at `2eceb4e` on the layout of flow `8a31518`, which gave SIGNOFF PASS with 29 checks passed in all three modes at SS, TT and FF.
-A confirming run at `bc9ff98`, a fresh clone of `bc9ff98` and a `--release` run at `2eceb4e` (30 checks) also gave SIGNOFF PASS.
-The RTL and the outline are frozen at `657a022`: die 250.992 x 168.750 um (42,355 um^2), core 246.672 x 164.430 um.
+Release 1.0 was signed off at `bc9ff98` on the layout of flow `8a31518`, before the RTL mend of `f27be88`.
+It is signed off again on its layout of `6e54348` (mended RTL, frozen outline, guarded hold stage), with the views of `b1bd810`.
+At `966c4cf`, side by side with `-j 7`, `make signoff THREADS=12 SIGNOFF_FLAGS="-j 7"` gave SIGNOFF PASS with 29 checks passed in 2,790 s, with the netlist simulations and own reports passing, and `signoff run signoff/dessiatine.toml --release` gave SIGNOFF PASS with 30 checks passed in 2,585 s (run record "Reset handshakes and feedback hand-back").
+The RTL and the outline are frozen at `657a022`, the RTL mended at `f27be88`: die 250.992 x 168.750 um (42,355 um^2), core 246.672 x 164.430 um.
 SR-1 and the cell count are open.
 Timing is on the sign-off extraction with 5% OCV and 3% setup uncertainty. The SRAM views are typical-only, so every figure through an SRAM is an estimate.
 
 | Target | Measured | Run |
 | --- | --- | --- |
-| One sample per core cycle, latency at most 20 cycles | 1.000 samples per cycle, 17 cycles | `runs/signoff.rst` |
-| Setup at SS, mode A (813.8 ps), mode B (1,017.25 ps), shift (10 ns) | +3.4, +183.5 and +638.9 ps | same |
-| Hold at SS, TT and FF | modes A and B +27.8, +13.8 and +5.3 ps, shift +10.7, +5.5 and +0.7 ps | same |
-| Slew limits, clock-pin slew at most 60 ps at TT | worst slew 286.5 ps at SS against 320 ps, clock pins 50.5 ps | same |
-| Insertion: core 350, aclk 420, fb_clk 350 ps; skew within 80 ps | mode A 339, 346 and 280 ps, mode B 343, 350 and 280 ps; skew 61.5, 4.3 and 52.1 ps | same |
-| SLVT at most 28% of cells | 2.5% (2,322 of 94,146 cells) | same |
-| Static IR drop within 3% per rail | VDD 1.58%, VSS 1.64% | same |
-| Power on the sustained mode A workload | 126.8 mW (estimate) | same |
+| One sample per core cycle, latency at most 20 cycles | 1.000 samples per cycle, 17 cycles | `make signoff` at `966c4cf` |
+| Setup at SS, mode A (813.8 ps), mode B (1,017.25 ps), shift (10 ns) | +1.7, +176.6 and +222.7 ps | same |
+| Hold at SS, TT and FF | modes A and B +28.3, +13.8 and +5.1 ps, shift +22.3, +13.6 and +5.1 ps | same |
+| Slew limits, clock-pin slew at most 60 ps at TT | worst slew 283.1 ps at SS against 320 ps, clock pins 49.4 ps | same |
+| Insertion: core 350, aclk 420, fb_clk 350 ps; skew within 80 ps | mode A 300, 355 and 264 ps, mode B 305, 360 and 264 ps; skew 43.0, 5.4 and 51.0 ps | same |
+| SLVT at most 28% of cells | 2.2% (2,078 of 94,032 cells) | same |
+| Static IR drop within 3% per rail | VDD 1.58%, VSS 1.64% (estimates) | same |
+| Power on the sustained mode A workload | 126.7 mW (estimate) | same |
 | DRC, LVS, routing on M1 to M7 | clean, no router marker, nothing above M7 | same |
-| RTL and netlist agree | pass, 5 of 8,096 register next states on random cycles | same |
-| Clock switch: no `core_clk` pulse under 407 ps (with delays, under the steady pulses), outputs correct from the 64th new-clock cycle | zero delay 16 of 16 offsets; SDF 16 of 16 at SS, TT and FF, shortest switching low pulse 406, 404 and 404 ps | `runs/signoff.rst` (`bc9ff98`) |
-| Scan shift, four-state reset | 8 chains of 997 to 998 registers, 0 wrong bits; outputs known from 13.431 ns | same |
-| Line and branch coverage at least 90% | 98.8% and 97.6% | `runs/signoff.rst` |
-| About 50,000 cells, 20 macros | over: 94,146 placed (87,232 synthesised) | same |
+| RTL and netlist agree | pass, 5 of 25,731 compare points on random cycles | same |
+| Clock switch: no `core_clk` pulse under 407 ps (with delays, under the steady pulses), outputs correct from the 64th new-clock cycle | zero delay 16 of 16 offsets; SDF 16 of 16 at SS, TT and FF, shortest switching low pulse 409, 407 and 407 ps | same |
+| Scan shift, four-state reset | 8 chains of 997 to 998 registers, 0 wrong bits; outputs known from 11.803 ns | same |
+| Line and branch coverage at least 90% | 98.8% and 97.6% | same |
+| About 50,000 cells, 20 macros | over: 94,032 placed (87,373 synthesised) | same |
 | Die 42,350 to 42,360 um^2 | 42,354.9 um^2, 56.9% utilisation | same |
 
 ## Release 1.1, `dessiatine_comp`
@@ -127,10 +128,10 @@ The level's layout work is deferred behind the mended releases, and no layout of
 
 Every level:
 
-* Releases 1.0 and 1.2 are to be laid out again from `f27be88` and signed off again (`make signoff` with its netlist simulations and own reports, then the release run). Release 1.1 is.
-* Release 1.0's first layout on the frozen outline, whose hold stage was `flow/lib/hold.tcl`, left mode A setup at SS at -14.62 ps on AXI input paths after its routed setup stages, and was not taken to sign-off. The level now repairs hold with the derivative's guarded stage (`e66bb92`), routes every net again after it, and ends its routed chain with a setup stage and one more shift FF hold stage (`9ef2ce0`, `6e54348`); that layout passed `signoff run --only timing` (run record "Reset handshakes and feedback hand-back").
+* Release 1.2 is to be signed off again on its ECO of release 1.0's new layout (`make signoff` with its netlist simulations and own reports, then the release run). Releases 1.0 and 1.1 are.
+* Release 1.0's first layout on the frozen outline, whose hold stage was `flow/lib/hold.tcl`, left mode A setup at SS at -14.62 ps on AXI input paths after its routed setup stages, and was not taken to sign-off. The level now repairs hold with the derivative's guarded stage (`e66bb92`), routes every net again after it, and ends its routed chain with a setup stage and one more shift FF hold stage (`9ef2ce0`, `6e54348`); that layout is signed off (run record "Reset handshakes and feedback hand-back"). Its mode A setup at SS is +1.7 ps.
 * `flow/lib/hold.tcl` is no longer built. It is release 1.0's hold stage up to `ec59c2b` and in its layout signed off at `bc9ff98`.
-* The first layouts of `f27be88` moved the frozen outlines of releases 1.0 and 1.1, because the floorplan stage sized the core from the cell area. Each level now reads its frozen outline (`f7e31c6`), the floorplan checks compare it (`04657ad`), and both levels are being laid out again from the floorplan (run record "Reset handshakes and feedback hand-back"). The crossing `rst_n` to the bridge names the two registers that each level's synthesis left unnamed (`76ceeb0`).
+* The first layouts of `f27be88` moved the frozen outlines of releases 1.0 and 1.1, because the floorplan stage sized the core from the cell area. Each level now reads its frozen outline (`f7e31c6`), the floorplan checks compare it (`04657ad`), and both levels were laid out again from the floorplan (run record "Reset handshakes and feedback hand-back"). The crossing `rst_n` to the bridge names the two registers that each level's synthesis left unnamed (`76ceeb0`).
 * `STATUS[16]` (capture busy) falls one core cycle before `CAP_DONE` is set at the end of a capture, so a poll that stops at the busy bit can read `CAP_DONE` still clear. The bench reads `STATUS` once more; the RTL is unchanged.
 * The end-of-record stop test in `fb_faults` reads 46 of the 1,024 feedback words for each stop edge (the first 16, both words at each macro boundary, the last 16), to keep the run well inside the bench's time limit.
 
