@@ -5,13 +5,13 @@ Dessiatine-DPD is a flat ASAP7 hard block, placed four times on the chip, once p
 Samples from the crest-factor reduction (CFR) block enter on the west edge, the two predistorted branches leave on the east edge toward the DAC transport link, the observation receiver delivers feedback on the south edge, and the register master reaches the AXI4-Lite slave on the north edge.
 These notes give what chip integration needs to place, supply and time the four instances.
 Commit ``f27be88`` mends the RTL of every level (READY and VALID gated by ``rst_n``, and the feedback force gate closed at every hand-back).
-The derivative's figures and committed views come from its layout of that RTL, which carries the ``rst_n`` to READY and VALID arcs.
-The figures and views of the block and of the clip monitor ECO come from their layouts signed off before that commit, which have no such arc, and they stand until those levels are laid out again and signed off.
+The figures and committed views of the block and of the derivative come from their layouts of that RTL, which carry the ``rst_n`` to READY and VALID arcs.
+The clip monitor ECO's committed views come from its ECO of the block's new layout; its figures in its own section are those of its layout signed off before that commit, and they stand until it is signed off again.
 
 Every measured figure below comes from one layout, and each table of them names it in its title:
 
-* for the block and the clip monitor ECO, the routed layout of flow ``8a31518`` (run record Restart from placement), rebuilt from placement on the floorplan and power grid (``e58c2ac``) of the closure run, with the ``scan_en`` and ``test_mode`` trees cut into groups of nearby loads and ECO stages for setup and shift hold at the end of the chain to the GDS;
-* its ``make signoff`` run at commit ``2eceb4e``, in which the sign-off command gave SIGNOFF PASS with 29 checks passed (frozen, antenna, levels, faults and record not applicable), followed by the project's clock report, cell report and netlist simulations on the same layout.
+* for the block, its routed layout of flow ``6e54348`` (run record "Reset handshakes and feedback hand-back"), built from the mended RTL in the frozen outline, with hold repaired per mode and corner under a guard on mode A setup and ECO stages for setup and hold at the end of the chain to the GDS;
+* its ``make signoff`` run at commit ``966c4cf``, in which the sign-off command gave SIGNOFF PASS with 29 checks passed (frozen, antenna, levels, faults and record not applicable), followed by the project's clock report, cell report and netlist simulations on the same layout, all passing.
 
 Hand-off views
 --------------
@@ -31,13 +31,13 @@ Hand-off views
      - timing abstracts for ``mode_a``, ``mode_b`` and ``shift`` at SS, TT and FF (nine files)
 
 The GDS, the timing and LVS netlists, the SPEF of each corner and the SDC of each mode with every port budget resolved are written under ``build/handoff`` and are never committed.
-The committed views (``2eceb4e``) are built from the layout of flow ``8a31518``, and the sign-off run finds them equal to the views that ``make signoff`` builds from the sign-off extraction.
+The committed views (``b1bd810``) are built from the layout of flow ``6e54348``, and the sign-off run finds them equal to the views that ``make signoff`` builds from the sign-off extraction.
 The shift views have the ``scan_clk`` arc to ``aclk_out`` at every corner.
 
 Outline and pins
 ----------------
 
-.. list-table:: Outline (layout of flow ``8a31518``, sign-off placement check)
+.. list-table:: Outline (layout of flow ``6e54348``, sign-off placement check)
    :header-rows: 1
 
    * - Outline
@@ -63,7 +63,7 @@ Every signal pin sits on the die edge, on a routing track.
 Pins on the west and east edges are M4 shapes of 0.192 x 0.024 um, and pins on the north and south edges are M5 shapes of 0.032 x 0.192 um.
 The exact order and positions are in ``handoff/dessiatine_pins.tsv``.
 
-.. list-table:: Pin sides in die coordinates (layout of flow ``8a31518``, pin order)
+.. list-table:: Pin sides in die coordinates (layout of flow ``6e54348``, pin order)
    :header-rows: 1
 
    * - Edge
@@ -108,7 +108,7 @@ Supply pins
 The block's supply pins are its M8 (horizontal) and M9 (vertical) straps, a VDD and a VSS strap in each pair.
 The lower straps are internal and appear in the LEF only as obstructions.
 
-.. list-table:: Power grid (layout of flow ``8a31518``, LEF and DEF)
+.. list-table:: Power grid (layout of flow ``6e54348``, LEF and DEF)
    :header-rows: 1
 
    * - Layer
@@ -172,7 +172,7 @@ Static IR drop
 The specification allows 3% per rail for the drops of the block and the chip grid together.
 The ir check gives the block's static drop in percent of 0.70 V, with ideal supplies at the 92 feed points of each net and the power of the mode A workload (see Power).
 
-.. list-table:: Static IR drop, an estimate (layout of flow ``8a31518``, sign-off ir check)
+.. list-table:: Static IR drop, an estimate (layout of flow ``6e54348``, sign-off ir check)
    :header-rows: 1
 
    * - Rail
@@ -194,17 +194,17 @@ Both drops rest on the stated macro powers, so they are estimates (see Estimates
 Power
 ~~~~~
 
-.. list-table:: Power on the mode A workload at TT (layout of flow ``8a31518``, sign-off power check)
+.. list-table:: Power on the mode A workload at TT (layout of flow ``6e54348``, sign-off power check)
    :header-rows: 1
 
    * - Figure
      - Value
    * - Total power, an estimate
-     - 126.8 mW
+     - 126.7 mW
    * - Of which macros (stated powers and Liberty), an estimate
      - 99.6 mW
    * - Of which clock network
-     - 9.0 mW
+     - 8.8 mW
    * - Of which leakage
      - 2.8 mW
    * - Four instances, mode A, an estimate
@@ -274,7 +274,7 @@ For ``core_clk`` and ``aclk`` the arrival is counted from the ``dclk`` pin of th
 The table gives the mean and, in brackets, the arrival at the register farthest from it, in ps, on the extracted layout.
 The last column is that register's distance from the mean at the worst corner, against the check's limit.
 
-.. list-table:: Clock arrival at the port registers (layout of flow ``8a31518``, sign-off clocks check)
+.. list-table:: Clock arrival at the port registers (layout of flow ``6e54348``, sign-off clocks check)
    :header-rows: 1
 
    * - Clock (port registers)
@@ -285,40 +285,40 @@ The last column is that register's distance from the mean at the worst corner, a
      - Spread and limit (ps)
    * - ``core_clk`` (100, sample inputs and branch outputs)
      - A
-     - 270.6 (284.5)
-     - 218.0 (204.7)
-     - 191.6 (178.4)
-     - 13.9 against 40.7
+     - 254.6 (269.1)
+     - 202.0 (214.4)
+     - 175.5 (186.8)
+     - 14.5 against 40.7
    * - ``core_clk``
      - B
-     - 275.9 (289.8)
-     - 223.1 (209.8)
-     - 196.6 (183.4)
-     - 13.9 against 50.9
+     - 261.0 (275.4)
+     - 209.5 (221.8)
+     - 183.7 (195.0)
+     - 14.5 against 50.9
    * - ``aclk`` (116, AXI)
      - A
-     - 313.9 (311.6)
-     - 245.4 (243.4)
-     - 208.8 (206.8)
-     - 2.3 against 81.4
+     - 321.5 (319.0)
+     - 250.5 (252.9)
+     - 212.5 (215.0)
+     - 2.6 against 81.4
    * - ``aclk``
      - B
-     - 319.3 (316.9)
-     - 250.5 (248.4)
-     - 213.8 (211.8)
-     - 2.3 against 101.7
+     - 327.9 (325.4)
+     - 258.0 (260.4)
+     - 220.7 (223.3)
+     - 2.6 against 101.7
    * - ``fb_clk`` (65, feedback inputs)
      - A and B
-     - 223.5 (214.5)
-     - 173.3 (166.2)
-     - 146.8 (140.5)
-     - 9.0 against 81.4 (A) and 101.7 (B)
-   * - ``scan_clk`` (7,982, every register)
+     - 210.6 (199.8)
+     - 165.9 (155.3)
+     - 143.2 (132.6)
+     - 10.8 against 81.4 (A) and 101.7 (B)
+   * - ``scan_clk`` (7,977, every register)
      - shift
-     - 330.1 (166.9)
-     - 268.4 (134.2)
-     - 236.6 (116.8)
-     - 163.2 against 500
+     - 331.0 (171.3)
+     - 269.2 (138.3)
+     - 237.4 (120.8)
+     - 159.7 against 500
 
 The AXI ports are timed against ``aclk_out`` at its pin and the feedback inputs against ``fb_clk`` at its pin, so for those two interfaces the figures matter only inside the block.
 In shift the register farthest from the mean is the ``aclk`` divider register.
@@ -329,7 +329,7 @@ Insertion over the whole trees
 The specification's caps (350 ps for ``core_clk`` from the ``dclk`` pins, 420 ps for ``aclk``, 350 ps for ``fb_clk``, 80 ps skew) apply to every register and SRAM clock pin.
 The project's insertion report gives the derated late arrival at SS, so its figures are higher than those above and must not be mixed with them.
 
-.. list-table:: Insertion at SS in ps, skew in brackets (layout of flow ``8a31518``, ``make clock-report`` with the sign-off extraction)
+.. list-table:: Insertion at SS in ps, skew in brackets (layout of flow ``6e54348``, ``make clock-report`` with the sign-off extraction)
    :header-rows: 1
 
    * - Domain
@@ -338,19 +338,19 @@ The project's insertion report gives the derated late arrival at SS, so its figu
      - Mode B
      - TT and FF
    * - ``core_clk``
-     - 7,690
-     - 277.8 to 339.2 (61.5)
-     - 281.6 to 343.0 (61.5)
+     - 7,701
+     - 257.2 to 300.2 (43.0)
+     - 262.3 to 305.3 (43.0)
      - not measured
    * - ``aclk``
-     - 183
-     - 341.8 to 346.0 (4.3)
-     - 345.6 to 349.8 (4.3)
+     - 182
+     - 349.7 to 355.0 (5.4)
+     - 354.8 to 360.2 (5.4)
      - not measured
    * - ``fb_clk``
-     - 206
-     - 228.0 to 280.1 (52.1)
-     - 228.0 to 280.1 (52.1)
+     - 216
+     - 212.5 to 263.5 (51.0)
+     - 212.5 to 263.5 (51.0)
      - not measured
 
 Port timing
@@ -408,25 +408,25 @@ In the shift mode every data input (sample, feedback, AXI, ``scan_en`` and ``sca
 Every input is assumed to be driven by a ``BUFx4_ASAP7_75t_R`` and every output to see 4 fF.
 A larger load on an output, or a weaker driver on an input, is outside what the block was timed for.
 
-.. list-table:: Worst output margins in ps (layout of flow ``8a31518``, sign-off slack check)
+.. list-table:: Worst output margins in ps (layout of flow ``6e54348``, sign-off slack check)
    :header-rows: 1
 
    * - Mode
      - Output setup SS / TT / FF
      - Output hold SS / TT / FF
    * - ``mode_a``
-     - 322.4 / 370.9 / 398.3
-     - 27.8 / 15.9 / 8.7
+     - 307.0 / 359.4 / 384.7
+     - 28.3 / 16.5 / 9.4
    * - ``mode_b``
-     - 438.5 / 486.9 / 514.5
-     - 27.8 / 15.9 / 8.7
+     - 423.2 / 475.2 / 500.7
+     - 28.3 / 16.5 / 9.4
    * - ``shift``
-     - 7,376 / 7,461 / 7,508
-     - 76.6 / 48.1 / 30.2
+     - 7,351 / 7,437 / 7,485
+     - 77.3 / 49.4 / 32.6
 
 In the functional modes the worst output setup paths end at the branch outputs and the worst output hold paths at ``s_axi_rresp[0]``, at every corner.
 Every input path meets setup and hold in both functional modes.
-In shift every input path meets hold as well, with the least margin at FF (+0.7 ps from ``in_q[14]``).
+In shift every input path meets hold as well, with the least margin at FF (+9.1 ps, from the hand-off SDC comparison of ``make handoff``).
 The chip must therefore keep to the 0 ps minimum input delay in shift too.
 
 Rate change and resets
@@ -546,7 +546,7 @@ Estimates
 The SRAM macros have typical-only timing and power views.
 The figures that rest on them are estimates, whatever corner they name:
 
-.. list-table:: Figures that rest on the SRAM views (layout of flow ``8a31518``)
+.. list-table:: Figures that rest on the SRAM views (layout of flow ``6e54348``)
    :header-rows: 1
 
    * - Figure
@@ -554,7 +554,7 @@ The figures that rest on them are estimates, whatever corner they name:
    * - Setup and hold on every path to or from a macro, at every corner
      - included in the sign-off slack, with twice the standard derate on macro cells (0.90 early, 1.10 late)
    * - Worst hold at a macro pin at FF, both functional modes (a results macro's write data input)
-     - +6.0 ps
+     - +5.2 ps
    * - Minimum-period margin at the capture macro clock pins, every corner
      - 656.8 ps in mode A, 860.3 ps in mode B
    * - Total, macro and four-instance power
@@ -568,11 +568,9 @@ Open items
 ----------
 
 No check of the sign-off command is open on this layout, and its pending list holds only the compensated-table finding SR-1.
-The project's own reports of the run pass (clock report, cell report, hand-off comparison, scan shift, zero-delay and SDF clock-switch runs, four-state run on the RTL) except the four-state reset run on the final netlist, so ``make signoff`` ended with an error.
-That run failed at 13.431 ns, the sixth clean ``core_clk`` rise, because its check sampled the time step of that rise before the registers it clocks had updated.
-The check now starts 1 fs after the rise (``05badb0``), and the same netlist then passes with the control outputs known from that rise on.
+The project's own reports of the run pass: clock report, cell report, hand-off comparison, scan shift, zero-delay and SDF clock-switch runs, and the four-state runs on the RTL and on the final netlist (control outputs known from 11.803 ns).
 
-.. list-table:: Open on the layout of flow ``8a31518``
+.. list-table:: Open on the layout of flow ``6e54348``
    :header-rows: 1
 
    * - Item
