@@ -122,7 +122,7 @@ max = 168.751
 # leaves; the insertion and skew reports cover it. No start cell is removed or replaced.
 
 [frozen]
-start = "build/flow/8_6_eco_hold_shift_ff.odb"
+start = "build/flow/8_8_eco_hold_last.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 reason = "functional ECO on release 1.0's routed layout: the clip monitor adds cells and nets and moves none"
 
