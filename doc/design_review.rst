@@ -238,7 +238,7 @@ A read of its plan found EC-01 to EC-04.
      - Answer
      - Covered by
    * - EC-01
-     - The ECO starts from release 1.0's last routed ECO database before fill (``8_6_eco_hold_shift_ff.odb``), which is also ``[frozen].start``, and release 1.0's final step (blockages removed, net renames, fill) runs after it.
+     - The ECO starts from release 1.0's last routed ECO database before fill (``8_8_eco_hold_last.odb``), which is also ``[frozen].start``, and release 1.0's final step (blockages removed, net renames, fill) runs after it.
        That database has its free sites but no longer its blockages, which release 1.0's ECO stages removed, so the ECO stage reads the floorplan's keep-outs from release 1.0's grid database and makes them hard while it legalises.
      - the ECO stage (the ECO's run record, legalisation and keep-out lines) and the frozen check of the ECO's sign-off run
    * - EC-02

@@ -148,7 +148,7 @@ The equivalence and RTL checks compare the layout with the patched synthesis and
 Layout
 ------
 
-The ECO is one scripted stage on release 1.0's last routed database before fill (``8_6_eco_hold_shift_ff.odb``), which is also the frozen check's start (EC-01).
+The ECO is one scripted stage on release 1.0's last routed database before fill (``8_8_eco_hold_last.odb``), which is also the frozen check's start (EC-01).
 Release 1.0's final step (blockages removed, net renames, fill) then runs on its result.
 
 #. The new registers are created with the names of the patched synthesis and take the clock leaf net and scan enable net of the register listed above, so they join existing leaves of the tree.
