@@ -314,6 +314,22 @@ Insertion at SS in mode A is 300.2 ps for ``core_clk`` (skew 43.0 ps), 355.0 ps 
 The scan runs show 8 chains of 997 to 998 registers with 0 wrong bits. The clock switch passes 16 of 16 offsets with zero delay and with SDF at SS, TT and FF (shortest switching low pulse 409, 407 and 407 ps). The four-state reset passes on RTL and netlist, and the 11 hand-off files are equal.
 ``--record`` renewed the rows for cell area, power, synthesised cells and wire length (``b8c8b42``), and ``make ci-digest`` wrote release 1.0's placement digest.
 
+Release 1.2 on release 1.0's new layout
+---------------------------------------
+
+``make gds BLOCK=dessiatine_eco1 THREADS=12`` applied the ECO to release 1.0's layout of ``6e54348``: the patch stage changed no start cell (99,691 checked), added 117 cells and routed 1,283 nets again, and the shift hold stage followed.
+Its hand-off views were written again (``b103e43``; SDC comparison passed, pin file unchanged), and ``signoff run --only timing --record`` renewed its timing rows: setup +1.664 ps, hold +4.0 ps.
+
+The first ``make signoff`` and ``--release`` runs on it, side by side, failed one item each, and every other check passed (29 and 30):
+
+.. code-block:: text
+
+   FAIL  goals        16 of 17 items passed, 0 s
+           fail cells_resized: 10 (at most 0)
+
+The configuration's frozen start was still ``8_6_eco_hold_shift_ff.odb``, so the check counted the 10 cells that release 1.0's own last setup stage resizes.
+``e90893f`` moves the start to ``8_8_eco_hold_last.odb``, where the ECO now starts, and both runs were started again.
+
 Release 1.1 signed off again
 ----------------------------
 
