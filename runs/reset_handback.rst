@@ -317,7 +317,7 @@ The scan runs show 8 chains of 997 to 998 registers with 0 wrong bits. The clock
 Release 1.2 on release 1.0's new layout
 ---------------------------------------
 
-``make gds BLOCK=dessiatine_eco1 THREADS=12`` applied the ECO to release 1.0's layout of ``6e54348``: the patch stage changed no start cell (99,691 checked), added 117 cells and routed 1,283 nets again, and the shift hold stage followed.
+``make gds BLOCK=dessiatine_eco1 THREADS=12`` applied the ECO to release 1.0's layout of ``6e54348``: the patch stage changed no start cell (99,691 checked), made 117 cells new or changed and routed 1,283 nets again, and the shift hold stage followed (the runs below count 119 cells added and 1,191 nets rerouted against the start).
 Its hand-off views were written again (``b103e43``; SDC comparison passed, pin file unchanged), and ``signoff run --only timing --record`` renewed its timing rows: setup +1.664 ps, hold +4.0 ps.
 
 The first ``make signoff`` and ``--release`` runs on it, side by side, failed one item each, and every other check passed (29 and 30):
