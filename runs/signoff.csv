@@ -32,7 +32,7 @@ dessiatine_comp,timed_endpoints,64453
 dessiatine_comp,wire_length_um,642964
 dessiatine_eco1,bench_latency_cycles,17
 dessiatine_eco1,bench_samples_per_cycle,1
-dessiatine_eco1,cell_area_um2,12228.8
+dessiatine_eco1,cell_area_um2,12219.4
 dessiatine_eco1,core_area_um2,40560.3
 dessiatine_eco1,die_area_um2,42354.9
 dessiatine_eco1,excepted_endpoints,3923
@@ -40,8 +40,8 @@ dessiatine_eco1,exceptions,45
 dessiatine_eco1,hold_slack_ns,0.004
 dessiatine_eco1,max_delays_ns,15.4931
 dessiatine_eco1,period_ns,0.8138
-dessiatine_eco1,power_mw,126.84
+dessiatine_eco1,power_mw,126.672
 dessiatine_eco1,setup_slack_ns,0.001664
-dessiatine_eco1,synth_cells,87311
+dessiatine_eco1,synth_cells,87266
 dessiatine_eco1,timed_endpoints,60900
-dessiatine_eco1,wire_length_um,610308
+dessiatine_eco1,wire_length_um,610561
