@@ -6,7 +6,7 @@ Samples from the crest-factor reduction (CFR) block enter on the west edge, the 
 These notes give what chip integration needs to place, supply and time the four instances.
 Commit ``f27be88`` mends the RTL of every level (READY and VALID gated by ``rst_n``, and the feedback force gate closed at every hand-back).
 The figures and committed views of the block and of the derivative come from their layouts of that RTL, which carry the ``rst_n`` to READY and VALID arcs.
-The clip monitor ECO's committed views come from its ECO of the block's new layout; its figures in its own section are those of its layout signed off before that commit, and they stand until it is signed off again.
+The clip monitor ECO's committed views (``b103e43``) and the figures in its own section come from its ECO of the block's new layout, signed off again at ``e90893f``.
 
 Every measured figure below comes from one layout, and each table of them names it in its title:
 
@@ -811,7 +811,7 @@ Port timing
 
 ``irq`` keeps its source, ``irq_level`` through the bridge's register in ``aclk``, and the budgets of every port are those of release 1.0.
 The event registers tap the output port registers' QN nets beside them, which adds one gate input to each of those 64 nets, and the nets beside the new cells were routed again.
-The ECO's ``mode_a`` Liberty views therefore give later clock-to-output arcs than release 1.0's at the smallest load:
+The ECO's ``mode_a`` Liberty views (``b103e43``) therefore give later clock-to-output arcs than release 1.0's (``b1bd810``) at the smallest load, in the first entry of each pin's first table:
 
 .. list-table::
    :header-rows: 1
@@ -821,21 +821,18 @@ The ECO's ``mode_a`` Liberty views therefore give later clock-to-output arcs tha
      - TT
      - FF
    * - ``out1_i``, ``out1_q``, ``out2_i``, ``out2_q`` (64 bits)
-     - +2.0 to +19.3 ps
-     - +1.6 to +14.2 ps
-     - +1.4 to +10.1 ps
+     - +2.9 to +18.9 ps
+     - +2.3 to +14.2 ps
+     - +2.0 to +11.0 ps
    * - ``out_valid``
-     - +10.0 ps
-     - +7.9 ps
-     - +6.7 ps
+     - +7.5 ps
+     - +5.6 ps
+     - +4.5 ps
    * - ``out_frame``
-     - +3.3 ps
-     - +3.1 ps
-     - +3.1 ps
-   * - ``irq``
-     - +3.3 ps
-     - +3.1 ps
-     - +3.1 ps
+     - +2.1 ps
+     - +1.7 ps
+     - +1.5 ps
 
-The first entry of every other pin's first table moved by less than 0.5 ps in ``mode_a``, except ``scan_out[7]`` (+1.1 ps at SS), whose chain gained a register; the other tables and modes were not compared.
+``irq``, like the AXI outputs, has no clock-to-output arc in the ``mode_a`` and ``mode_b`` views of either release, since it is timed against ``aclk_out`` inside the block with the budget given under port timing above.
+The first entry of every other pin's first table moved by less than 0.5 ps in ``mode_a``, except ``scan_out[3]`` (+3.6 ps at SS) and ``scan_in[0]``, ``scan_in[4]``, ``scan_in[5]`` and ``scan_in[6]`` (+0.6 to +1.3 ps at SS); the other tables and modes were not compared.
 A top that timed release 1.0's views with less margin than these at its receiving registers must time the ECO's views again.

@@ -15,13 +15,13 @@ Release 1.0 routed with fill (layout of `6e54348`, signed off again at `966c4cf`
 | --- | --- | --- | --- |
 | `dessiatine` | 1.0, signed off at `bc9ff98` | the block as specified, in-phase part fixed at s/2 | RTL mended at `f27be88`; laid out again on the frozen outline with the guarded hold stage (`6e54348`), signed off again at `966c4cf` (`make signoff` and `--release`); finding SR-1 open |
 | `dessiatine_comp` | 1.1, signed off at `079ab7f` | compensated outphasing table, power record, 22 macros, 18 cycles, own outline | RTL mended at `f27be88`; layout on the frozen outline signed off (`make signoff` and `--release`); SR-1 closed |
-| `dessiatine_eco1` | 1.2, signed off at `1e59abe` | functional ECO on release 1.0's layout, a sticky clip bit per branch | RTL mended at `f27be88`; ECO waits for the rebuilt release 1.0; not signed off at this commit; SR-1 open |
+| `dessiatine_eco1` | 1.2, signed off at `1e59abe` | functional ECO on release 1.0's layout, a sticky clip bit per branch | RTL mended at `f27be88`; ECO applied again to release 1.0's layout of `6e54348`, signed off again at `e90893f` (`make signoff` and `--release`); SR-1 open |
 | `dessiatine_dense` | 1.3, not released | release 1.2's function in a 3:2 outline 18% smaller (die 34,701 um^2) | outline frozen, layout not built; not signed off; SR-1 open |
 
 Two faults sat in RTL that every level shares, and `f27be88` mends both (run record "Reset handshakes and feedback hand-back").
 The AXI slave kept AWREADY, WREADY, ARREADY and a waiting RVALID high for up to three `aclk_out` edges after `rst_n` fell, and took transfers that the reset then dropped; `rst_n` now gates the five outputs.
 A feedback hand-back whose `fb_clk` stopped high on the write leg's last pulse left the macro clock high, so the feedback words read back wrong; the force gate now closes at every hand-back.
-Release 1.1 is laid out again from the mended RTL and signed off at `079ab7f`, and release 1.0, laid out again with the derivative's guarded hold stage, at `966c4cf`. Release 1.2's ECO is applied again to that layout, and its sign-off runs follow; until they pass, the figures in its section are those of its layout signed off before the mend.
+Release 1.1 is laid out again from the mended RTL and signed off at `079ab7f`, and release 1.0, laid out again with the derivative's guarded hold stage, at `966c4cf`. Release 1.2's ECO is applied again to that layout and signed off again at `e90893f`.
 
 `make TARGET` builds release 1.0 in `build/flow`, `make TARGET BLOCK=dessiatine_comp` builds the derivative in `build/comp/`, `make TARGET BLOCK=dessiatine_eco1` builds the ECO in `build/eco1/`, after bringing release 1.0's layout up to date, and `make TARGET BLOCK=dessiatine_dense` builds the area-recovery derivative in `build/dense/`.
 
@@ -88,21 +88,21 @@ The ECO gives software a sticky status bit per branch, `STATUS[9]` and `STATUS[1
 It is specified in "Dessiatine-DPD clip monitor ECO" and answers EC-01 to EC-04 of the "Design review".
 Its RTL and bench are patches in `eco/`, applied to copies under `build/eco1/src`, and its layout is a scripted stage on release 1.0's last routed database before fill, followed by a shift hold stage on the new scan links and release 1.0's final step.
 
-Release 1.2 is commit `1e59abe`. `make signoff BLOCK=dessiatine_eco1 THREADS=12` from a clean clone of `1e59abe` with an empty build folder rebuilt release 1.0's layout and the ECO byte for byte (final DEF, netlist and every ECO database equal to the layout of record) and gave SIGNOFF PASS with 30 checks passed in 24,159 s, its recorded figures equal to the committed rows and every own report passing.
-`signoff run signoff/dessiatine_eco1.toml --release` at `8b60693` (records and a diagnostic script after `1e59abe`) on the same layout gave SIGNOFF PASS with 31 checks passed in 6,954 s (`runs/eco1_closure.rst`).
-An earlier run at `979ba75` failed on one bench count that `7a1d503` corrects.
+Release 1.2 was signed off at `1e59abe` on its ECO of release 1.0's layout of flow `8a31518`, before the RTL mend of `f27be88`.
+The ECO is applied again, from the same patches on the mended RTL, to release 1.0's layout of `6e54348`, starting from its last routed database `8_8_eco_hold_last.odb`, with the views of `b103e43`.
+At `e90893f`, side by side with `-j 7`, `make signoff BLOCK=dessiatine_eco1 THREADS=12 SIGNOFF_FLAGS="-j 7"` gave SIGNOFF PASS with 30 checks passed in 2,367 s, with the netlist simulations and own reports passing, and `signoff run signoff/dessiatine_eco1.toml --release` gave SIGNOFF PASS with 31 checks passed in 1,960 s (run record "Reset handshakes and feedback hand-back").
 Finding SR-1 is open, as for release 1.0, because the ECO keeps release 1.0's separator.
 
 | Target | Measured | Run |
 | --- | --- | --- |
-| Setup at SS, mode A, mode B, shift | +2.2, +183.5 and +638.7 ps | `runs/eco1_closure.rst`, clean clone (`1e59abe`) and release run (`8b60693`) |
-| Hold at SS, TT and FF | modes A and B +27.8, +13.8 and +5.3 ps, shift +10.5, +5.9 and +0.6 ps | same |
-| Frozen layout: no cell moved, removed or resized; at most 150 cells added and 1,300 nets rerouted | 0 moved, removed or resized; 116 added, 1,016 rerouted; ports, pins, pin order, outline and placement unchanged | same |
-| Clip bit two core cycles after the sample at the ports | bench edge checks pass (12 runs, 26,771 STATUS reads) | `runs/eco1_function.rst` |
-| Insertion and skew | mode A core 339.7 ps (skew 62.0), aclk 346.0, fb_clk 280.1; mode B core 343.6 ps | `runs/eco1_closure.rst`, clean clone (`1e59abe`) |
-| Static IR drop within 3% per rail, power | VDD 1.58%, VSS 1.64%, 126.8 mW (estimates) | release run (`8b60693`) |
-| Scan shift, clock switch, four-state reset | 8 chains of 998 to 999 registers, 0 wrong bits; 16 of 16 with zero delay and with SDF at SS, TT and FF; pass | clean clone (`1e59abe`) |
-| Line and branch coverage at least 90% | 98.8% and 97.6% | `runs/eco1_function.rst` |
+| Setup at SS, mode A, mode B, shift | +1.7, +176.6 and +223.0 ps | `make signoff` at `e90893f` |
+| Hold at SS, TT and FF | modes A and B +28.4, +13.8 and +4.0 ps, shift +22.5, +13.7 and +4.0 ps | same |
+| Frozen layout: no cell moved, removed or resized; at most 150 cells added and 1,300 nets rerouted | 0 moved, removed or resized; 117 added, 1,063 rerouted; ports, pins, pin order, outline and placement unchanged | same, and the release run |
+| Clip bit two core cycles after the sample at the ports | the `clip` run checks 150 `STATUS` reads against the clip reference with 0 failures; every bench run passes | same |
+| Insertion and skew | mode A core 300.5 ps (skew 43.3), aclk 355.1, fb_clk 263.5; mode B core 305.3 ps | same |
+| Static IR drop within 3% per rail, power | VDD 1.58%, VSS 1.64%, 126.7 mW (estimates) | same |
+| Scan shift, clock switch, four-state reset | 8 chains of 997 to 998 registers (7,983), 0 wrong bits; 16 of 16 with zero delay and with SDF at SS, TT and FF; pass | same |
+| Line and branch coverage at least 90% | 98.8% and 97.6% | same |
 
 ## Release 1.3, `dessiatine_dense`
 
@@ -128,7 +128,6 @@ The level's layout work is deferred behind the mended releases, and no layout of
 
 Every level:
 
-* Release 1.2 is to be signed off again on its ECO of release 1.0's new layout (`make signoff` with its netlist simulations and own reports, then the release run). Releases 1.0 and 1.1 are.
 * Release 1.0's first layout on the frozen outline, whose hold stage was `flow/lib/hold.tcl`, left mode A setup at SS at -14.62 ps on AXI input paths after its routed setup stages, and was not taken to sign-off. The level now repairs hold with the derivative's guarded stage (`e66bb92`), routes every net again after it, and ends its routed chain with a setup stage and one more shift FF hold stage (`9ef2ce0`, `6e54348`); that layout is signed off (run record "Reset handshakes and feedback hand-back"). Its mode A setup at SS is +1.7 ps.
 * `flow/lib/hold.tcl` is no longer built. It is release 1.0's hold stage up to `ec59c2b` and in its layout signed off at `bc9ff98`.
 * The first layouts of `f27be88` moved the frozen outlines of releases 1.0 and 1.1, because the floorplan stage sized the core from the cell area. Each level now reads its frozen outline (`f7e31c6`), the floorplan checks compare it (`04657ad`), and both levels were laid out again from the floorplan (run record "Reset handshakes and feedback hand-back"). The crossing `rst_n` to the bridge names the two registers that each level's synthesis left unnamed (`76ceeb0`).
