@@ -330,6 +330,30 @@ The first ``make signoff`` and ``--release`` runs on it, side by side, failed on
 The configuration's frozen start was still ``8_6_eco_hold_shift_ff.odb``, so the check counted the 10 cells that release 1.0's own last setup stage resizes.
 ``e90893f`` moves the start to ``8_8_eco_hold_last.odb``, where the ECO now starts, and both runs were started again.
 
+At ``e90893f``, side by side with ``-j 7`` each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+     - Time
+   * - ``make signoff BLOCK=dessiatine_eco1 THREADS=12 SIGNOFF_FLAGS="-j 7"`` (``--record``)
+     - SIGNOFF PASS, 30 passed; netlist simulations and own reports pass
+     - 2,367 s
+   * - ``signoff run signoff/dessiatine_eco1.toml --release -j 7 --out build/signoff/dessiatine_eco1-release``
+     - SIGNOFF PASS, 31 passed
+     - 1,960 s
+
+Figures of the full run: setup at SS +1.7, +176.6 and +223.0 ps (mode A, mode B, shift); hold at SS, TT and FF +28.4, +13.8 and +4.0 ps in modes A and B, +22.5, +13.7 and +4.0 ps in shift, the FF figure at the correlation results macro's write data in every mode.
+The frozen check finds no port, pin, pin order, outline or placement change, and the goals count 0 cells moved, removed or resized, 117 added and 1,063 nets rerouted.
+The worst slew is 283.1 ps against 320 ps.
+Static IR drop is 1.58% on VDD and 1.64% on VSS, and the power is 126.7 mW. Both are estimates, since the SRAM views are typical only.
+It has 94,149 placed cells (87,266 synthesised), 2.2% of them SLVT, at 56.9% utilisation. Lines are 98.8% covered and branches 97.6%. Mutants: 100%, and 95% in control logic.
+Insertion at SS in mode A is 300.5 ps for ``core_clk`` (skew 43.3 ps), 355.1 ps for ``aclk`` (5.3) and 263.5 ps for ``fb_clk`` (51.0); mode B is 305.3 and 359.9 ps.
+The scan runs show 8 chains of 997 to 998 registers (7,983) with 0 wrong bits. The clock switch passes 16 of 16 offsets with zero delay and with SDF at SS, TT and FF. The four-state reset passes on RTL and netlist, and the 11 hand-off files are equal.
+``--record`` renewed the rows for cell area, power, synthesised cells and wire length, and the release run compared all 17 record items with the committed rows and passed them.
+
 Release 1.1 signed off again
 ----------------------------
 

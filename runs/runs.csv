@@ -74,3 +74,5 @@ signoff-comp-079ab7f,signoff,3.5,,3.6,0,0,12585.4,96728,make signoff BLOCK=dessi
 hold10-e66bb92-first,hold,-5.46,,10.00,,,,,release 1.0's layout of the mended RTL with flow/lib/hold_guarded.tcl from its global route (mode_a SS +11.06 ps); shift FF session at 10 ps: 844 cells and GRT-0183 then a full route; the guard removed 196 buffers and stopped the stage at -5.46 ps of mode_a setup on u_datapath.u_predistorter_2.tap_rows[1][124] (no hold buffer on the path)
 hold10-e66bb92,hold,1.40,,5.02,0,,,,the same sessions with shift FF at 5 ps: 662 cells and the guard ended at -0.09 ps; the detailed route stopped with DRT-0218 on net11023 (guides left by the guard's buffer removal) until flow/lib/hold_route.tcl routed every net again (+1.40 ps on global routes); WNS is mode_a SS after that route and hold is shift FF at the end of the sessions
 flow10-6e54348,gds,1.66,,5.01,0,0,,,release 1.0's layout to the GDS at 12 threads: detailed route 0 violations in 1310 s; routed stages mode_a SS -2.90 then -11.23 then +0.30 ps; shift FF hold -42.21 to +2.17 ps; signoff --only timing failed mode_a SS -12.78 ps (reset synchroniser to bus_ce[4]) until the last setup stage (9ef2ce0; +1.66 ps) and then shift FF hold -0.46 ps until the last hold stage (6e54348; 2 buffers; +5.01 ps); WNS and hold columns are the stages' own extraction
+signoff-10-966c4cf,signoff,1.7,,5.1,0,0,12206.4,94032,make signoff at 966c4cf on release 1.0's layout of 6e54348: SIGNOFF PASS 29 passed in 2790 s with netlist simulations and own reports passing; --release beside it SIGNOFF PASS 30 passed in 2585 s; IR 1.58/1.64% and 126.7 mW (estimates)
+signoff-eco1-e90893f,signoff,1.7,,4.0,0,0,12219.4,94149,make signoff BLOCK=dessiatine_eco1 at e90893f on its ECO of release 1.0's layout of 6e54348: SIGNOFF PASS 30 passed in 2367 s with netlist simulations and own reports passing; --release beside it SIGNOFF PASS 31 passed in 1960 s; frozen 5 of 5 and goals 17 of 17 (117 cells added and 1063 nets rerouted); IR 1.58/1.64% and 126.7 mW (estimates)
