@@ -31,6 +31,9 @@ Release 1.0 was signed off at `bc9ff98` on the layout of flow `8a31518`, before 
 It is signed off again on its layout of `6e54348` (mended RTL, frozen outline, guarded hold stage), with the views of `b1bd810`.
 At `966c4cf`, side by side with `-j 7`, `make signoff THREADS=12 SIGNOFF_FLAGS="-j 7"` gave SIGNOFF PASS with 29 checks passed in 2,790 s, with the netlist simulations and own reports passing, and `signoff run signoff/dessiatine.toml --release` gave SIGNOFF PASS with 30 checks passed in 2,585 s (run record "Reset handshakes and feedback hand-back").
 The RTL and the outline are frozen at `657a022`, the RTL mended at `f27be88`: die 250.992 x 168.750 um (42,355 um^2), core 246.672 x 164.430 um.
+The floorplan stage of releases 1.0 and 1.1 and of the area-recovery derivative reads the level's frozen outline from `flow/LEVEL/outline.tcl`, and each level's floorplan check compares the die and core with it.
+Release 1.0 repairs hold with the guarded stage `flow/lib/hold_guarded.tcl`, as release 1.1 does, routes every net again after it (`flow/lib/hold_route.tcl`), and ends its routed chain with a setup stage and one more shift FF hold stage.
+Its earlier hold stage, `flow/lib/hold.tcl`, stays in the tree and is not built; it ran up to `ec59c2b` and in the layout signed off at `bc9ff98`.
 SR-1 and the cell count are open.
 Timing is on the sign-off extraction with 5% OCV and 3% setup uncertainty. The SRAM views are typical-only, so every figure through an SRAM is an estimate.
 
@@ -128,9 +131,6 @@ The level's layout work is deferred behind the mended releases, and no layout of
 
 Every level:
 
-* Release 1.0's first layout on the frozen outline, whose hold stage was `flow/lib/hold.tcl`, left mode A setup at SS at -14.62 ps on AXI input paths after its routed setup stages, and was not taken to sign-off. The level now repairs hold with the derivative's guarded stage (`e66bb92`), routes every net again after it, and ends its routed chain with a setup stage and one more shift FF hold stage (`9ef2ce0`, `6e54348`); that layout is signed off (run record "Reset handshakes and feedback hand-back"). Its mode A setup at SS is +1.7 ps.
-* `flow/lib/hold.tcl` is no longer built. It is release 1.0's hold stage up to `ec59c2b` and in its layout signed off at `bc9ff98`.
-* The first layouts of `f27be88` moved the frozen outlines of releases 1.0 and 1.1, because the floorplan stage sized the core from the cell area. Each level now reads its frozen outline (`f7e31c6`), the floorplan checks compare it (`04657ad`), and both levels were laid out again from the floorplan (run record "Reset handshakes and feedback hand-back"). The crossing `rst_n` to the bridge names the two registers that each level's synthesis left unnamed (`76ceeb0`).
 * `STATUS[16]` (capture busy) falls one core cycle before `CAP_DONE` is set at the end of a capture, so a poll that stops at the busy bit can read `CAP_DONE` still clear. The bench reads `STATUS` once more; the RTL is unchanged.
 * The end-of-record stop test in `fb_faults` reads 46 of the 1,024 feedback words for each stop edge (the first 16, both words at each macro boundary, the last 16), to keep the run well inside the bench's time limit.
 
